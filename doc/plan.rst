@@ -1,0 +1,478 @@
+TAJUMULCO-SDM design plan
+=========================
+
+TAJUMULCO-SDM is the soft demapper of a 2x2 line-of-sight MIMO backhaul modem. It
+takes one 4096-QAM symbol per ``clk`` cycle (two spatial streams interleaved, I and
+Q signed 12-bit) and returns twelve 5-bit max-log LLRs per cycle at 117.5 MHz. It
+is hardened on IHP SG13G2 as a top level ``sdm_top`` that holds four copies of one
+hardened tile ``sdm_tile`` and thirteen SRAM macros.
+
+A symbol first waits in its stream's symbol buffer until the phase tracker's
+estimate for its pilot block has arrived. The read scheduler then issues it into a
+fixed pipeline. The top folds the symbol into the first octant, converts it to
+radius and angle with a CORDIC, computes the angular concentration (kappa) from
+the block's estimates and reads the sector table at the symbol's sector. The
+sector word holds 16 candidate constellation points. Each of the four tiles scores
+four of them and returns, for each of the 12 label bits, the smallest score among
+its candidates with that bit at 0 and at 1. The top merges the four sets of
+minima, turns each pair into an LLR, undoes the fold and writes the word into the
+LLR buffer, from which a credit link sends it to the LDPC decoder. A byte-wide
+register ring on its own clock loads the sector table and the weights and reads
+the status.
+
+======== ========= ========================== ===================================
+level    instances cells (estimate)           own logic
+======== ========= ========================== ===================================
+sdm_top  1         15,000, 13 SRAM macros     symbol store, scheduler, feeder,
+                                              sector table, merges, LLR format,
+                                              LLR buffer, ring, resets
+sdm_tile 4         17,000 each                candidate scoring, per-bit minima
+======== ========= ========================== ===================================
+
+The number of candidates per tile is ``CANDS`` = 4, set once in
+``rtl/sdm_params.vh``. The main sizes follow from it and from the rate:
+
+* A sector word carries 4 x ``CANDS`` = 16 candidates of 36 bits, 576 bits in all,
+  which is exactly nine 64-bit words. The table is nine single-port 512 x 64
+  macros (``u_sectab0`` to ``u_sectab8``), one word per sector.
+* 32 radius bins times 16 angle bins give the 512 sectors, the depth of one macro.
+* A tile returns 12 bits x 2 values x 16 bits = 384 bits of minima.
+* A symbol buffer word is I, Q and the block end bit (25 of 32 bits). A block is at
+  most 256 symbols, so 512 words hold a full block waiting for its estimate and
+  the next block being written. There is one two-port 512 x 32 macro per stream
+  (``u_symbuf0``, ``u_symbuf1``).
+* An LLR word is 60 bits plus stream and last, so the LLR buffer is two two-port
+  512 x 32 macros side by side (``u_llrbuf0`` low half, ``u_llrbuf1`` high half).
+
+Number formats
+--------------
+
+All values are unsigned unless the table says otherwise. sat16(v) is min(v, 65535).
+
+================== ====== ========================================================
+value              bits   format
+================== ====== ========================================================
+I, Q               12     signed, -2048 to 2047
+radius             12     LSB of I and Q
+angle              12     binary angle, 4096 per turn (first octant 0 to 512)
+phase_var (pv)     16     2^-20 rad^2
+noise_var (nv)     16     LSB^2 of I and Q
+kappa              16     twice the Tikhonov concentration, 1/rad^2, saturating
+radial_weight      16     8 fraction bits (256 is a weight of 1)
+llr_scale          16     16 fraction bits
+metric, score      16     saturating at 65535
+LLR                5      two's complement, -15 to +15, positive means bit 0
+================== ====== ========================================================
+
+Arithmetic
+----------
+
+The reference model (``model/sdm_model.py``) implements each step below bit for
+bit, and the RTL must match it exactly.
+
+Octant fold
+~~~~~~~~~~~
+
+With a = \|I\| and b = \|Q\| (12-bit unsigned, so \|-2048\| = 2048 fits), the fold
+keeps sI = (I < 0), sQ = (Q < 0) and swap = (b > a). Note that the comparison is
+strict, so I = Q gives swap = 0. The folded point is x = max(a, b), y = min(a, b),
+and the fold code is {swap, sQ, sI} (bit 2 down to bit 0). For example
+(I, Q) = (-1500, 600) gives x = 1500, y = 600 and fold code 001.
+
+CORDIC vectoring
+~~~~~~~~~~~~~~~~
+
+The CORDIC starts from X = 4x, Y = 4y, Z = 0 and runs 12 iterations, four per
+pipeline stage. Iteration i uses the old X and Y:
+
+* if Y >= 0: X += Y >>> i, Y -= X >>> i, Z += A[i]
+* otherwise: X -= Y >>> i, Y += X >>> i, Z -= A[i]
+
+Here >>> is an arithmetic shift (rounding toward minus infinity), and
+A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5 is atan(2^-i) in
+1/65536 of a turn. X stays positive and fits 16 bits signed (at most 19,078).
+Y and Z are 16-bit signed. The outputs are
+
+* angle = ((Z + 8) >>> 4) mod 4096
+* radius = min(4095, (X * 9949 + 32768) >> 16), where 9949 = round(65536 / (4K))
+  removes the CORDIC gain K = 1.64676.
+
+The two guard bits leave a radius error of up to about 1.6 LSB. For example
+(1500, 600) gives radius 1616 (exact 1615.55) and angle 248 (exact 248.05), and
+(1000, 1000) gives angle 512. A point on the I axis can end slightly below zero
+and wrap, as (129, 0) does with Z = -13 and angle 4095. The zero vector adds every
+A[i] and gives angle 1136.
+
+Sector address
+~~~~~~~~~~~~~~
+
+rbin = min(radius >> 7, 31) and abin = 0 if angle bit 11 is set (a wrapped angle),
+otherwise min(angle >> 5, 15). The sector is rbin x 16 + abin (0 to 511). Radius
+1616 and angle 248 give rbin 12, abin 7, sector 199. The zero vector lands in
+sector 15.
+
+Kappa
+~~~~~
+
+Kappa uses the unfolded I and Q and its block's estimates:
+
+* r2 = I^2 + Q^2 (at most 2^23)
+* D = ((2 x r2 x pv) >> 20) + nv (at most 2^22)
+* N = 4 x r2
+* kappa = 0 if r2 = 0, 65535 if D = 0, otherwise min(65535, floor(N / D)).
+
+The quotient comes from an exact pipelined divider. Overflow (N >> 16 >= D) gives
+65535. With pv = 26 and nv = 200, the symbol (-1500, 600) has r2 = 2,610,000,
+D = 129 + 200 = 329 and kappa = 31,732.
+
+Candidates and the table image
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A candidate is 36 bits: radius in [11:0], angle in [23:12] and label in [35:24],
+all in the folded frame. Label bit 11 is the I sign bit and bits 11 to 6 the I half
+(Gray, most significant bit first). Bit 5 is the Q sign bit and bits 5 to 0 the Q
+half. Candidate k = 4t + c of a sector is candidate c of tile t.
+
+Each tile reads two end macros beside it and 16 bits of the shared macro
+``u_sectab4`` in the middle. Its 144-bit candidate bus is
+
+  W_t = {M4[16t+15 : 16t], M_b[63:0], M_a[63:0]}
+
+and candidate c is W_t[36c+35 : 36c]. Every bit of the nine macros is used.
+
+====== =========== ============ ===================
+tile   M_a         M_b          shared bits of M4
+====== =========== ============ ===================
+0      u_sectab0   u_sectab1    [15:0]
+1      u_sectab2   u_sectab3    [31:16]
+2      u_sectab5   u_sectab6    [47:32]
+3      u_sectab7   u_sectab8    [63:48]
+====== =========== ============ ===================
+
+For example candidate 6 (tile 1, c = 2) is M3[43:8], and candidate 3 of every
+tile is split, with 20 bits at the top of M_b and 16 bits in M4.
+
+Candidate scoring and per-bit minima
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a candidate (rc, ac, lc) and the symbol's radius, angle and kappa:
+
+* drc = min(\|radius - rc\|, 255)
+* da = (angle - ac) mod 4096 read as signed 12-bit, dac = min(\|da\|, 255)
+* radial = sat16((drc^2 x radial_weight) >> 8)
+* angular = sat16((kappa x ONECOS[dac]) >> 16)
+* score = sat16(radial + angular)
+
+ONECOS[k] = floor((1 - cos(2 pi k / 4096)) x 2^19 + 0.5) for k = 0 to 255 is a
+constant ROM in the tile (ONECOS[64] = 2525, ONECOS[255] = 39602). With
+radial_weight = 4096 / nv, the radial term is the Gaussian log-likelihood and the
+angular term the Tikhonov one, both as 16 times the value in nats.
+
+For each bit b (0 to 11) and value v, the tile keeps M[b][v], the smallest score
+among its candidates whose label has bit b equal to v, or 65535 if none has.
+M[b][v] goes out at min_metric[(2b + v) x 16 +: 16].
+
+Merges
+~~~~~~
+
+The west side merge is the elementwise minimum of tiles 0 and 1, the east one of
+tiles 2 and 3, and the final merge the minimum of west and east, over all 24
+fields.
+
+LLR format and unfold
+~~~~~~~~~~~~~~~~~~~~~
+
+For each bit b of the folded frame, d = M[b][1] - M[b][0] (17-bit signed) and
+p = d x llr_scale. p is rounded to the nearest integer with ties away from zero,
+rnd(p) = (p + 32768) >> 16 for p >= 0 and -((-p + 32768) >> 16) otherwise, and
+L[b] = clamp(rnd(p), -15, 15). With llr_scale = 3072, d = 32 gives p = 1.5 x 2^16
+and L = 2, and d = -150 gives L = -7.
+
+The unfold then works in this order. If swap is set, the I and Q halves are
+exchanged (L'[b] = L[(b + 6) mod 12]). Then L'[11] is negated if sI is set and
+L'[5] if sQ is set. The result goes out as llr_data[5b+4 : 5b] = L'[b]. For
+example (1500, 600) lies in the first octant and nothing changes. For (-600, 1500)
+the fold code is 101, so the halves are exchanged and only the I sign bit LLR is
+negated. Where no candidate carries a bit value, that minimum is 65535 and the LLR
+saturates.
+
+Pipeline and latency
+--------------------
+
+Latency runs from the edge at which a symbol buffer samples the read address (e0)
+to the edge at which the LLR buffer samples the write (e22). It is 22 cycles for
+every symbol, against 27 allowed, and the five in reserve are kept for whatever
+placement shows. Each long hop gets exactly one stage.
+
+======= ============================================================ ==============
+edge    registered                                                   where
+======= ============================================================ ==============
+e0      symbol buffer samples the address, issue sideband (stream,   middle
+        set, pv, nv)
+e1      symbol capture beside the macro ({last, q, i})               middle
+e2      octant fold (x, y, fold code), kappa starts from e1          middle
+e3-e5   CORDIC iterations 0-3, 4-7, 8-11                             middle
+e6      gain correction, sector address, table address and control   middle
+e7      table macros sample the address                              ends, middle
+e8      table capture beside the macros, bc bundle (radius, angle,   ends, middle
+        kappa, radial weight), kappa result
+e9      tile input registers (hop)                                   tile
+e10     differences                                                  tile
+e11     square and 1 - cos                                           tile
+e12     weight products                                              tile
+e13     sum and saturate                                             tile
+e14-e15 minima, two levels                                           tile
+e16     tile output register                                         tile
+e17     side merge (west, east)                                      end meets
+                                                                     middle
+e18     final merge                                                  middle
+e19     LLR difference times scale                                   middle
+e20     round, saturate, unfold                                      middle
+e21     LLR buffer write registers (address, data, enables)          middle
+e22     LLR buffer samples the write                                 middle
+======= ============================================================ ==============
+
+The top carries stream, last, set tag and fold code beside the data from e1 to
+e21. The radial weight of the symbol's set joins the bc bundle, and llr_scale is
+read at e19. Every stage's data registers sit behind an ``sdm_clock_gate`` enabled
+by that stage's input valid, with ``scan_en`` as test enable. Valid bits are
+ungated and reset. The macros' clock-to-output is 6.4 to 6.7 ns at the slow
+corner, so every macro output goes straight into a capture register beside it.
+
+Symbol store and read scheduler
+-------------------------------
+
+Each stream has a write pointer wp, a block start pointer bs and a read pointer rp
+(10 bits with wrap) over its buffer, and a block list of 8 entries
+{end_ptr, pv, nv} with pointers push, est and pop. The buffer is full when
+wp - rp = 512, and a read in the same cycle does not make room.
+
+After ``rst_n`` each stream is unaligned. It drops every symbol up to and
+including its first ``sym_last`` and is aligned from then on (the restart rule). An
+aligned stream writes each symbol at wp and advances wp. At ``sym_last`` it pushes
+an entry with end_ptr = wp after the write and sets bs = wp. An estimate for the
+stream fills entry est and advances est. If no block is waiting (est = push, a push
+in the same cycle counting), the estimate is stray, so it is dropped and counted.
+
+A block is discarded whole when the buffer is full at one of its symbols, or when
+it starts while the block list is full (push - pop = 8). wp rolls back to bs, the
+rest of the block up to its ``sym_last`` is dropped and a sticky overflow bit is
+set. A buffer-full discard is still pushed at its ``sym_last`` as a zero-length
+entry (end_ptr = bs), so its estimate is consumed in order. A block-list discard
+cannot be recorded, so its estimate pairs with the next block until ``rst_n``.
+
+A stream is issuable when its head entry has its estimate (pop != est) and
+rp != end_ptr. A zero-length head entry is popped without issue, which costs that
+stream one cycle. The scheduler alternates between the streams when both are
+issuable. It issues only when llr_occupancy + in_flight < 512, where in_flight
+counts symbols issued and not yet written, so the pipeline never stalls once a
+symbol is issued. At issue it reads the buffer at rp and advances rp, and pops the
+entry in the same cycle when rp + 1 = end_ptr. With both streams supplied and a
+credit returned every cycle it issues one symbol every cycle.
+
+A block is visible to the scheduler only from the cycle after its last write, so
+a buffer is never read at an address in the cycle it is written. The LLR buffer
+is written at e22 in issue order and sent over the credit link described in the
+interface specification (section Credit link).
+
+Weight sets and commit
+----------------------
+
+The weights are radial_weight and llr_scale. Ring writes go to shadow registers
+in the ring domain, and a commit copies both shadows as one unit into one of two
+working sets in ``clk``. A ``newest`` index says which set is current.
+
+A stream takes set ``newest`` at the first issue of a block, every symbol of that
+block carries that set tag, and the stream holds the set until the block's last
+symbol has issued. A commit is performed into set n = !newest only when that set
+is unused, which means no symbol tagged n is in flight (per-set counters, up at
+issue, down at the LLR write) and no stream's current block uses set n. Then
+set[n] takes the shadows, ``newest`` becomes n and the commit is done. While a
+commit is in progress, weight writes and further commits are refused as busy.
+
+Neither the working sets nor ``newest`` is reset, so ``rst_n`` keeps the weights.
+After power-up the weights are undefined until the first commit. The commit
+control and the set selection feeding the copy use the synchronously asserted
+reset copy, like the SRAM controls.
+
+Register ring
+-------------
+
+The ring runs on ``ring_clk`` from ``ring_in_*`` through node 0 (control and status),
+node 1 (weights) and node 2 (sector table) to ``ring_out_*``. Each node delays the
+ring by one register, so ``ring_out`` lags ``ring_in`` by three ring cycles. Ring
+registers are read and written within a packet. Accesses to ``clk``-side state are
+posted: a start packet launches the access, and a later collect packet reads its
+done bit and result. Each node has one four-phase request and acknowledge
+handshake into ``clk`` over two-stage ``sdm_sync`` synchronizers, with the data held
+stable while the request is high. The held data is checked with a maximum-delay
+constraint of one destination period rather than left unconstrained.
+
+A table access from the ring takes the table only in a scheduler slot without an
+issue (that slot's e6 table cycle would be unused) and otherwise waits with its
+request held, so it never costs a symbol slot. Read data comes from the macro's
+e8 capture register into a ``clk``-side result register. The packet format and the
+register map are in the interface specification (section Register ring).
+
+Clocks and modes
+----------------
+
+======== ========= ============== =============== ============================
+clock    port      func           shift           domain
+======== ========= ============== =============== ============================
+clk      clk       8.51 ns        20 ns           everything but the ring
+ring_clk ring_clk  40 ns          20 ns           ring nodes, asynchronous
+======== ========= ============== =============== ============================
+
+Uncertainty is 0.26 ns for setup and 0.05 ns for hold on both clocks, with 5% OCV
+on cells and nets. Setup is closed at the slow corner (1.08 V, 125 C) and hold at
+every corner. In ``func``, ``scan_en`` and ``test_mode`` are held at 0 by case analysis.
+In ``shift``, ``test_mode`` is held at 1 and ``scan_en`` stays a timed input, so its
+buffer tree and the capture paths are checked too. The tiles have ``clk`` only.
+
+Resets
+------
+
+``rst_n`` resets ``clk`` and ``ring_rst_n`` resets ``ring_clk``. Both are active low,
+asserted asynchronously and released through a two-stage ``sdm_reset_sync``. In
+``test_mode`` the synchronizers are bypassed, so scan controls every reset. The top
+drives its synchronized reset to each tile's ``rst_n``, and the tile synchronizes it
+again. Only valid bits, pointers, counters and control state are reset, never
+data registers.
+
+The registers that drive SRAM enables and addresses (MEN, REN, WEN, the table
+address and data select, the ring token and the weight commit control) have no
+asynchronous reset. They are cleared synchronously by a reset copy that is
+synchronized on assertion too (two flops after the top's synchronizer), so a
+reset never lands in a macro's hold window (up to about 1.05 ns at the slow
+corner) and never corrupts the table.
+
+A reset of the ``clk`` domain alone clears the pipeline valid bits, the pointers, block lists,
+counters, the credit counter (to ``LLR_CREDITS``), the scheduler state, the ``clk``-side
+status and the ``clk`` side of each handshake. It keeps the table contents, the
+working weight sets, ``newest`` and everything in the ring domain. A reset of
+``ring_clk`` domain alone clears the ring position counters, output registers, the ring
+side of each handshake and the done flags. It keeps the shadow registers, which
+are not reset, and everything in ``clk``.
+
+Let E0 be the first ``clk`` edge that samples ``rst_n`` high, and R0 the first
+``ring_clk`` edge that samples ``ring_rst_n`` high.
+
+=============================== ============================ ===================
+port or logic                   first edge that acts         ignored at
+=============================== ============================ ===================
+top registers, ``llr_credit``   E2                           E1
+tile registers                  E4                           E3
+SRAM controls (reset copy)      E4                           E3
+``sym_*``, ``est_*``            E4                           E3
+``ring_in_*``                   R2                           R1
+=============================== ============================ ===================
+
+``llr_valid`` and ``ring_out_valid`` are low from the assertion of their reset until
+their logic runs. No port accepts a transfer while the logic behind it is in
+reset.
+
+Error cases
+-----------
+
+======================================= ================================= ========================
+case                                    response                          status
+======================================= ================================= ========================
+symbol buffer full                      block discarded, zero-length      symbol overflow, sticky,
+                                        entry at its ``sym_last``         per stream
+block list full at a block's start      block discarded, not recorded     block-list overflow,
+                                                                          sticky, per stream
+estimate with no block waiting          dropped                           stray count, 8 bits,
+                                                                          saturating
+credit beyond ``LLR_CREDITS``           dropped                           credit overflow, sticky
+ring access to a busy node              nothing starts                    packet status busy
+collect before done                     previous data                     done = 0
+packet shorter than 12 bytes            nothing written or started        none
+======================================= ================================= ========================
+
+The status bits are in the status word (interface specification, section Status
+word), and a clear from the ring resets them.
+
+Floorplan
+---------
+
+The outline is 4:1 (width to height) between the equalizer and tracker to the
+north and the decoder to the south. Symbols and estimates enter on the north
+edge, LLRs and credits leave on the south edge, and the ring and scan ports use
+the west edge. All figures in this section are estimates. They are replaced by
+the outline computed from measured areas at RTL freeze, which never grows after
+that.
+
+The area adds up as follows, at 16 um2 per placed cell and 10 um macro halos:
+
+=================================== ==================================== =========
+item                                derivation                           mm2
+=================================== ==================================== =========
+four tiles at 58%                   4 x 17,000 x 16 um2 / 0.58           1.88
+nine 512 x 64 macros                9 x 784.48 x 191.34 um               1.35
+four 512 x 32 two-port macros       4 x 685.49 x 219.77 um               0.60
+macro halos                         13 x about 0.02                      0.25
+top cells at 46%                    15,000 x 16 um2 / 0.46               0.52
+total                                                                    4.60
+=================================== ==================================== =========
+
+At 4:1 this is about 4.3 x 1.075 mm.
+
+============ =================================================================== ===============
+region       content, north to south                                              size
+============ =================================================================== ===============
+west end     ``u_tile0`` (R0), channel, two sector macros side by side (MX, pins     1.61 x 1.075 mm
+             north), two more (R0, pins south), channel, ``u_tile1`` (MX)
+middle       four two-port buffers in R90 (the symbol pair facing one vertical     1.08 x 1.075 mm
+             channel, the LLR pair facing another), logic band (feeder, final
+             merge, LLR logic, ring nodes), shared macro ``u_sectab4``
+east end     mirror of the west end: ``u_tile2`` (MY), four macros, ``u_tile3``    1.61 x 1.075 mm
+             (R180)
+============ =================================================================== ===============
+
+Two macros side by side are 1.57 mm wide, which sets the end width of 1.61 mm,
+so each tile is 1.61 x 0.29 mm (0.47 mm2). Two tiles and two macro rows take
+0.96 mm of the height and leave about 56 um for each tile-to-macro channel, which
+holds the table capture registers. Each tile thus faces its own two end macros
+and the sector data hop stays short. The side merge of each end sits where the
+end meets the middle, so only one 384-bit minimum crosses into the middle from
+each side. The minima run along the channels and over the macros on Metal5 and
+TopMetal2. Which tile edge carries them, and the pin order, is chosen from a trial
+placement of both and their global-route congestion. No two tiles abut, so there
+is no plain channel between tiles (a later arrangement that puts tiles side by
+side keeps that channel at 40 um or less). If the top cannot reach 46%, the
+reached figure and its cause are listed as a miss.
+
+Power and clock distribution
+----------------------------
+
+The static IR-drop limit of 3% per rail is shared out, 1.5% inside the tile
+(measured from its own pins) and 1.5% in the top. Tiles route on Metal1 to Metal5
+with Metal1 rails, Metal4 and Metal5 straps and supply pins on Metal5. The top uses
+Metal1 to TopMetal2 with a TopMetal1 and TopMetal2 mesh over the die, Metal5
+straps over each R0 or MX macro crossing its vertical Metal4 supply pins, and
+TopMetal1 dropping onto the tiles' Metal5 pins. A macro in R90 has its Metal4
+supply pins running east to west, parallel to Metal5, so it gets its own macro
+grid that joins vertical TopMetal1 straps to its pins through stacked vias.
+Current densities stay within the technology LEF's DC limits.
+
+The ``clk`` tree is rooted at the middle of the north edge with a trunk running east
+and west. The top balances each tile's clock pin against the tile's own insertion
+delay, and flat timing across the levels is checked by a project script. About
+0.5% spare cells are placed after global placement at both levels. Fill excludes
+decap cells, which break Metal1 rules in this kit.
+
+Test
+----
+
+Both levels have full scan. Chains never mix clock domains, so no lockup latch is
+needed, and they are balanced below about 1,000 flops. Every clock gate's test
+enable is ``scan_en``. The scan ports exist in the RTL with outputs tied low, and
+the flow stitches the chains (four per tile, eight at the top).
+
+Our flop estimate is about 2,400 per tile (mostly the minima stages) and about
+5,000 in the top, of which about 400 are in the ring domain. Four tile chains of
+about 600 flops meet the target. At the top, though, the tiles' and the top's
+flops together (about 14,600) average about 1,800 flops on eight chains, so the
+1,000-flop target needs about 16 top-level chains. The top's scan width is
+therefore settled from the synthesized flop count at RTL freeze.
