@@ -1,0 +1,186 @@
+# Synthesis, layout and equivalence rules, included by the main Makefile.
+# Each tool runs on THREADS threads.
+
+THREADS ?= 4
+FLOW_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+# kit
+KIT_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+STD_SLOW_LIB := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TECH_LEF := $(KIT_DIR)/lef/sg13g2_tech.lef
+STD_LEF := $(KIT_DIR)/lef/sg13g2_stdcell.lef
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAMES := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_SLOW_LIBS := $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib)
+SRAM_LEFS := $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef)
+
+# Scan flops are left to the layout, which swaps them in after the floorplan.
+SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
+
+# synthesis: $(call synthesize,top,folder,sources,sdc,include folders,black boxes,more libraries,more LEFs)
+define synthesize
+	mkdir -p $(2)
+	SYNTH_TOP=$(1) SYNTH_DIR=$(2) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	SYNTH_INCLUDES="$(5)" SYNTH_BLACKBOXES="$(6)" SYNTH_LIBS="$(STD_SLOW_LIB) $(7)" \
+	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(STD_LEF) $(8)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1 \
+		|| { tail -n 30 $(2)/synth.log; false; }
+	grep -E '^(cells|registers|area|worst slack)' $(2)/results.txt
+endef
+
+# ---------------------------------------------------------------- tile
+
+TILE_RTL := $(sort $(wildcard rtl/tile/*.v)) rtl/lib/sdm_clock_gate.v rtl/lib/sdm_reset_sync.v
+TILE_SDC := flow/constraints/sdm_tile.sdc
+TILE_CONFIG := flow/sdm_tile/config.mk
+TILE_BUILD := build/sdm_tile
+TILE_NETLIST := $(TILE_BUILD)/synth/sdm_tile.v
+
+$(TILE_NETLIST): $(TILE_RTL) rtl/sdm_params.vh $(TILE_SDC) tools/synth.tcl
+	$(call synthesize,sdm_tile,$(TILE_BUILD)/synth,$(TILE_RTL),$(TILE_SDC),rtl)
+
+.PHONY: synth-tile
+synth-tile: $(TILE_NETLIST)
+
+# Sizing trial: the tile for 3, 4 and 5 candidates, each from a copy of the header in the build folder.
+TILE_CANDS := 3 4 5
+
+.PHONY: synth-tile-cands
+synth-tile-cands: $(TILE_RTL) rtl/sdm_params.vh $(TILE_SDC) tools/synth.tcl
+	@for cands in $(TILE_CANDS); do \
+		folder=$(TILE_BUILD)/cands/$$cands; \
+		mkdir -p $$folder/include; \
+		sed 's/define SDM_CANDS .*/define SDM_CANDS '$$cands'/' rtl/sdm_params.vh > $$folder/include/sdm_params.vh; \
+		$(FLOW_MAKE) tile-cands-run CANDS_FOLDER=$$folder || exit 1; \
+	done
+	@printf 'CANDS  cells  registers  area_um2\n'
+	@for cands in $(TILE_CANDS); do \
+		awk -v cands=$$cands '/^cells/ {c=$$2} /^registers/ {r=$$2} /^area/ {a=$$2} END {printf "%5s  %5s  %9s  %8s\n", cands, c, r, a}' \
+			$(TILE_BUILD)/cands/$$cands/results.txt; \
+	done
+
+.PHONY: tile-cands-run
+tile-cands-run:
+	$(call synthesize,sdm_tile,$(CANDS_FOLDER),$(TILE_RTL),$(TILE_SDC),$(CANDS_FOLDER)/include rtl)
+
+# Layout through OpenROAD-flow-scripts. Synthesis is never run there: the netlist and constraints are
+# copied in, and make is told (-o) not to rebuild them. A stage whose own scripts or settings changed
+# is deleted first, so that the flow restarts from it.
+TILE_WORK := $(TILE_BUILD)/orfs
+TILE_RESULTS := $(TILE_WORK)/results/ihp-sg13g2/sdm_tile/base
+TILE_REPORTS := $(TILE_WORK)/reports/ihp-sg13g2/sdm_tile/base
+TILE_LOGS := $(TILE_WORK)/logs/ihp-sg13g2/sdm_tile/base
+TILE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
+	WORK_HOME=$(TILE_WORK) FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+	SYNTH_NETLIST_FILES=$(TILE_NETLIST) \
+	-o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
+
+$(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TILE_RESULTS)/1_2_yosys.sdc: $(TILE_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+
+TILE_STAGES := 1_synth 2_1_floorplan 2_4_floorplan_pdn 3_3_place_gp 4_1_cts
+TILE_STAGE_INPUTS_1_synth := $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc
+TILE_STAGE_INPUTS_2_1_floorplan := $(TILE_CONFIG) flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl \
+	flow/scripts/sdm_tile_pins.tcl flow/scripts/scan_swap.tcl flow/scripts/tapless.tcl
+TILE_STAGE_INPUTS_2_4_floorplan_pdn := flow/scripts/sdm_tile_pdn.tcl
+TILE_STAGE_INPUTS_3_3_place_gp := flow/scripts/sdm_tile_post_place.tcl flow/scripts/scan_stitch.tcl \
+	flow/scripts/spare_cells.tcl
+TILE_STAGE_INPUTS_4_1_cts := flow/scripts/post_cts.tcl
+
+$(foreach stage,$(TILE_STAGES),$(eval $(TILE_RESULTS)/$(stage).odb: $(TILE_STAGE_INPUTS_$(stage)) ; rm -f $$@))
+
+.PHONY: tile-stale
+tile-stale: $(foreach stage,$(TILE_STAGES),$(TILE_RESULTS)/$(stage).odb)
+
+# Through global placement: floorplan, PDN, scan swap, placement, scan stitch, spares, detailed placement.
+.PHONY: place-tile
+place-tile: tile-stale
+	$(TILE_ORFS) place
+	$(FLOW_MAKE) $(TILE_BUILD)/sdm_tile.place.def
+
+.PHONY: route-tile
+route-tile: tile-stale
+	$(TILE_ORFS) route
+
+# The placed layout as DEF and netlists, for the open tools, sign-off and the equivalence check.
+$(TILE_BUILD)/sdm_tile.place.def: $(TILE_RESULTS)/3_place.odb flow/scripts/export_layout.tcl
+	LAYOUT_DB=$< LAYOUT_DEF=$@ LAYOUT_NETLIST=$(TILE_BUILD)/sdm_tile.place.v \
+	LAYOUT_EQ_NETLIST=$(TILE_BUILD)/sdm_tile.place.noscan.v LAYOUT_REMOVE_PORTS=scan_out \
+	$(LAYPNR) -no_splash -threads $(THREADS) -exit flow/scripts/export_layout.tcl > $(TILE_BUILD)/export.log 2>&1 \
+		|| { tail -n 20 $(TILE_BUILD)/export.log; false; }
+
+# placed layout checks and a picture, in the open tools
+.PHONY: check-tile
+check-tile: $(TILE_BUILD)/sdm_tile.place.def
+	LAYOUT_DEF=$< LAYOUT_SDC=$(TILE_SDC) LAYOUT_LEFS="$(TECH_LEF) $(STD_LEF)" LAYOUT_LIBS="$(STD_SLOW_LIB)" \
+	$(OPENROAD) -no_splash -threads $(THREADS) -exit flow/scripts/check_layout.tcl > $(TILE_BUILD)/check.log 2>&1; \
+		status=$$?; grep '^check_layout' $(TILE_BUILD)/check.log; \
+		test $$status -eq 0 && grep -q '^check_layout: clean' $(TILE_BUILD)/check.log
+
+.PHONY: image-tile
+image-tile: $(TILE_BUILD)/sdm_tile.place.def
+	LAYOUT_DEF=$< LAYOUT_LEFS="$(TECH_LEF) $(STD_LEF)" LAYOUT_IMAGE=$(TILE_BUILD)/sdm_tile.place.png \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/scripts/save_layout_image.tcl > $(TILE_BUILD)/image.log 2>&1 \
+		|| { tail -n 20 $(TILE_BUILD)/image.log; false; }
+
+# Equivalence of the placed netlist with the RTL, scan_en held at 0 and scan_out taken off both sides.
+# The checker refuses links and inputs in its own folder, so it runs in the real build folder with its
+# inputs one folder below.
+TILE_EQ := $(TILE_BUILD)/eqcheck
+
+.PHONY: eqcheck-tile
+eqcheck-tile: $(TILE_BUILD)/sdm_tile.place.def
+	rm -rf $(TILE_EQ)
+	mkdir -p $(TILE_EQ)/in
+	$(GATESYN) ref --top sdm_tile --lib $(STD_SLOW_LIB) -I rtl --remove-port scan_out \
+		-o $(TILE_EQ)/in/reference.v $(TILE_RTL) > $(TILE_EQ)/reference.log 2>&1 \
+		|| { tail -n 20 $(TILE_EQ)/reference.log; false; }
+	cp $(TILE_BUILD)/sdm_tile.place.noscan.v $(TILE_EQ)/in/netlist.v
+	cp -r $(TILE_BUILD)/synth/stages $(TILE_EQ)/in/stages
+	sed -e 's|@TOP@|sdm_tile|g' -e 's|@LIBRARY@|$(realpath $(STD_SLOW_LIB))|g' -e 's|@THREADS@|$(THREADS)|g' \
+		tools/eqcheck_job.yaml > $(TILE_EQ)/job.yaml
+	cd $$(realpath $(TILE_EQ)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+		status=$$?; tail -n 5 run.log; echo "equivalence check exit $$status"; test $$status -eq 0
+
+# ---------------------------------------------------------------- top
+
+TOP_RTL := $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/lib/*.v)) rtl/tile/sdm_tile.v
+TOP_SDC := flow/constraints/sdm_top.func.sdc
+TOP_BUILD := build/sdm_top
+TOP_NETLIST := $(TOP_BUILD)/synth/sdm_top.v
+# The tile is a black box, timed by its abstract once the tile's layout has written one.
+TILE_ABSTRACT_LIB := $(wildcard $(TILE_RESULTS)/sdm_tile_slow.lib)
+
+$(TOP_NETLIST): $(TOP_RTL) rtl/sdm_params.vh $(TOP_SDC) tools/synth.tcl $(TILE_ABSTRACT_LIB)
+	$(call synthesize,sdm_top,$(TOP_BUILD)/synth,$(TOP_RTL),$(TOP_SDC),rtl,sdm_tile,$(SRAM_SLOW_LIBS) $(TILE_ABSTRACT_LIB),$(SRAM_LEFS))
+
+.PHONY: synth-top
+synth-top: $(TOP_NETLIST)
+
+# ---------------------------------------------------------------- CI and early sign-off
+
+.PHONY: ci-flow
+ci-flow: synth-tile
+	$(FLOW_MAKE) place-tile
+	$(FLOW_MAKE) check-tile
+	$(FLOW_MAKE) eqcheck-tile
+
+# Constraints and taps of each level before routing: the tile on its placed DEF, the top on its netlist.
+.PHONY: early
+early: $(TILE_BUILD)/sdm_tile.place.def $(TOP_NETLIST)
+	$(SIGNOFF) run signoff/sdm_tile.toml --early $(TILE_BUILD)/sdm_tile.place.def
+	$(SIGNOFF) run signoff/sdm_top.toml --early $(TOP_NETLIST)
