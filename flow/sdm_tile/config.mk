@@ -1,0 +1,50 @@
+# sdm_tile layout settings for OpenROAD-flow-scripts on ihp-sg13g2
+
+export DESIGN_NAME = sdm_tile
+export DESIGN_NICKNAME = sdm_tile
+export PLATFORM = ihp-sg13g2
+
+# synthesis (the netlist comes from tools/flow.mk)
+export VERILOG_FILES = $(sort $(wildcard rtl/tile/*.v)) rtl/lib/sdm_clock_gate.v rtl/lib/sdm_reset_sync.v
+export VERILOG_INCLUDE_DIRS = rtl
+export SDC_FILE = flow/constraints/sdm_tile.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# floorplan
+# The tile takes a 1.61 mm x 0.29 mm slot of the top, so the core keeps that aspect ratio.
+export CORE_UTILIZATION = 58
+export CORE_ASPECT_RATIO = 0.18
+export CORE_MARGIN = 4
+export MAKE_TRACKS = flow/scripts/make_tracks.tcl
+export FASTROUTE_TCL = flow/scripts/fastroute.tcl
+export IO_CONSTRAINTS = flow/scripts/sdm_tile_pins.tcl
+export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
+export TAPCELL_TCL = flow/scripts/tapless.tcl
+export PDN_TCL = flow/scripts/sdm_tile_pdn.tcl
+
+# placement
+export GPL_TIMING_DRIVEN = 1
+export PLACE_DENSITY_LB_ADDON = 0.10
+export POST_GLOBAL_PLACE_TCL = flow/scripts/sdm_tile_post_place.tcl
+export SCAN_CHAINS = 4
+export SPARE_SHARE = 0.005
+
+# clock tree
+# The kit's fanout limit of 8 holds on the clock tree too.
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# finishing
+# Decap cells break the Metal1 rules of the kit.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
