@@ -1,0 +1,102 @@
+{
+  "top": "sdm_top",
+  "files": [
+    "rtl/lib/sdm_clock_gate.v",
+    "rtl/lib/sdm_sync.v",
+    "rtl/lib/sdm_reset_sync.v",
+    "rtl/lib/sdm_sram_2p512x32.v",
+    "rtl/lib/sdm_sram_1p512x64.v",
+    "rtl/tile/sdm_onecos_rom.v",
+    "rtl/tile/sdm_candidate_scorer.v",
+    "rtl/tile/sdm_bit_minima.v",
+    "rtl/tile/sdm_tile.v",
+    "rtl/top/sdm_delay_line.v",
+    "rtl/top/sdm_symbol_store.v",
+    "rtl/top/sdm_read_scheduler.v",
+    "rtl/top/sdm_octant_fold.v",
+    "rtl/top/sdm_cordic_stage.v",
+    "rtl/top/sdm_cordic.v",
+    "rtl/top/sdm_sector_address.v",
+    "rtl/top/sdm_kappa_divide_stage.v",
+    "rtl/top/sdm_kappa.v",
+    "rtl/top/sdm_weight_sets.v",
+    "rtl/top/sdm_sector_table.v",
+    "rtl/top/sdm_min_merge.v",
+    "rtl/top/sdm_llr_format.v",
+    "rtl/top/sdm_llr_buffer.v",
+    "rtl/top/sdm_status.v",
+    "rtl/top/sdm_handshake.v",
+    "rtl/top/sdm_ring_packet_tracker.v",
+    "rtl/top/sdm_ring_control_node.v",
+    "rtl/top/sdm_ring_weight_node.v",
+    "rtl/top/sdm_ring_table_node.v",
+    "rtl/top/sdm_top.v"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sdm_top_tb",
+    "files": [
+      "tb/sdm_reference_pkg.sv",
+      "tb/sdm_top_tb.sv"
+    ],
+    "inc": [
+      "rtl"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/sdm_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "sdm_tile"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/sdm_top/config.mk",
+    "sdc": [
+      "flow/constraints/sdm_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbols_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,50 @@
+# sdm_top: the implementation's side of sign-off (paths, modes, blocks, inserted scan, crossings)
+include = "signoff/sdm_top.limits.toml"
+design = "designs/sdm_top.json"
+patience = 3
+
+[files]
+synth = "build/sdm_top/synth/sdm_top.v"
+def = "build/sdm_top/sdm_top.final.def"
+gds = "build/sdm_top/sdm_top.gds"
+
+# functional mode; scan_en and test_mode held at 0
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/sdm_top.func.sdc"]
+
+# scan shift at 20 ns on both clocks; test_mode held at 1, scan_en timed
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/sdm_top.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# the hardened tile, from its own layout
+[[macro]]
+name = "sdm_tile"
+lef = "build/sdm_tile/sdm_tile.lef"
+gds = "build/sdm_tile/sdm_tile.gds"
+lib = { slow = "build/sdm_tile/sdm_tile_slow.lib", typical = "build/sdm_tile/sdm_tile_typ.lib", fast = "build/sdm_tile/sdm_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow; the RTL declares the ports only"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode selects the raw resets while scan shifts"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each domain's reset enters its own two-stage reset synchronizer"
