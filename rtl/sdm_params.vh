@@ -11,4 +11,7 @@
 `define SDM_MIN_W 384
 `define SDM_LLR_W 60
 
+// scan chains of the top: 16 on clk, each through one tile chain, and 1 on ring_clk
+`define SDM_TOP_SCAN_CHAINS 17
+
 `endif

@@ -6,6 +6,8 @@
 // stream, last, set and fold bits travel beside the data in valid-gated delay
 // lines. The tiles take the top's synchronized reset and synchronize it again,
 // so the symbol and estimate inputs open two cycles after the top's own logic.
+`include "sdm_params.vh"
+
 module sdm_top #(
     parameter LLR_CREDITS = 32
 ) (
@@ -39,9 +41,9 @@ module sdm_top #(
     input  wire        scan_en,
     input  wire        test_mode,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [7:0]  scan_in,
+    input  wire [`SDM_TOP_SCAN_CHAINS-1:0] scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output wire [7:0]  scan_out
+    output wire [`SDM_TOP_SCAN_CHAINS-1:0] scan_out
 );
 
     // resets
@@ -650,7 +652,7 @@ module sdm_top #(
     );
 
     // scan chains are stitched after synthesis
-    assign scan_out = 8'd0;
+    assign scan_out = {`SDM_TOP_SCAN_CHAINS{1'b0}};
 
 `ifndef SYNTHESIS
     // every stage must agree with the sideband's own valid chain

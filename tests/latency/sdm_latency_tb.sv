@@ -33,7 +33,7 @@ module sdm_latency_tb;
     wire [59:0]  llr_data;
     wire         ring_out_valid;
     wire [7:0]   ring_out_data;
-    wire [7:0]   scan_out;
+    wire [16:0]  scan_out;
 
     always #(CLK_HALF) clk = ~clk;
     always #(RING_HALF) ring_clk = ~ring_clk;
@@ -63,7 +63,7 @@ module sdm_latency_tb;
         .ring_out_data (ring_out_data),
         .scan_en       (1'b0),
         .test_mode     (1'b0),
-        .scan_in       (8'd0),
+        .scan_in       (17'd0),
         .scan_out      (scan_out)
     );
 

@@ -27,7 +27,7 @@ module sdm_xcheck_tb;
     logic [7:0]  ring_in_data = '0;
     logic        scan_en = 1'b0;
     logic        test_mode = 1'b0;
-    logic [7:0]  scan_in = '0;
+    logic [16:0] scan_in = '0;
 
     wire         llr_valid;
     wire         llr_stream;
@@ -35,7 +35,7 @@ module sdm_xcheck_tb;
     wire [59:0]  llr_data;
     wire         ring_out_valid;
     wire [7:0]   ring_out_data;
-    wire [7:0]   scan_out;
+    wire [16:0]  scan_out;
 
     always #(CLK_HALF) clk = ~clk;
     always #(RING_HALF) ring_clk = ~ring_clk;
