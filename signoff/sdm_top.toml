@@ -18,6 +18,24 @@ sdc = ["flow/constraints/sdm_top.func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/sdm_top.shift.sdc"]
 
+# reset inputs: asynchronous, each into its own synchronizer; the limits give them no driver
+[[timing.port]]
+name = ["rst_n", "ring_rst_n"]
+driver = "sg13g2_buf_2"
+
+# functional ports in shift mode: held by the tester, timed at the shift period like the scan ports
+[[timing.port]]
+name = ["sym_*", "est_*", "llr_credit", "ring_in_*"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = ["llr_valid", "llr_stream", "llr_last", "llr_data*", "ring_out_*"]
+modes = ["shift"]
+output_ns = [0.0, 8.0]
+load_ff = 15
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 

@@ -1,0 +1,64 @@
+# sdm_top flow settings
+
+SDM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SDM_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export DESIGN_NAME = sdm_top
+export DESIGN_NICKNAME = sdm_top
+export PLATFORM = ihp-sg13g2
+
+# design
+export SDC_FILE = $(SDM_ROOT)/flow/constraints/sdm_top.func.sdc
+
+# hardened tile and SRAM views
+SDM_TILE_LEF ?= $(SDM_ROOT)/build/sdm_tile/sdm_tile.lef
+SDM_TILE_SLOW_LIB ?=
+SDM_TILE_FAST_LIB ?=
+SDM_TILE_TYP_LIB ?=
+SDM_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach m,$(SDM_MACROS),$(SDM_SRAM)/lef/$(m).lef) $(SDM_TILE_LEF)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SDM_MACROS),$(SDM_SRAM)/lib/$(m)_slow_1p08V_125C.lib) $(SDM_TILE_SLOW_LIB)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SDM_MACROS),$(SDM_SRAM)/lib/$(m)_fast_1p32V_m55C.lib) $(SDM_TILE_FAST_LIB)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SDM_MACROS),$(SDM_SRAM)/lib/$(m)_typ_1p20V_25C.lib) $(SDM_TILE_TYP_LIB)
+export CORNERS = slow fast
+
+# Outline, 4:1. The height is the west end stacked north to south: tile
+# (281.36), channel, two SRAM rows back to back (2 x 191.34, about 10 apart),
+# channel, tile. The channels take the rest of the core height, and the
+# macro placement derives them from it. Each end is 1588.96 um wide, the two
+# SRAMs of a row (2 x 784.48) and 20 um between them, which is wider than the
+# tile (1526.655).
+#
+# The outline is sized for the top's own cells at 46 % of the rows left by
+# the tiles, the SRAMs and their 10 um halos. The placed top holds
+# 0.65 mm2 of cells (0.57 mm2 from synthesis plus one tie cell for each
+# register without a reset), so it needs about 1.42 mm2 of free rows. Each
+# micron of height adds about 9,500 um2 of rows (the die width through the
+# channels, and four times the height through the middle). That takes
+# channels of 98 um: 2 x (281.36 + 98 + 191.34) + 10 = 1151.4 um, rounded up
+# to 305 rows of 3.78 um (1152.9), plus about 15 um at each die edge for the
+# pins. The die is then 1183.14 um high and 4 x 1183.14 = 4732.56 um wide,
+# and the core 9795 sites of 0.48 um (4701.6) wide. That leaves 1523.68 um
+# between the ends for the four rotated two-port buffers (4 x 219.77 plus two
+# 60 um channels), the shared sector macro and the logic band. Core corners
+# sit on the site and row grid.
+export DIE_AREA = 0 0 4732.56 1183.14
+export CORE_AREA = 15.36 15.12 4716.96 1168.02
+
+# floorplan
+export MACRO_PLACEMENT_TCL = $(SDM_ROOT)/flow/sdm_top/macro_place.tcl
+# Halos are cut into the rows instead, so the channels keep their rows.
+export MACRO_PLACE_HALO = 0 0
+export TAPCELL_TCL = $(SDM_ROOT)/flow/sdm_top/rows.tcl
+export PDN_TCL = $(SDM_ROOT)/flow/sdm_top/pdn.tcl
+export POST_PDN_TCL = $(SDM_ROOT)/flow/sdm_top/pdn_check.tcl
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(SDM_ROOT)/flow/sdm_top/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(SDM_ROOT)/flow/sdm_top/global_place_report.tcl
+export PLACE_DENSITY = 0.60
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal2
