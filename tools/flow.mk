@@ -8,6 +8,8 @@ PDK_ROOT ?= /opt/pdk
 
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
+# the place-and-route command under a neutral name, for the make fragments outside tools/
+ROUTER := $(LAYPNR)
 EQCHECK ?= eqcheck
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
@@ -84,22 +86,48 @@ TILE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
 	SYNTH_NETLIST_FILES=$(TILE_NETLIST) \
 	-o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
 
+# A netlist or SDC that synthesis wrote again unchanged keeps its date here, so the layout does not restart.
 $(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST)
 	mkdir -p $(@D)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
 $(TILE_RESULTS)/1_2_yosys.sdc: $(TILE_SDC)
 	mkdir -p $(@D)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
-TILE_STAGES := 1_synth 2_1_floorplan 2_4_floorplan_pdn 3_3_place_gp 4_1_cts
+TILE_STAGES := 1_synth 2_1_floorplan 2_4_floorplan_pdn 3_3_place_gp 4_1_cts 5_1_grt 5_2_route 5_3_fillcell
 TILE_STAGE_INPUTS_1_synth := $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc
-TILE_STAGE_INPUTS_2_1_floorplan := $(TILE_CONFIG) flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl \
+TILE_STAGE_INPUTS_2_1_floorplan := flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl \
 	flow/scripts/sdm_tile_pins.tcl flow/scripts/scan_swap.tcl flow/scripts/tapless.tcl
 TILE_STAGE_INPUTS_2_4_floorplan_pdn := flow/scripts/sdm_tile_pdn.tcl
 TILE_STAGE_INPUTS_3_3_place_gp := flow/scripts/sdm_tile_post_place.tcl flow/scripts/scan_stitch.tcl \
 	flow/scripts/spare_cells.tcl
 TILE_STAGE_INPUTS_4_1_cts := flow/scripts/post_cts.tcl
+
+# The settings of each stage from placement on, by name; every other setting belongs to the floorplan.
+# A stage restarts only when one of its own lines in the configuration changed.
+TILE_SETTINGS_3_3_place_gp := GPL_TIMING_DRIVEN PLACE_DENSITY_LB_ADDON POST_GLOBAL_PLACE_TCL SCAN_CHAINS SPARE_SHARE
+TILE_SETTINGS_4_1_cts := CTS_CLUSTER_SIZE SKIP_CTS_REPAIR_TIMING POST_CTS_TCL HOLD_SLACK_MARGIN
+TILE_SETTINGS_5_1_grt := MAX_REPAIR_ANTENNAS_ITER_GRT
+TILE_SETTINGS_5_2_route := MAX_REPAIR_ANTENNAS_ITER_DRT
+TILE_SETTINGS_5_3_fillcell := FILL_CELLS
+TILE_LATER_SETTINGS := $(foreach stage,3_3_place_gp 4_1_cts 5_1_grt 5_2_route 5_3_fillcell,$(TILE_SETTINGS_$(stage)))
+TILE_SETTINGS_PATTERN_2_1_floorplan := -v -E '^export ($(subst $(eval) ,|,$(strip $(TILE_LATER_SETTINGS)))) '
+$(foreach stage,3_3_place_gp 4_1_cts 5_1_grt 5_2_route 5_3_fillcell,\
+	$(eval TILE_SETTINGS_PATTERN_$(stage) := -E '^export ($(subst $(eval) ,|,$(strip $(TILE_SETTINGS_$(stage))))) '))
+
+# A stage's settings file is written again only when its lines differ, so its date tells when they changed.
+TILE_SETTINGS := $(TILE_BUILD)/settings
+$(foreach stage,2_1_floorplan 3_3_place_gp 4_1_cts 5_1_grt 5_2_route 5_3_fillcell,\
+	$(eval TILE_STAGE_INPUTS_$(stage) += $(TILE_SETTINGS)/$(stage).mk))
+
+$(TILE_SETTINGS)/%.mk: FORCE
+	@mkdir -p $(@D)
+	@grep $(TILE_SETTINGS_PATTERN_$*) $(TILE_CONFIG) | grep -v '^#' > $@.new || true
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "settings of $* changed"; fi
+
+.PHONY: FORCE
+FORCE:
 
 $(foreach stage,$(TILE_STAGES),$(eval $(TILE_RESULTS)/$(stage).odb: $(TILE_STAGE_INPUTS_$(stage)) ; rm -f $$@))
 
@@ -112,9 +140,57 @@ place-tile: tile-stale
 	$(TILE_ORFS) place
 	$(FLOW_MAKE) $(TILE_BUILD)/sdm_tile.place.def
 
+# Clock tree, global routing with antenna repair, detailed routing and fill cells.
 .PHONY: route-tile
 route-tile: tile-stale
 	$(TILE_ORFS) route
+
+# Final database, DEF and GDS; sign-off reads the DEF and the GDS from the build folder.
+TILE_FINAL_DEF := $(TILE_BUILD)/sdm_tile.final.def
+TILE_GDS := $(TILE_BUILD)/sdm_tile.gds
+
+.PHONY: final-tile gds-tile
+final-tile: tile-stale
+	$(TILE_ORFS) $(TILE_LOGS)/6_report.log
+	$(FLOW_MAKE) $(TILE_FINAL_DEF) $(TILE_GDS)
+
+gds-tile: final-tile
+
+$(TILE_FINAL_DEF): $(TILE_RESULTS)/6_final.def
+	cmp -s $< $@ || cp $< $@
+
+# The flow merges the GDS on every call, so it is merged and copied only when the DEF changed.
+$(TILE_GDS): $(TILE_FINAL_DEF)
+	$(TILE_ORFS) gds
+	cp $(TILE_RESULTS)/6_final.gds $@
+
+# Hand-off views for the top: the abstract, and a timing model for each corner, each corner in a
+# session of its own.
+TILE_CORNERS := slow typ fast
+TILE_CORNER_LIB_slow := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TILE_CORNER_LIB_typ := $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+TILE_CORNER_LIB_fast := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+TILE_LEF := $(TILE_BUILD)/sdm_tile.lef
+TILE_LIBS := $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/sdm_tile_$(corner).lib)
+TILE_VIEWS := $(TILE_BUILD)/views
+
+.PHONY: views-tile
+views-tile: final-tile
+	$(FLOW_MAKE) $(TILE_LEF) $(TILE_LIBS)
+	grep -H . $(TILE_VIEWS)/*.slack.txt
+
+$(TILE_BUILD)/sdm_tile_%.lib: $(TILE_FINAL_DEF) flow/scripts/write_views.tcl $(TILE_SDC)
+	mkdir -p $(TILE_VIEWS)
+	VIEW_CORNER=$* VIEW_WORK=$(TILE_VIEWS) VIEW_LIBS=$(TILE_CORNER_LIB_$*) VIEW_DB=$(TILE_RESULTS)/6_final.odb \
+	VIEW_TECH_LEF=$(TECH_LEF) VIEW_RULES=$(KIT_DIR)/rcx_patterns.rules VIEW_SDC=$(TILE_SDC) VIEW_LIB=$@ \
+	$(LAYPNR) -no_splash -threads $(THREADS) -exit flow/scripts/write_views.tcl > $(TILE_VIEWS)/$*.log 2>&1 \
+		|| { tail -n 20 $(TILE_VIEWS)/$*.log; false; }
+
+$(TILE_LEF): $(TILE_FINAL_DEF) flow/scripts/write_abstract.tcl
+	mkdir -p $(TILE_VIEWS)
+	VIEW_DB=$(TILE_RESULTS)/6_final.odb VIEW_LEF=$@ \
+	$(LAYPNR) -no_splash -threads $(THREADS) -exit flow/scripts/write_abstract.tcl > $(TILE_VIEWS)/abstract.log 2>&1 \
+		|| { tail -n 20 $(TILE_VIEWS)/abstract.log; false; }
 
 # The placed layout as DEF and netlists, for the open tools, sign-off and the equivalence check.
 $(TILE_BUILD)/sdm_tile.place.def: $(TILE_RESULTS)/3_place.odb flow/scripts/export_layout.tcl
@@ -163,7 +239,7 @@ TOP_SDC := flow/constraints/sdm_top.func.sdc
 TOP_BUILD := build/sdm_top
 TOP_NETLIST := $(TOP_BUILD)/synth/sdm_top.v
 # The tile is a black box, timed by its abstract once the tile's layout has written one.
-TILE_ABSTRACT_LIB := $(wildcard $(TILE_RESULTS)/sdm_tile_slow.lib)
+TILE_ABSTRACT_LIB := $(wildcard $(TILE_BUILD)/sdm_tile_slow.lib)
 
 $(TOP_NETLIST): $(TOP_RTL) rtl/sdm_params.vh $(TOP_SDC) tools/synth.tcl $(TILE_ABSTRACT_LIB)
 	$(call synthesize,sdm_top,$(TOP_BUILD)/synth,$(TOP_RTL),$(TOP_SDC),rtl,sdm_tile,$(SRAM_SLOW_LIBS) $(TILE_ABSTRACT_LIB),$(SRAM_LEFS))
