@@ -107,9 +107,17 @@ for {set k 0} {$k < $chain_count} {incr k} {
         $input disconnect
         $input connect $source
     } else {
+        # Port buffering skips tied outputs, so the port gets its buffer here, at the pin.
         set tied [$port getNet]
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "scan_out_buffer_$k"]
+        set pin_box [$port getBBox]
+        $buffer setLocation [expr {max([$pin_box xMin], [[$block getCoreArea] xMin])}] [$pin_box yMin]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $source
+        set port_net [odb::dbNet_create $block "scan_out_buffer_${k}_X"]
         $port disconnect
-        $port connect $source
+        $port connect $port_net
+        [$buffer findITerm X] connect $port_net
     }
     set tie [driver_of $tied]
     if {$tie eq "NULL" || ![is_tie $tie]} {

@@ -39,11 +39,15 @@ export SPARE_SHARE = 0.005
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# Hold is repaired to 0.1 ns at the fast corner, because sign-off extracts the routed tile with 12% less
+# capacitance there and the top adds its own skew to the tile's port paths.
+export HOLD_SLACK_MARGIN = 0.1
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # finishing
 # Decap cells break the Metal1 rules of the kit.
