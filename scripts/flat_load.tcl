@@ -1,0 +1,88 @@
+# Loads sdm_top flat in the timer: tile netlists and parasitics under each tile instance, at one corner
+
+proc fail {reason} {
+    if {![info exists ::check]} {
+        set ::check flat_timing
+    }
+    puts "$::check: $reason"
+    exit 1
+}
+
+proc setting {name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    if {$default eq ""} {
+        fail "$name is not set"
+    }
+    return $default
+}
+
+proc existing {path what} {
+    if {![file isfile $path]} {
+        fail "$what not found: $path"
+    }
+    return $path
+}
+
+set corner [setting FLAT_CORNER]
+set top_run [setting FLAT_TOP build/signoff/sdm_top]
+set tile_run [setting FLAT_TILE build/signoff/sdm_tile]
+set tiles [setting FLAT_TILES "u_tile0 u_tile1 u_tile2 u_tile3"]
+set sdc [setting FLAT_SDC flow/constraints/sdm_top.func.sdc]
+
+# Libraries of the corner. The SRAM views are named by their own temperature (fast is -55 C beside the
+# cells' -40 C), so they are found by the corner's first word.
+set role [lindex [split $corner _] 0]
+set libs [list [existing [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib "cell library"]]
+foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+    set found [glob -nocomplain [setting PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_${role}_*.lib]
+    if {[llength $found] != 1} {
+        fail "expected one $role library of $macro, found [llength $found]"
+    }
+    lappend libs [lindex $found 0]
+}
+foreach lib $libs {
+    read_liberty $lib
+}
+
+# netlists: the tile's module replaces the top's view of it as a macro
+read_verilog [existing $tile_run/layout/final.v "tile netlist"]
+read_verilog [existing $top_run/layout/final.v "top netlist"]
+link_design sdm_top
+foreach tile $tiles {
+    if {[get_cells -quiet $tile] eq ""} {
+        fail "no instance $tile in the top netlist"
+    }
+}
+
+# constraints, then parasitics (a load set after the SPEF is timed wrongly until it is read again)
+set ::clock_tree_built 1
+read_sdc [existing $sdc "SDC"]
+set_propagated_clock [all_clocks]
+read_spef [existing $top_run/parasitics/$corner.spef "top SPEF"]
+set tile_spef [existing $tile_run/parasitics/$corner.spef "tile SPEF"]
+foreach tile $tiles {
+    read_spef -path $tile $tile_spef
+}
+
+# Every loaded net must carry parasitics, or a tile SPEF that missed its instance would pass unseen.
+# Spare cells' open outputs are listed as unannotated too, so drivers without a net are left out.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+    fail "unreadable parasitic annotation report"
+}
+set unannotated {}
+foreach line [split [lindex [regexp -inline {unannotated drivers\.\n(.*?)Found} $annotation] 1] "\n"] {
+    set name [string trim $line]
+    if {$name eq ""} {
+        continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [$pin net] ne "NULL"} {
+        lappend unannotated $name
+    }
+}
+if {[llength $unannotated]} {
+    fail "[llength $unannotated] loaded nets have no parasitics, for example [lindex $unannotated 0]"
+}
