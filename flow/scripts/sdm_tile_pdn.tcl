@@ -8,7 +8,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name tile -voltage_domains CORE -pins Metal5
 
 add_pdn_stripe -grid tile -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid tile -layer Metal4 -width 1.6 -pitch 40.0 -offset 10.0 -spacing 2.0
+# Straps at 20 um halve the current that each Metal1 rail carries to them; at 40 um the rails
+# reached their DC limit. Half the width keeps the Metal4 tracks that the grid takes.
+add_pdn_stripe -grid tile -layer Metal4 -width 0.8 -pitch 20.0 -offset 5.0 -spacing 2.0
 add_pdn_stripe -grid tile -layer Metal5 -width 2.2 -pitch 30.0 -offset 8.0 -spacing 2.0
 
 add_pdn_connect -grid tile -layers {Metal1 Metal4}
