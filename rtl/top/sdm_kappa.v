@@ -1,8 +1,9 @@
 // Angular concentration of a symbol: kappa = 4 r2 / D with r2 = I^2 + Q^2
-// and D = (2 r2 pv >> 20) + nv. The first stage squares, the second forms D
-// in a single multiply-add, and five stages of restoring division give the
-// 16 quotient bits (4, 3, 3, 3, 3). A quotient of 65536 or more, or D = 0,
-// gives 65535; r2 = 0 gives 0.
+// and D = (2 r2 pv >> 20) + nv. The first stage squares, the second
+// multiplies r2 by each byte of pv, and five stages of restoring division
+// give the 16 quotient bits (2, 4, 4, 3, 3), the first of them after adding
+// the two products into D. A quotient of 65536 or more, or D = 0, gives
+// 65535; r2 = 0 gives 0.
 module sdm_kappa (
     input  wire        clk,
     input  wire        rst_n,
@@ -54,19 +55,24 @@ module sdm_kappa (
         noise_var_1 <= in_noise_var;
     end
 
-    // divisor
-    // nv is added at bit 19 ahead of the shift, which lets the add merge into
-    // the multiplier tree. The floor is the same because nv << 19 has no low bits.
+    // divisor products
+    // D is r2 pv >> 19 plus nv. With pv split into bytes, that is the high
+    // product plus the low product >> 8, all >> 11, and the floor is the same
+    // because the low byte of the low product cannot carry past bit 11 of the
+    // sum. nv goes into the high product at bit 11.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [39:0] divisor_sum;
+    wire [31:0] low_product;
     /* verilator lint_on UNUSEDSIGNAL */
+    wire [31:0] high_product;
 
     reg         valid_2;
-    reg  [20:0] divisor_2;
+    reg  [22:0] low_product_2;
+    reg  [31:0] high_product_2;
     reg  [23:0] magnitude_2;
     reg         zero_2;
 
-    assign divisor_sum = magnitude_1 * phase_var_1 + {5'd0, noise_var_1, 19'd0};
+    assign low_product = magnitude_1 * {8'd0, phase_var_1[7:0]};
+    assign high_product = magnitude_1 * {8'd0, phase_var_1[15:8]} + {5'd0, noise_var_1, 11'd0};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -84,10 +90,20 @@ module sdm_kappa (
     );
 
     always @(posedge gated_clk_2) begin
-        divisor_2 <= divisor_sum[39:19];
+        low_product_2 <= low_product[30:8];
+        high_product_2 <= high_product;
         magnitude_2 <= magnitude_1;
         zero_2 <= magnitude_1 == 24'd0;
     end
+
+    // divisor
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [31:0] divisor_sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [20:0] divisor_2;
+
+    assign divisor_sum = high_product_2 + {9'd0, low_product_2};
+    assign divisor_2 = divisor_sum[31:11];
 
     // overflow when the quotient needs more than 16 bits, or D = 0
     wire saturate_2;
@@ -124,7 +140,7 @@ module sdm_kappa (
     wire        saturate_6;
     wire        zero_6;
 
-    sdm_kappa_divide_stage #(.STEPS(4)) u_divide0 (
+    sdm_kappa_divide_stage #(.STEPS(2)) u_divide0 (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
@@ -144,7 +160,7 @@ module sdm_kappa (
         .out_zero     (zero_3)
     );
 
-    sdm_kappa_divide_stage #(.STEPS(3)) u_divide1 (
+    sdm_kappa_divide_stage #(.STEPS(4)) u_divide1 (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
@@ -164,7 +180,7 @@ module sdm_kappa (
         .out_zero     (zero_4)
     );
 
-    sdm_kappa_divide_stage #(.STEPS(3)) u_divide2 (
+    sdm_kappa_divide_stage #(.STEPS(4)) u_divide2 (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),

@@ -1,7 +1,8 @@
-// LLRs from the merged per-bit minima. The first stage scales the metric
-// difference of every bit, the second rounds to nearest with ties away from
-// zero, saturates to +/-15 and undoes the octant fold (swap the I and Q
-// halves, then negate the two sign bits).
+// LLRs from the merged per-bit minima. The first stage forms the metric
+// difference of every bit and its products with the low and the high byte of
+// the scale. The second stage adds the two products, rounds to nearest with
+// ties away from zero, saturates to +/-15 and undoes the octant fold (swap the
+// I and Q halves, then negate the two sign bits).
 module sdm_llr_format (
     input  wire         clk,
     input  wire         rst_n,
@@ -19,11 +20,28 @@ module sdm_llr_format (
     wire gated_clk_1;
     wire gated_clk_2;
 
-    // difference times scale
+    // difference times each scale byte
+    // The rounding offset rides in the low product: 16'h8000 for a positive
+    // difference and 16'h7fff for a negative one, so that ties go away from
+    // zero. The sign of the difference stands in for that of the product,
+    // which differs only where the scale is 0, and a zero product rounds to 0
+    // with either offset. Dropping the low byte of the low product never
+    // changes the rounded result, so only its bits 24:8 are kept.
+    wire signed [8:0] scale_low;
+    wire signed [8:0] scale_high;
+
+    assign scale_low = {1'b0, in_scale[7:0]};
+    assign scale_high = {1'b0, in_scale[15:8]};
+
     reg signed [16:0] metric_one;
     reg signed [16:0] metric_zero;
     reg signed [16:0] difference;
-    reg signed [32:0] product [0:BITS-1];
+    reg signed [24:0] offset;
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg signed [24:0] low_product;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg signed [16:0] low_upper [0:BITS-1];
+    reg signed [24:0] high_product [0:BITS-1];
     integer product_index;
 
     always @* begin
@@ -31,13 +49,17 @@ module sdm_llr_format (
             metric_one = {1'b0, in_min[(2*product_index+1)*16 +: 16]};
             metric_zero = {1'b0, in_min[(2*product_index)*16 +: 16]};
             difference = metric_one - metric_zero;
-            product[product_index] = difference * $signed({1'b0, in_scale});
+            offset = difference[16] ? 25'sh007fff : 25'sh008000;
+            low_product = difference * scale_low + offset;
+            low_upper[product_index] = low_product[24:8];
+            high_product[product_index] = difference * scale_high;
         end
     end
 
-    reg        valid_1;
-    reg [32:0] product_1 [0:BITS-1];
-    reg [2:0]  fold_1;
+    reg               valid_1;
+    reg signed [16:0] low_upper_1 [0:BITS-1];
+    reg signed [24:0] high_product_1 [0:BITS-1];
+    reg        [2:0]  fold_1;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -58,25 +80,26 @@ module sdm_llr_format (
 
     always @(posedge gated_clk_1) begin
         for (register_index = 0; register_index < BITS; register_index = register_index + 1) begin
-            product_1[register_index] <= product[register_index];
+            low_upper_1[register_index] <= low_upper[register_index];
+            high_product_1[register_index] <= high_product[register_index];
         end
         fold_1 <= in_fold;
     end
 
-    // round and saturate
-    // Ties go away from zero because a negative product gets 16'h7fff added
-    // instead of 16'h8000 before the arithmetic shift.
+    // sum, round and saturate
+    // The sum is (product + offset) >> 8 and always fits in 25 bits, so its
+    // bits 24:8 are the rounded LLR before saturation.
     /* verilator lint_off UNUSEDSIGNAL */
-    reg [32:0]        rounded;
+    reg signed [24:0] sum;
     /* verilator lint_on UNUSEDSIGNAL */
     reg signed [16:0] quotient;
-    reg [4:0]         llr [0:BITS-1];
+    reg        [4:0]  llr [0:BITS-1];
     integer round_index;
 
     always @* begin
         for (round_index = 0; round_index < BITS; round_index = round_index + 1) begin
-            rounded = product_1[round_index] + {17'd0, 16'h7fff} + {32'd0, !product_1[round_index][32]};
-            quotient = rounded[32:16];
+            sum = high_product_1[round_index] + {{8{low_upper_1[round_index][16]}}, low_upper_1[round_index]};
+            quotient = sum[24:8];
             if (quotient > 17'sd15) begin
                 llr[round_index] = 5'd15;
             end else if (quotient < -17'sd15) begin

@@ -6,7 +6,8 @@
 // token down to e6, where it takes the table cycle that slot left empty. Every
 // register that drives a macro enable, and all token state, has no asynchronous
 // reset and is cleared through sram_clear, so a clk reset never cuts into a
-// table write.
+// table write. The ring's macro, sector and write flag are copied into clk
+// registers when the access is launched, and only the copies are used after.
 module sdm_sector_table (
     input  wire         clk,
     input  wire         rst_n,
@@ -70,23 +71,48 @@ module sdm_sector_table (
         end
     end
 
+    // ring access copied at launch
+    // The ring fields come from ring_clk registers that hold still while the
+    // request is high. Loading them here under the synchronized request ends
+    // the crossing in a register, so no ring_clk path reaches the macro
+    // controls or the result multiplexer.
+    reg [8:0] ring_select;
+    reg [8:0] ring_sector;
+    reg       ring_write;
+
+    wire [8:0] select_next;
+    wire       launch_clk;
+
+    assign select_next = (table_macro < 4'd9) ? (9'd1 << table_macro) : 9'd0;
+
+    sdm_clock_gate u_launch_gate (
+        .clk        (clk),
+        .enable     (launch),
+        .test_enable(scan_en),
+        .gated_clk  (launch_clk)
+    );
+
+    always @(posedge launch_clk) begin
+        ring_select <= select_next;
+        ring_sector <= table_sector;
+        ring_write <= table_write;
+    end
+
     // e6 control register
     reg [8:0]  macro_enable;
     reg [8:0]  macro_write;
     reg [8:0]  macro_address [0:8];
     reg [63:0] macro_write_data;
 
-    wire [8:0] ring_select;
     wire [8:0] enable_next;
     wire [8:0] write_next;
     wire [8:0] address_next;
     wire       address_clk;
     wire       data_clk;
 
-    assign ring_select = (table_macro < 4'd9) ? (9'd1 << table_macro) : 9'd0;
     assign enable_next = lookup_valid ? 9'h1ff : (ring_here ? ring_select : 9'd0);
-    assign write_next = (ring_here & table_write) ? ring_select : 9'd0;
-    assign address_next = ring_here ? table_sector : lookup_sector;
+    assign write_next = (ring_here & ring_write) ? ring_select : 9'd0;
+    assign address_next = ring_here ? ring_sector : lookup_sector;
 
     always @(posedge clk) begin
         if (sram_clear) begin
@@ -115,7 +141,7 @@ module sdm_sector_table (
 
     sdm_clock_gate u_data_gate (
         .clk        (clk),
-        .enable     (ring_here & table_write),
+        .enable     (ring_here & ring_write),
         .test_enable(scan_en),
         .gated_clk  (data_clk)
     );
@@ -257,25 +283,18 @@ module sdm_sector_table (
     // ring read result
     reg  [63:0] selected_capture;
     wire        result_clk;
+    integer     source;
 
     always @* begin
-        case (table_macro)
-            4'd0: selected_capture = capture[63:0];
-            4'd1: selected_capture = capture[127:64];
-            4'd2: selected_capture = capture[191:128];
-            4'd3: selected_capture = capture[255:192];
-            4'd4: selected_capture = capture[319:256];
-            4'd5: selected_capture = capture[383:320];
-            4'd6: selected_capture = capture[447:384];
-            4'd7: selected_capture = capture[511:448];
-            4'd8: selected_capture = capture[575:512];
-            default: selected_capture = 64'd0;
-        endcase
+        selected_capture = 64'd0;
+        for (source = 0; source < 9; source = source + 1) begin
+            selected_capture = selected_capture | (capture[64*source +: 64] & {64{ring_select[source]}});
+        end
     end
 
     sdm_clock_gate u_result_gate (
         .clk        (clk),
-        .enable     (ring_e8 & ~table_write),
+        .enable     (ring_e8 & ~ring_write),
         .test_enable(scan_en),
         .gated_clk  (result_clk)
     );
@@ -292,7 +311,7 @@ module sdm_sector_table (
 
 `ifndef SYNTHESIS
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (!sram_clear) begin
             assert (!(lookup_valid && ring_here));
         end
     end
