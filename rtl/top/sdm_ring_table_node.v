@@ -88,10 +88,19 @@ module sdm_ring_table_node (
             table_sector[8] <= in_data[0];
             table_macro <= in_data[7:4];
         end
-        if (value_slot && accepted) begin
-            table_write_data[{value_index, 3'b000} +: 8] <= in_data;
-        end
     end
+
+    // One enable per data byte, so that each byte lane is a constant part of the word.
+    genvar lane;
+    generate
+        for (lane = 0; lane < 8; lane = lane + 1) begin : g_lane
+            always @(posedge ring_clk) begin
+                if (value_slot && accepted && value_index == lane) begin
+                    table_write_data[8*lane +: 8] <= in_data;
+                end
+            end
+        end
+    endgenerate
 
     wire start = last_slot && accepted;
 
