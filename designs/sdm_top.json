@@ -73,7 +73,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=vectors",
+      "+test=reset_clk",
+      "+test=reset_ring",
+      "+test=table_ring",
+      "+test=weights",
+      "+test=errors",
+      "+test=octants",
+      "+test=restart",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ],
     "timescale": "1ns/1ps"
   },

@@ -249,7 +249,7 @@ def generate():
 
     return {
         "table.hex": hex_lines(
-            "{4'b0, macro[3:0], 3'b0, sector[8:0], data[63:0]}", table_words, 20),
+            "{3'b0, macro[3:0], sector[8:0], data[63:0]}", table_words, 20),
         "weights.hex": hex_lines(
             "{llr_scale[15:0], radial_weight[15:0]}", [(LLR_SCALE << 16) | RADIAL_WEIGHT], 8),
         "symbols.hex": hex_lines(
