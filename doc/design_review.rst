@@ -5,12 +5,17 @@ The plan was reviewed before design work started by reviewers who had only the
 requirements and the plan, and every finding below came with a failing case
 worked through the plan. Rows R1 to R13 are those findings. Rows P1 to P5 are
 further cases that came up while the specification was written from the plan.
-Each fix is in the design plan or the interface specification, and the last
-column names the testbench run (``test=...``), check or record that covers it.
+Each fix is in the design plan or the interface specification. The last column
+names the testbench runs (``test=...``), checks or run records that cover it,
+with what they do for that row. Sign-off's bench check runs ``test=workload``,
+``vectors``, ``reset_clk``, ``reset_ring``, ``table_ring``, ``weights``, ``errors``,
+``octants``, ``restart`` and ``random`` with seeds 1 to 3, and each of them checks
+every LLR word against the bench's bit-exact reference. A row says so where its
+check has not run yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 38 8 31 18
+   :widths: 5 30 7 26 32
 
    * - id
      - failing case
@@ -26,27 +31,35 @@ column names the testbench run (``test=...``), check or record that covers it.
      - Counter resets to ``LLR_CREDITS`` and saturates there, with a sticky bit for
        the excess. ``rst_n`` is shared with the decoder's credit-link state. The
        credit input leaves reset with the top's own synchronizer.
-     - ``test=reset_clk`` with the decoder model reset too and the count read
-       back, ``test=errors``
+     - ``test=reset_clk`` (``rst_n`` with the decoder model reset too, a credit at E1
+       ignored and one at E2 counted into the full counter, the count read back
+       in the status word), ``test=errors`` (one credit beyond ``LLR_CREDITS``)
    * - R2
      - The decoder frees a word every cycle and keeps ``llr_credit`` high. Counting
        pulses would see one credit and the link would starve at full rate.
      - medium
      - Every cycle with ``llr_credit`` high is one credit.
-     - ``test=workload`` (credits held high, rate measured)
+     - ``test=workload`` (each credit returned in the cycle after its word, so
+       ``llr_credit`` stays high, and 2,000 cycles measured at one word a cycle,
+       which is also a sign-off goal)
    * - R3
      - A table reload from the ring under continuous input. If every access took
        a symbol slot, 512 to 4,608 lost slots would overflow the symbol buffers.
      - high
      - A ring table access uses only a slot with no issue and waits otherwise.
-     - ``test=table_ring``
+     - ``test=table_ring`` (table writes and reads from the ring at a 90% feed),
+       ``test=errors`` (a table write under a full feed stays not done until the
+       feed stops)
    * - R4
      - New weights while both streams interleave. A block that straddles the
        change takes its radial weight from one set and llr_scale from the other.
      - high
      - Two working sets, a set tag on every symbol, one set per block, and a set
        is reloaded only when unused.
-     - ``test=weights``, seed runs
+     - ``test=weights`` (commits during traffic with a backlog and credit stalls,
+       and every word of a block must match one committed set),
+       ``test=vectors`` (a commit in mid-stream, and no stream goes back to the
+       older set), ``test=random``
    * - R5
      - ``rst_n`` after a block's ``sym_last`` but before its estimate. The late
        estimate pairs with the next block, and every later block uses the
@@ -55,7 +68,9 @@ column names the testbench run (``test=...``), check or record that covers it.
      - Estimates pair only with complete blocks of the stream (a same-cycle
        ``sym_last`` counts). Others are dropped and counted. ``rst_n`` is shared with
        the tracker's sideband.
-     - ``test=restart``, ``test=errors`` (stray count)
+     - ``test=restart`` (``rst_n`` at random points of the traffic, with the tracker
+       model dropping its pending estimates), ``test=errors`` (stray estimates up
+       to a saturated count)
    * - R6
      - ``rst_n`` asserted 0.3 ns after an edge that launched a table write. An
        asynchronously cleared WEN or MEN falls inside the macro's hold window and
@@ -63,8 +78,10 @@ column names the testbench run (``test=...``), check or record that covers it.
      - medium
      - Registers driving MEN, REN and WEN have no asynchronous reset and clear
        from a reset copy that is synchronized on assertion.
-     - ``test=reset_clk`` (reset during table writes, table read back),
-       structural netlist check
+     - ``test=reset_clk`` (``rst_n`` during a table write from the ring, the word
+       read back afterwards). No netlist check looks for an asynchronous reset on
+       these registers yet. Sign-off's equivalence checks only keep each
+       register's reset as the RTL has it.
    * - R7
      - A ring read of a table word or of the status. The value is ready 3 to 8
        ring cycles after the packet has passed, and a second access meanwhile is
@@ -72,7 +89,9 @@ column names the testbench run (``test=...``), check or record that covers it.
      - medium
      - Posted accesses (start, then collect with a done bit), and a node still
        busy marks the packet busy.
-     - ``test=table_ring`` (back-to-back accesses)
+     - ``test=table_ring`` (posted reads and writes, each collected until done),
+       ``test=errors`` (a collect before done gives done = 0, and a second start
+       to the busy node is refused)
    * - R8
      - (+1500, +600) lies in the first octant, yet the first rule negated both
        sign-bit LLRs. With swap set, negating before swapping back negates the
@@ -80,23 +99,29 @@ column names the testbench run (``test=...``), check or record that covers it.
      - medium
      - Swap back first, then negate the I sign-bit LLR only if sI and the Q one
        only if sQ.
-     - ``test=octants``, ``test=vectors`` (every fold code, I = Q, I = 0, Q = 0,
-       -2048)
+     - ``test=octants`` (a point with each fold code, I = Q, points on the axes
+       and -2048, in four rounds with three weight sets), ``test=vectors`` (the
+       reference model's cases)
    * - R9
      - I = Q = 0, or both variances 0. Kappa divides by zero, and the RTL and the
        model can disagree on all twelve LLRs.
      - medium
      - Kappa is 0 when r2 = 0 and 65535 when the divisor is 0.
-     - model self-test, ``test=vectors``
+     - the reference model's self-test, ``test=octants`` (I = Q = 0, pv = nv = 0
+       and saturated estimates), ``test=vectors``
    * - R10
      - With columns of macros between the tiles and the middle, a 4:1 die is
        about 4.5 x 1.12 mm and leaves 0.93 mm2 for 0.24 mm2 of top cells, which is
        26% instead of 46%.
      - high
      - Each end is tile, four macros, tile, with each tile facing its own two
-       macros, and the buffers and shared macro sit in the middle (about 4.3 x
-       1.075 mm). The outline comes from measured areas at RTL freeze.
-     - floorplan script output, CI floorplan check (utilization per level)
+       macros, and the buffers and shared macro sit in the middle. The outline
+       is derived from measured sizes (design plan, section Floorplan) and is to
+       be frozen at RTL freeze.
+     - run T01 (tile sizing trial), run P01 (top floorplan and first global
+       placement, 46.7% with 98 um channels), the floorplan check of the placed
+       top (utilization, block places and orientations). That check is run by
+       hand and is not yet part of CI.
    * - R11
      - A two-port buffer in R90 has its Metal4 supply pins running east to west,
        parallel to Metal5, so no Metal5 strap crosses them and the grid and IR
@@ -104,27 +129,32 @@ column names the testbench run (``test=...``), check or record that covers it.
      - medium
      - R90 macros get their own grid, TopMetal1 straps joined to the pins through
        stacked vias.
-     - sign-off grid and IR at the top, CI floorplan check of macro supply pins
+     - the top's power grid script with its ``check_power_grid`` of both nets,
+       and the floorplan check's supply item (every supply pin of the 17 blocks
+       reached by a via). Sign-off's grid and ir checks have not run at the top
+       yet.
    * - R12
      - ``CANDS`` = 5 needs 12 macros, which the floorplan had no room for, and
        ``CANDS`` = 3 needs 7.
      - medium
      - ``CANDS`` is the value nearest 17,000 tile cells whose table can be placed,
        and each arrangement is checked by the outline arithmetic first.
-     - trial synthesis record in runs/
+     - run T01 (tile sizing trial, 3, 4 and 5 candidates)
    * - R13
      - SRAM input hold was taken as 0.9 ns, but data inputs need up to about
        1.05 ns at the slow corner.
      - medium
      - Figure corrected, and hold is repaired at every corner.
-     - sign-off hold slack at every corner
+     - sign-off's hold slack at every corner, +0.063 ns at the fast corner for
+       the tile (run T04). The top has not been signed off yet.
    * - P1
      - The symbol buffer fills. The plan left this undefined, and a partial or
        overwritten block would pair its estimate with the wrong symbols.
      - medium
      - The whole block is discarded with a sticky bit and recorded as a
        zero-length block, so its estimate is still consumed in order.
-     - ``test=errors``
+     - ``test=errors`` (overflow in mid-block and at ``sym_last``, status read
+       back), ``test=random`` (an overflow episode)
    * - P2
      - The SRAM enables are cleared synchronously, but the table address select,
        ring token and commit control ahead of them keep an asynchronous reset and
@@ -132,7 +162,7 @@ column names the testbench run (``test=...``), check or record that covers it.
      - medium
      - All table and weight-load control state uses the synchronously asserted
        reset copy.
-     - ``test=reset_clk``, structural netlist check
+     - ``test=reset_clk`` (as R6, with the same lack of a netlist check)
    * - P3
      - ``rst_n`` in the middle of a block. The equalizer goes on, the tail arrives
        as a block of its own, and every estimate is one block out of step from
@@ -141,18 +171,24 @@ column names the testbench run (``test=...``), check or record that covers it.
      - Restart rule: after ``rst_n`` each stream drops everything up to and
        including its first ``sym_last``, and the tracker sends estimates only for
        later blocks.
-     - ``test=restart``, ``test=reset_clk``
+     - ``test=restart`` (``rst_n`` in mid-block with ``sym_last`` on E3 and on E4, and
+       once with ``test_mode`` bypassing the synchronizers), ``test=reset_clk``,
+       ``test=random``
    * - P4
      - A released block waits behind the other stream while a commit lands. Its
        first symbols would carry the old set and the rest the new one.
      - medium
      - The set is chosen at the block's first issue and held until its last
        symbol has issued.
-     - ``test=weights``, seed runs
+     - ``test=weights`` (a commit lands while blocks wait behind a credit stall),
+       ``test=errors`` (a commit waits while an unfinished block holds its set,
+       and its collect gives done = 0)
    * - P5
      - Radial weight and scale are written by two packets. A weight switch
        between them takes a half-updated pair.
      - medium
      - Writes go to shadows, and an explicit commit copies both as one unit.
        Writes are refused while a commit is in progress.
-     - ``test=weights``
+     - ``test=weights`` (shadows written but not committed must not be used),
+       ``test=errors`` (weight writes during a commit refused as busy, shadows
+       read back), ``test=reset_ring`` (commits cut by a ring reset)

@@ -4,10 +4,11 @@ Integration notes
 ``sdm_top`` sits between the equalizer and phase tracker to the north and the LDPC
 decoder to the south. Symbols and block estimates come in on the north edge, LLR
 words and credits cross the south edge, and the register ring and the scan ports
-use the west edge. The outline is fixed at RTL freeze and does not grow after
-that. The rules below are what the surrounding design and its software must keep.
-Port timing and the ring map are in the interface specification, the reset
-sequence in the design plan (section Resets).
+use the west edge. The outline derived in the design plan (section Floorplan) is
+the one to be frozen at RTL freeze, which has not been declared yet, and it does
+not grow after that. The rules below are what the surrounding design and its
+software must keep. Port timing and the ring map are in the interface
+specification, the reset sequence in the design plan (section Resets).
 
 Resets
 ------
@@ -43,7 +44,9 @@ Symbols and estimates
 Credits
 -------
 
-The decoder's input buffer holds at least ``LLR_CREDITS`` (32) words. It drives
+The decoder's input buffer holds at least ``LLR_CREDITS`` (32) words. A project
+that changes ``LLR_CREDITS`` keeps it at 63 or less, because the credit counter
+and its field in the status word are 6 bits wide. The decoder drives
 ``llr_credit`` high for one cycle per word it frees and can hold it high in
 consecutive cycles. A credit beyond the words actually sent is dropped and sets
 the credit overflow bit. For full rate, credits must come back within the bound
@@ -66,6 +69,12 @@ done can take as long as the longest block in flight.
 A table sector must only be rewritten while no traffic uses it, because its nine
 macro words are written one ring access at a time.
 
+A ring table access, read or write, waits for a cycle in which the scheduler
+issues nothing. Under an uninterrupted full feed a symbol issues in every cycle,
+so the access does not complete before the feed pauses. This is the rule that
+protects the symbol rate, and software places table loads and checks in gaps of
+the traffic.
+
 Ring
 ----
 
@@ -79,9 +88,10 @@ Scan
 
 In functional operation ``scan_en`` and ``test_mode`` are held at 0. For scan,
 ``test_mode`` is 1, which bypasses the reset synchronizers, and both clocks shift at
-20 ns. ``scan_en`` is also the test enable of every clock gate. The chains run
+20 ns. ``scan_en`` is also the test enable of every clock gate. The 17 chains run
 from ``scan_in`` to ``scan_out`` on the west edge and never mix the two clock
-domains.
+domains. Chains 0 to 15 shift on ``clk`` and pass through the tiles, and chain 16
+shifts on ``ring_clk``. Their lengths are in the design plan (section Test).
 
 Hand-off views
 --------------

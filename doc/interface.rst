@@ -21,10 +21,12 @@ est_valid           in   1     north  a block estimate this cycle
 est_stream          in   1     north  its stream
 est_phase_var       in   16    north  pv, 2^-20 rad^2
 est_noise_var       in   16    north  nv, LSB^2
-llr_valid           out  1     south  a word this cycle, registered
-llr_stream          out  1     south  registered
-llr_last            out  1     south  word of a block's last symbol, registered
-llr_data            out  60    south  LLR of bit b in [5b+4:5b], registered
+llr_valid           out  1     south  a word this cycle, registered, reset to 0
+llr_stream          out  1     south  registered, reset to 0
+llr_last            out  1     south  word of a block's last symbol, registered,
+                                      reset to 0
+llr_data            out  60    south  LLR of bit b in [5b+4:5b], registered, not
+                                      reset
 llr_credit          in   1     south  each cycle high returns one credit
 ring_clk            in   1     west   ring clock, 25 MHz, asynchronous to ``clk``
 ring_rst_n          in   1     west   reset of ``ring_clk``, active low
@@ -34,34 +36,36 @@ ring_out_valid      out  1     west   registered
 ring_out_data       out  8     west   registered
 scan_en             in   1     west   shift enable, test enable of every clock gate
 test_mode           in   1     west   bypasses the reset synchronizers
-scan_in             in   8     west   chain inputs
-scan_out            out  8     west   chain outputs, tied low in the RTL
+scan_in             in   17    west   chain inputs, 0 to 15 on ``clk``, 16 on ``ring_clk``
+scan_out            out  17    west   chain outputs, tied low in the RTL
 =================== ==== ===== ====== ==================================================
 
 ``sdm_top`` has one parameter, ``LLR_CREDITS`` = 32, the depth of the decoder's input
-buffer in words. It is never overridden.
+buffer in words. It is never overridden, and its range is given in the integration
+notes (section Credits).
 
 Ports of sdm_tile
 -----------------
 
-Every input and output of the tile is registered inside the tile at the pin.
+Every input and output of the tile is registered inside the tile at the pin. The
+edges are those of the tile in R0.
 
-=================== ==== ===== ==============================================
-port                dir  width use
-=================== ==== ===== ==============================================
-clk, rst_n          in   1     clock and the top's synchronized reset
-scan_en, test_mode  in   1     as on ``sdm_top``
-scan_in             in   4     chain inputs
-scan_out            out  4     chain outputs, tied low in the RTL
-bc_valid            in   1     a symbol this cycle
-bc_radius           in   12    symbol radius
-bc_angle            in   12    symbol angle, folded frame
-bc_kappa            in   16    concentration
-bc_radial_weight    in   16    radial weight of the symbol's set
-cand                in   144   four candidates, candidate c in [36c+35:36c]
-min_valid           out  1     minima of a symbol, 7 cycles after bc_valid
-min_metric          out  384   M[b][v] in [(2b+v)x16 +: 16]
-=================== ==== ===== ==============================================
+=================== ==== ===== ===== ==============================================
+port                dir  width edge  use
+=================== ==== ===== ===== ==============================================
+clk, rst_n          in   1     west  clock and the top's synchronized reset
+scan_en, test_mode  in   1     west  as on ``sdm_top``
+scan_in             in   4     west  chain inputs
+scan_out            out  4     west  chain outputs, tied low in the RTL
+bc_valid            in   1     south a symbol this cycle
+bc_radius           in   12    south symbol radius
+bc_angle            in   12    south symbol angle, folded frame
+bc_kappa            in   16    south concentration
+bc_radial_weight    in   16    south radial weight of the symbol's set
+cand                in   144   south four candidates, candidate c in [36c+35:36c]
+min_valid           out  1     east  minima of a symbol, 7 cycles after bc_valid
+min_metric          out  384   east  M[b][v] in [(2b+v)x16 +: 16]
+=================== ==== ===== ===== ==============================================
 
 Timing budgets
 --------------
@@ -81,24 +85,24 @@ scan_en, scan_in, scan_out                 shift 20 ns    8 ns in, out   11.74 n
 ========================================== ===== ======== ============== ========
 
 The tile budgets are our own and follow from the registers at its pins. A tile
-input goes through at most a buffer to its flop, and a tile output comes straight
-from a flop, so the tile needs only its clock insertion delay, a clock-to-output
-or setup time and a short wire on each side. We give the tile 2.05 ns and the top
-the rest of the cycle for each hop:
+input goes through at most a buffer to its flop, and a tile output comes from a
+flop through at most a buffer, so the tile needs only its clock insertion delay, a
+clock-to-output or setup time and a short wire on each side. The top keeps
+5.5 ns of each hop for its own flop, the channel and its buffers, and the tile
+gets the rest:
 
 ================================== ===== ============== ============================
 tile ports                         mode  external delay inside the tile
 ================================== ===== ============== ============================
-bc_*, cand                         func  6.2 ns in      2.05 ns, pin to flop
-min_valid, min_metric              func  6.2 ns out     2.05 ns, clock pin to pin
-scan_en, scan_in, scan_out         shift 8 ns in, out   11.74 ns
+bc_*, cand                         func  5.5 ns in      2.75 ns, pin to flop
+min_valid, min_metric              func  5.5 ns out     2.75 ns, clock pin to pin
+scan_en, scan_in, scan_out         shift 5.5 ns in, out 14.24 ns
 ================================== ===== ============== ============================
 
-The top then has 6.2 ns from its e8 registers to a tile input pin and from a tile
-output pin to its e17 side merge registers, enough for a buffered wire the length
-of an end (1.6 mm, an estimate). Flat timing of the top with the tiles' timing
-models is checked as well, so the split only has to hold where the hops are
-actually short.
+The top's 5.5 ns run from its e8 registers to a tile input pin and from a tile
+output pin to its e17 side merge registers. Flat timing of the top with the
+tiles' timing models is checked as well, so the split only has to hold where the
+hops are actually short.
 
 Symbols and estimates
 ---------------------
@@ -121,18 +125,20 @@ between the streams the order depends on when each block's estimate arrived.
 Credit link
 -----------
 
-The credit counter starts at ``LLR_CREDITS`` after ``rst_n``. The LLR buffer is read
-for transmission at edge t when it holds a word and the counter is above zero
-before t. The output registers capture the word at t + 1, so ``llr_valid`` is high
-for the one cycle after t + 1. Each word sent takes one credit. Each cycle with
-``llr_credit`` high returns one credit, counted at the edge that samples it, so a
-credit sampled at edge c can start a read at c + 1 and a word at c + 2. A credit
-that would raise the counter above ``LLR_CREDITS`` is dropped and sets the sticky
-credit overflow bit.
+The credit counter starts at ``LLR_CREDITS`` after ``rst_n``. A word is sent at edge
+s when the LLR buffer holds it and the counter is above zero before s. Edge s
+takes one credit and registers the buffer's read, the macro samples the read at
+s + 1, and the output registers capture the word at s + 2, so ``llr_valid`` is high
+for the one cycle after s + 2. Each cycle with ``llr_credit`` high returns one
+credit. The input register samples it at edge c and the counter counts it at
+c + 1, so with the counter at zero a credit sampled at c allows a send at c + 2
+and a word at c + 4. A credit that would raise the counter above ``LLR_CREDITS``
+is dropped and sets the sticky credit overflow bit.
 
 At full rate the counter never runs dry if the credit for each word is sampled
-no later than 30 edges after the edge that launched the word. A decoder that
-answers in the cycle after it takes a word leaves 28 cycles for its own latency.
+no later than the 28th edge after the edge that raised its ``llr_valid``. For
+example, a decoder that samples the word at the next edge and answers in the
+cycle after that leaves 26 cycles for its own latency.
 
 Register ring
 -------------
@@ -157,24 +163,36 @@ byte content
 4-11 data, little endian (byte 4 holds bits 7:0)
 ==== =============================================================================
 
-The ops work as follows.
+A write or start is accepted or refused when its status byte passes, and it
+acts only after byte 11. The ops work as follows.
 
 * Read. The node replaces bytes 4 to 11 with the register, zero extended, and
   returns done = 1.
-* Write. The node takes bytes 4 to 11 as they pass and updates the register after
-  byte 11, so a short packet writes nothing. It returns done = 1, or busy = 1 and
-  done = 0 when the write is refused.
-* Start. If the node's handshake is idle, it latches address and data and starts
-  the posted access after byte 11, and the node's done flag clears. If not, it
-  returns busy = 1 and nothing starts. A start always returns done = 0.
-* Collect. The node returns its done flag, which is 1 once the last started
-  access has completed. For a status snapshot or a table read it replaces bytes 4
-  to 11 with the result. The data bytes of other collects are unspecified.
+* Write. If the node's handshake is idle, the write is accepted and returns
+  done = 1. The node takes the data bytes as they pass and updates the register
+  after byte 11, so a short packet shows done = 1 but writes nothing. A refused
+  write returns busy = 1 and done = 0.
+* Start. If the node's handshake is idle, the start is accepted. The node loads
+  address and data as they pass, clears its done flag after byte 11 and starts
+  the posted access. A refused start returns busy = 1 and nothing starts. A
+  start always returns done = 0, and a short one starts nothing.
+* Collect. The node returns its done flag, which is 1 once its last accepted
+  start has completed. A collect of a status snapshot or a table read replaces
+  bytes 4 to 11 with the last result the node copied, so a collect before done
+  returns the previous result. Other collects return zero data.
 
-hit = 1 for every recognized (register, op) of the addressed node. A packet with
-an unknown register or op passes unchanged, so hit stays 0. A node is busy from
-the start until its handshake has fully returned to idle, which can be a few
-ring cycles after done, so software retries a start that comes back busy.
+hit = 1 for every recognized (register, op) of the addressed node. For an
+addressed packet with an unknown register or op, the node returns status 0 and
+leaves the other bytes as they came. busy = 1 appears only in the reply to a
+refused start or weight write. The handshake stays busy from an accepted start
+until it has fully returned to idle, which can be a few ring cycles after done,
+so software retries a start that comes back busy.
+
+With ``clk`` at 8.51 ns and ``ring_clk`` at 40 ns, the node sets done 3 ring cycles
+after it takes byte 11 of a status snapshot, a clear or a commit, and 5 cycles
+after that of a table access, when the ``clk`` side need not wait (simulated with
+the RTL, and the phase of the two clocks can add a cycle). A table access also
+waits for a free scheduler slot, and a commit for its set.
 
 Register map
 ~~~~~~~~~~~~
@@ -198,7 +216,7 @@ node reg ops             meaning
 
 Writes to node 1 registers are refused while a commit is in progress (request or
 acknowledge high). The shadows are not reset. Macro numbers 9 to 15 must not be
-used, because no macro is written and a read returns an unspecified value.
+used. Such an access completes without touching a macro, and a read returns 0.
 
 Status word
 ~~~~~~~~~~~

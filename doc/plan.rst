@@ -20,14 +20,19 @@ LLR buffer, from which a credit link sends it to the LDPC decoder. A byte-wide
 register ring on its own clock loads the sector table and the weights and reads
 the status.
 
-======== ========= ========================== ===================================
-level    instances cells (estimate)           own logic
-======== ========= ========================== ===================================
-sdm_top  1         15,000, 13 SRAM macros     symbol store, scheduler, feeder,
-                                              sector table, merges, LLR format,
-                                              LLR buffer, ring, resets
-sdm_tile 4         17,000 each                candidate scoring, per-bit minima
-======== ========= ========================== ===================================
+======== ========= ============= ============= =====================================
+level    instances planned cells cells at      own logic
+                                 synthesis
+======== ========= ============= ============= =====================================
+sdm_top  1         15,000        about 41,000  symbol store, scheduler, feeder,
+                                               sector table, merges, LLR format,
+                                               LLR buffer, ring, resets,
+                                               13 SRAM macros
+sdm_tile 4         17,000        18,265 each   candidate scoring, per-bit minima
+======== ========= ============= ============= =====================================
+
+The planned cell counts were estimates. The tile came out 7% above its plan
+(run T01), and the top missed its plan by far (section Floorplan).
 
 The number of candidates per tile is ``CANDS`` = 4, set once in
 ``rtl/sdm_params.vh``. The main sizes follow from it and from the rate:
@@ -202,20 +207,23 @@ Pipeline and latency
 Latency runs from the edge at which a symbol buffer samples the read address (e0)
 to the edge at which the LLR buffer samples the write (e22). It is 22 cycles for
 every symbol, against 27 allowed, and the five in reserve are kept for whatever
-placement shows. Each long hop gets exactly one stage.
+placement shows. The latency probe measures it on the RTL (``LATENCY cycles 22``).
+Each long hop gets exactly one stage.
 
 ======= ============================================================ ==============
 edge    registered                                                   where
 ======= ============================================================ ==============
-e0      symbol buffer samples the address, issue sideband (stream,   middle
-        set, pv, nv)
+e-1     issue decision: buffer read enable and address, stream, set  middle
+        and block-list entry
+e0      symbol buffer samples the address, sideband (stream, set,    middle
+        pv, nv)
 e1      symbol capture beside the macro ({last, q, i})               middle
-e2      octant fold (x, y, fold code), kappa starts from e1          middle
+e2      octant fold (x, y, fold code), kappa r2 from the e1 values   middle
 e3-e5   CORDIC iterations 0-3, 4-7, 8-11                             middle
 e6      gain correction, sector address, table address and control   middle
 e7      table macros sample the address                              ends, middle
-e8      table capture beside the macros, bc bundle (radius, angle,   ends, middle
-        kappa, radial weight), kappa result
+e8      table capture beside the macros, bc bundle (radius and angle ends, middle
+        staged at e7, radial weight, kappa result)
 e9      tile input registers (hop)                                   tile
 e10     differences                                                  tile
 e11     square and 1 - cos                                           tile
@@ -226,18 +234,34 @@ e16     tile output register                                         tile
 e17     side merge (west, east)                                      end meets
                                                                      middle
 e18     final merge                                                  middle
-e19     LLR difference times scale                                   middle
-e20     round, saturate, unfold                                      middle
+e19     LLR difference times each byte of the scale                  middle
+e20     sum, round, saturate, unfold                                 middle
 e21     LLR buffer write registers (address, data, enables)          middle
 e22     LLR buffer samples the write                                 middle
 ======= ============================================================ ==============
 
+The scheduler's decision is registered one edge before e0, in the registers that
+drive the buffer's read enable and address. Like every SRAM control they have no
+asynchronous reset (section Resets).
+
+Kappa runs beside the CORDIC. r2 is registered at e2 and the two products
+r2 x pv[7:0] and r2 x pv[15:8] (with nv added) at e3. The stage ending at e4 adds
+them into D and takes the first 2 quotient bits, and the stages ending at e5 to
+e8 take 4, 4, 3 and 3 more.
+
+The LLR product is split because a whole 17 x 16 multiply in e19 missed timing by
+2.89 ns (run P01). At e19 each bit registers d x llr_scale[7:0] with the rounding
+offset added and d x llr_scale[15:8]. At e20 the two are added, and the sum is
+rounded, saturated and unfolded. The offset is 32768 for d >= 0 and 32767 for a
+negative d, which rounds ties away from zero.
+
 The top carries stream, last, set tag and fold code beside the data from e1 to
-e21. The radial weight of the symbol's set joins the bc bundle, and llr_scale is
-read at e19. Every stage's data registers sit behind an ``sdm_clock_gate`` enabled
-by that stage's input valid, with ``scan_en`` as test enable. Valid bits are
-ungated and reset. The macros' clock-to-output is 6.4 to 6.7 ns at the slow
-corner, so every macro output goes straight into a capture register beside it.
+e21. The radial weight of the symbol's set is selected at e7 and joins the bc
+bundle at e8, and llr_scale is selected for the e19 products. Every stage's data
+registers sit behind an ``sdm_clock_gate`` enabled by that stage's input valid,
+with ``scan_en`` as test enable. Valid bits are ungated and reset. The macros'
+clock-to-output is 6.4 to 6.7 ns at the slow corner, so every macro output goes
+straight into a capture register beside it.
 
 Symbol store and read scheduler
 -------------------------------
@@ -270,10 +294,12 @@ symbol is issued. At issue it reads the buffer at rp and advances rp, and pops t
 entry in the same cycle when rp + 1 = end_ptr. With both streams supplied and a
 credit returned every cycle it issues one symbol every cycle.
 
-A block is visible to the scheduler only from the cycle after its last write, so
-a buffer is never read at an address in the cycle it is written. The LLR buffer
-is written at e22 in issue order and sent over the credit link described in the
-interface specification (section Credit link).
+A symbol passes an input register and a write register before its macro, one
+register more than the block-list entry, so a block's last word is written at
+least one edge before its first read. A buffer is thus never read at an address
+in the cycle it is written. The LLR buffer is written at e22 in issue order and
+sent over the credit link described in the interface specification (section
+Credit link).
 
 Weight sets and commit
 ----------------------
@@ -284,11 +310,13 @@ working sets in ``clk``. A ``newest`` index says which set is current.
 
 A stream takes set ``newest`` at the first issue of a block, every symbol of that
 block carries that set tag, and the stream holds the set until the block's last
-symbol has issued. A commit is performed into set n = !newest only when that set
-is unused, which means no symbol tagged n is in flight (per-set counters, up at
-issue, down at the LLR write) and no stream's current block uses set n. Then
-set[n] takes the shadows, ``newest`` becomes n and the commit is done. While a
-commit is in progress, weight writes and further commits are refused as busy.
+symbol has issued. A set is in use while a symbol tagged with it is in flight
+(per-set counters, up at issue, down at the LLR write) or a stream's current
+block holds it. When neither set is in use, a commit loads set 0, which also
+gives ``newest`` a defined value after the first commit. Otherwise it loads set
+n = !newest, and waits until that set is unused. Then set[n] takes the shadows,
+``newest`` becomes n and the commit is done. While a commit is in progress,
+weight writes and further commits are refused as busy.
 
 Neither the working sets nor ``newest`` is reset, so ``rst_n`` keeps the weights.
 After power-up the weights are undefined until the first commit. The commit
@@ -305,14 +333,17 @@ registers are read and written within a packet. Accesses to ``clk``-side state a
 posted: a start packet launches the access, and a later collect packet reads its
 done bit and result. Each node has one four-phase request and acknowledge
 handshake into ``clk`` over two-stage ``sdm_sync`` synchronizers, with the data held
-stable while the request is high. The held data is checked with a maximum-delay
-constraint of one destination period rather than left unconstrained.
+stable while the request is high. Every path between the two clocks is bounded to
+one ``clk`` period (8.51 ns) in both directions rather than left unconstrained.
 
 A table access from the ring takes the table only in a scheduler slot without an
-issue (that slot's e6 table cycle would be unused) and otherwise waits with its
-request held, so it never costs a symbol slot. Read data comes from the macro's
-e8 capture register into a ``clk``-side result register. The packet format and the
-register map are in the interface specification (section Register ring).
+issue and otherwise waits with its request held, so it never costs a symbol
+slot. In the free slot the access is launched as a token, which the clk side
+copies together with the macro, sector and write flag, and which travels a shift
+register beside the pipeline to e6. There it takes the table cycle that the slot
+left empty. Read data comes from the macro's e8 capture register into a
+``clk``-side result register. The packet format and the register map are in the
+interface specification (section Register ring).
 
 Clocks and modes
 ----------------
@@ -369,8 +400,9 @@ SRAM controls (reset copy)      E4                           E3
 =============================== ============================ ===================
 
 ``llr_valid`` and ``ring_out_valid`` are low from the assertion of their reset until
-their logic runs. No port accepts a transfer while the logic behind it is in
-reset.
+their logic runs. ``llr_stream`` and ``llr_last`` are reset with ``llr_valid``, so
+the link's control outputs are known after reset, while ``llr_data`` is not
+reset. No port accepts a transfer while the logic behind it is in reset.
 
 Error cases
 -----------
@@ -386,7 +418,7 @@ estimate with no block waiting          dropped                           stray 
                                                                           saturating
 credit beyond ``LLR_CREDITS``           dropped                           credit overflow, sticky
 ring access to a busy node              nothing starts                    packet status busy
-collect before done                     previous data                     done = 0
+collect before done                     last copied result                done = 0
 packet shorter than 12 bytes            nothing written or started        none
 ======================================= ================================= ========================
 
@@ -399,49 +431,66 @@ Floorplan
 The outline is 4:1 (width to height) between the equalizer and tracker to the
 north and the decoder to the south. Symbols and estimates enter on the north
 edge, LLRs and credits leave on the south edge, and the ring and scan ports use
-the west edge. All figures in this section are estimates. They are replaced by
-the outline computed from measured areas at RTL freeze, which never grows after
-that.
+the west edge. The outline below is derived from measured sizes and is the one
+to freeze at RTL freeze, after which it never grows. RTL freeze has not been
+declared yet.
 
-The area adds up as follows, at 16 um2 per placed cell and 10 um macro halos:
+========================= ============================================ ==========
+item                      size                                         from
+========================= ============================================ ==========
+``sdm_tile``              1526.655 x 281.36 um, 70.75% utilization     run T04
+512 x 64 sector macro     784.48 x 191.34 um                           kit LEF
+512 x 32 two-port buffer  685.49 x 219.77 um                           kit LEF
+die                       4732.56 x 1183.14 um                         run P01
+========================= ============================================ ==========
 
-=================================== ==================================== =========
-item                                derivation                           mm2
-=================================== ==================================== =========
-four tiles at 58%                   4 x 17,000 x 16 um2 / 0.58           1.88
-nine 512 x 64 macros                9 x 784.48 x 191.34 um               1.35
-four 512 x 32 two-port macros       4 x 685.49 x 219.77 um               0.60
-macro halos                         13 x about 0.02                      0.25
-top cells at 46%                    15,000 x 16 um2 / 0.46               0.52
-total                                                                    4.60
-=================================== ==================================== =========
+The top's own logic missed its planned size. Synthesis gives about 41,000 cells
+against the planned 15,000, and 0.57 mm2 against 0.24 mm2 (run P01). The
+registers alone (5,092 at synthesis) take 0.25 mm2, the whole planned area, and
+the twelve difference-times-scale products of the LLR format take about 0.12 mm2
+more. The plan's 16 um2 a cell was generous (synthesis averages 14 um2), so the
+miss lies in the number of cells. Placement adds a tie cell for each register without a
+reset, which brings the top's cells to 0.657 mm2 (run P01). The outline absorbs
+the miss with wider channels, as follows.
 
-At 4:1 this is about 4.3 x 1.075 mm.
+The height is the west end stacked north to south: tile, channel, two macro rows
+back to back about 10 um apart, channel, tile. Each end is as wide as two sector
+macros and 20 um between them (1588.96 um), which is wider than the tile. The
+top's cells are meant to fill 46% of the rows left by the tiles, macros and 10 um
+halos, so they need about 1.42 mm2 of free rows. Each micron of height adds about
+9,500 um2 of rows (the die width through the channels, and four times the height
+through the middle), which sets each channel to 98 um. That gives
+2 x (281.36 + 98 + 191.34) + 10 = 1151.4 um, rounded up to 305 rows of 3.78 um,
+and about 15 um at each edge for the pins. The die is then 1183.14 um high and
+four times as wide, and 1523.68 um are left between the ends for the middle. In
+the first floorplan, with 80 um channels, the top's cells filled 58% of the free
+rows, and 98 um channels bring this to 46.7% (both in run P01).
 
-============ =================================================================== ===============
-region       content, north to south                                              size
-============ =================================================================== ===============
-west end     ``u_tile0`` (R0), channel, two sector macros side by side (MX, pins     1.61 x 1.075 mm
-             north), two more (R0, pins south), channel, ``u_tile1`` (MX)
-middle       four two-port buffers in R90 (the symbol pair facing one vertical     1.08 x 1.075 mm
-             channel, the LLR pair facing another), logic band (feeder, final
-             merge, LLR logic, ring nodes), shared macro ``u_sectab4``
-east end     mirror of the west end: ``u_tile2`` (MY), four macros, ``u_tile3``    1.61 x 1.075 mm
-             (R180)
-============ =================================================================== ===============
+====== ======================== =========== ============================================
+region instances                orientation place
+====== ======================== =========== ============================================
+west   ``u_tile0``              R0          north edge, against the middle
+west   ``u_sectab0``, ``1``     MX          north macro row, pins north toward ``u_tile0``
+west   ``u_sectab2``, ``3``     R0          south macro row, pins south toward ``u_tile1``
+west   ``u_tile1``              MX          south edge, against the middle
+middle ``u_symbuf0``, ``1``     R90, R270   below a 40 um strip for the input registers,
+                                            pins facing a 60 um channel between them
+middle ``u_llrbuf0``, ``1``     R90, R270   likewise, 40 um east of the symbol pair
+middle ``u_sectab4``            MX          south edge under the logic band, pins north
+east   ``u_tile2``              MY          mirror image of ``u_tile0``
+east   ``u_sectab6``, ``5``     R180        mirror image of the west north row
+east   ``u_sectab8``, ``7``     MY          mirror image of the west south row
+east   ``u_tile3``              R180        mirror image of ``u_tile1``
+====== ======================== =========== ============================================
 
-Two macros side by side are 1.57 mm wide, which sets the end width of 1.61 mm,
-so each tile is 1.61 x 0.29 mm (0.47 mm2). Two tiles and two macro rows take
-0.96 mm of the height and leave about 56 um for each tile-to-macro channel, which
-holds the table capture registers. Each tile thus faces its own two end macros
-and the sector data hop stays short. The side merge of each end sits where the
-end meets the middle, so only one 384-bit minimum crosses into the middle from
-each side. The minima run along the channels and over the macros on Metal5 and
-TopMetal2. Which tile edge carries them, and the pin order, is chosen from a trial
-placement of both and their global-route congestion. No two tiles abut, so there
-is no plain channel between tiles (a later arrangement that puts tiles side by
-side keeps that channel at 40 um or less). If the top cannot reach 46%, the
-reached figure and its cause are listed as a miss.
+Each tile faces its own two end macros across its channel, which holds the table
+capture registers, so the sector data hop stays short. The east end is mirrored
+east to west, macros included, so each data bit leaves its macro across the
+channel from its tile pin. The tiles stand at the middle's side of their end.
+The side merges sit in the gaps between the ends and the buffer pairs, so only
+one 384-bit minimum enters the middle from each side. The minima run along the
+channels and over the macros on Metal5 and TopMetal2. No two tiles abut, so there
+is no plain channel between tiles.
 
 Power and clock distribution
 ----------------------------
@@ -449,30 +498,34 @@ Power and clock distribution
 The static IR-drop limit of 3% per rail is shared out, 1.5% inside the tile
 (measured from its own pins) and 1.5% in the top. Tiles route on Metal1 to Metal5
 with Metal1 rails, Metal4 and Metal5 straps and supply pins on Metal5. The top uses
-Metal1 to TopMetal2 with a TopMetal1 and TopMetal2 mesh over the die, Metal5
-straps over each R0 or MX macro crossing its vertical Metal4 supply pins, and
-TopMetal1 dropping onto the tiles' Metal5 pins. A macro in R90 has its Metal4
-supply pins running east to west, parallel to Metal5, so it gets its own macro
-grid that joins vertical TopMetal1 straps to its pins through stacked vias.
-Current densities stay within the technology LEF's DC limits.
+Metal1 to TopMetal2 with Metal1 rails and a TopMetal1 and TopMetal2 mesh over the
+die, whose TopMetal2 straps are its supply pins. Each upright macro (R0, MX, R180,
+MY) gets Metal5 straps crossing its vertical Metal4 supply pins, and the
+TopMetal1 mesh drops onto the tiles' Metal5 pins. A macro in R90 or R270 has its
+Metal4 supply pins running east to west, parallel to Metal5, so it gets its own
+upright TopMetal1 straps that reach its pins through stacked vias. Current
+densities stay within the technology LEF's DC limits.
 
-The ``clk`` tree is rooted at the middle of the north edge with a trunk running east
-and west. The top balances each tile's clock pin against the tile's own insertion
-delay, and flat timing across the levels is checked by a project script. About
-0.5% spare cells are placed after global placement at both levels. Fill excludes
-decap cells, which break Metal1 rules in this kit.
+The ``clk`` tree is rooted at the middle of the north edge. The top balances each
+tile's clock pin against the tile's own insertion delay, and flat timing across
+the levels is checked by a project script. The tile places about 0.5% spare
+cells after global placement, and the top has none yet. Fill excludes decap
+cells, which break Metal1 rules in this kit.
 
 Test
 ----
 
 Both levels have full scan. Chains never mix clock domains, so no lockup latch is
-needed, and they are balanced below about 1,000 flops. Every clock gate's test
-enable is ``scan_en``. The scan ports exist in the RTL with outputs tied low, and
-the flow stitches the chains (four per tile, eight at the top).
+needed, and each chain holds at most 1,000 flops. Every clock gate's test enable
+is ``scan_en``. The scan ports exist in the RTL with outputs tied low, and the flow
+stitches the chains.
 
-Our flop estimate is about 2,400 per tile (mostly the minima stages) and about
-5,000 in the top, of which about 400 are in the ring domain. Four tile chains of
-about 600 flops meet the target. At the top, though, the tiles' and the top's
-flops together (about 14,600) average about 1,800 flops on eight chains, so the
-1,000-flop target needs about 16 top-level chains. The top's scan width is
-therefore settled from the synthesized flop count at RTL freeze.
+The tile has 1,804 flops (run T01) in four chains of 451 (run T02) on
+``scan_in[3:0]`` and ``scan_out[3:0]``. The top had 4,931 flops of its own at its first
+synthesis, about 335 of them on ``ring_clk``, and has about 5,100 now. The two
+levels then held 12,147 flops together, and eight ports, one of them for the
+``ring_clk`` flops, would have given ``clk`` chains of about 1,690. The top therefore has 17 chains
+(``SDM_TOP_SCAN_CHAINS``). Chain 4t + k (0 to 15) runs on ``clk`` through a segment
+of the top's own flops near tile t and then through chain k of that tile. Chain
+16 holds every ``ring_clk`` flop. The scan shift check of the placed top gives 748
+or 749 flops on each ``clk`` chain and 335 on chain 16.
