@@ -4,8 +4,10 @@ SHELL := /bin/bash
 
 include tools/flow.mk
 include tools/sim.mk
+include tools/scan.mk
 include mk/model.mk
 include mk/top_floorplan.mk
+include mk/layout_checks.mk
 
 SIGNOFF ?= signoff
 LEVELS := sdm_tile sdm_top

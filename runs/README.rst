@@ -1,0 +1,19 @@
+Runs
+====
+
+Every run that decided something, newest last. Figures are at the slow corner
+(setup) and the fast corner (hold) unless a record says otherwise; a dash is a
+figure the run did not reach.
+
+===== ======== ============== ========= ========= ========== ========= ===== ============ ===============
+run   level    stage reached  WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC   area (um2)   record
+===== ======== ============== ========= ========= ========== ========= ===== ============ ===============
+T01   sdm_tile synthesis      --        --        --         --        --    240,691      t01_tile_sizing
+T02   sdm_tile placement      -0.63     --        --         --        --    278,835      t02_tile_place
+T03   sdm_tile placement      0.00      0.00      +0.06      --        --    278,835      t02_tile_place
+T04   sdm_tile sign-off       +0.811    0.00      +0.063     0         0     288,292      t04_tile_signoff
+P01   sdm_top  global route   -2.89     -84.54    -0.77      9.2%      --    656,806      p01_top_floorplan
+===== ======== ============== ========= ========= ========== ========= ===== ============ ===============
+
+Area is the standard-cell area of the level's own logic (macros and tiles
+excluded).
