@@ -8,20 +8,37 @@ hardened tile, `sdm_tile`, with thirteen SRAM macros.
 
 ![sdm_top after global placement](doc/images/sdm_top.png)
 
-The picture is the top after global placement (run P02): the four tiles (red)
+The picture is the top after global placement (run P01): the four tiles (red)
 at the corners, each facing two sector-table macros; the symbol and LLR buffers
 rotated in the middle; the shared sector macro on the south edge.
 
 ## Status
 
-The design is **not signed off**. STATUS_PLACEHOLDER
+The design is **not signed off**. The tile has reached GDS and passes every
+layout, timing, logic and deck check of sign-off at its level (run T04); the
+top has reached global placement (run P01) and its clock tree, routing and
+sign-off are the open work. What is open is listed in `signoff/pending` and in
+the table below.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| compute clock | 8.51 ns at slow 1.08 V 125 C, 5% OCV | RESULT | RUN |
-TABLE_PLACEHOLDER
+| compute clock, setup | 8.51 ns at slow 1.08 V 125 C, 5% OCV | tile +0.811 ns slack; top not routed | T04 |
+| hold | met at fast | tile +0.063 ns; top not routed | T04 |
+| scan shift mode | 20 ns, timed | tile +1.200 ns setup | T04 |
+| ring clock | 25 MHz, asynchronous | constrained; top not routed | early sign-off |
+| port budgets | in 3.8 ns, out 3.4 ns, ring 20 ns | in the constraints, early sign-off passes at both levels | CI |
+| throughput | one symbol per cycle | 1.000 symbols per cycle | bench test=workload |
+| latency | at most 27 cycles | 22 cycles | latency probe |
+| tile size | about 17,000 cells | 18,265 cells (4 candidates) | T01 |
+| top's own size | about 15,000 cells | about 41,000 cells (missed: twelve LLR products, 5,100 registers) | synthesis |
+| starting utilization | tile 58%, top 46% | tile 68.4% placed, 70.75% final; top 46.7% | T03, T04, P01 |
+| outline | 4:1, never grows after RTL freeze | 4732.56 x 1183.14 um (not frozen yet) | P01 |
+| routing layers | tile Metal1-Metal5, top to TopMetal2 | tile routed on Metal2-Metal5 | T04 |
+| static IR drop | 3% per rail, 1.5% per level | not measured by sign-off yet | open |
+| DC current density | technology LEF limits | tile Metal1 rails at 1.06 of the limit, grid changed, to be measured again | own check |
+| DRC and LVS | clean | tile clean | T04 |
 
 ## Layout of the repository
 
