@@ -247,6 +247,11 @@ $(TOP_NETLIST): $(TOP_RTL) rtl/sdm_params.vh $(TOP_SDC) tools/synth.tcl $(TILE_A
 .PHONY: synth-top
 synth-top: $(TOP_NETLIST)
 
+# The top's router hooks that use commands of the router's own, handed to the flow by mk/top_floorplan.mk:
+# repair on extracted wires after detailed routing, before the fill cells.
+TOP_ROUTER_HOOKS := PRE_FILLCELL_TCL=$(abspath tools/route_repair.tcl)
+TOP_ROUTER_HOOK_FILES := tools/route_repair.tcl
+
 # ---------------------------------------------------------------- CI and early sign-off
 
 .PHONY: ci-flow
