@@ -35,3 +35,26 @@ bench:
 .PHONY: ci
 ci:
 	bash scripts/ci_checks.sh
+
+# ---------------------------------------------------------------- sign-off
+
+SIGNOFF_JOBS ?= 4
+
+# Own checks that the sign-off command does not make; each has a variant that must fail.
+.PHONY: own-checks
+own-checks:
+	$(MAKE) --no-print-directory xcheck xcheck-bad latency latency-bad
+	$(MAKE) --no-print-directory scan-shift-tile scan-shift-top scan-shift-bad
+	$(MAKE) --no-print-directory check-floorplan-tile check-floorplan-top
+	$(MAKE) --no-print-directory layout-checks
+	$(MAKE) --no-print-directory check-current-bad flat-timing-bad clock-report-bad bus-record-bad
+
+# Every level from its sources to GDS, then the whole sign-off of each level (the tile first, since
+# the top's levels check reads the tile's run) and the own checks. Each step stops the target on failure.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory final-tile views-tile
+	$(MAKE) --no-print-directory final-top
+	$(SIGNOFF) run signoff/sdm_tile.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/sdm_top.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory own-checks

@@ -1,28 +1,34 @@
-# Top floorplan and global placement, included by the main Makefile after tools/flow.mk.
+# Top layout from the netlist to the GDS, included by the main Makefile after tools/flow.mk.
 # ROUTER (the place-and-route command), OPENROAD, THREADS, TOP_NETLIST, TOP_SDC, TOP_BUILD, TILE_RESULTS
 # and the LEF lists come from there.
 
 TOP_CONFIG := flow/sdm_top/config.mk
 TOP_WORK := $(TOP_BUILD)/orfs
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/sdm_top/base
+TOP_REPORTS := $(TOP_WORK)/reports/ihp-sg13g2/sdm_top/base
 TOP_LOGS := $(TOP_WORK)/logs/ihp-sg13g2/sdm_top/base
 TOP_DEF := $(TOP_BUILD)/sdm_top.place.def
 TOP_PLACED_NETLIST := $(TOP_BUILD)/sdm_top.place.v
+TOP_FINAL_DEF := $(TOP_BUILD)/sdm_top.final.def
+TOP_GDS := $(TOP_BUILD)/sdm_top.gds
 
 # The tile's abstract and timing views from the tile's own layout. SDM_TILE_LEF on the command line
 # overrides the abstract (an estimate of the tile's size and pins, before its layout exists).
 SDM_TILE_LEF ?= $(TILE_LEF)
-TOP_TILE_SLOW_LIB := $(wildcard $(TILE_BUILD)/sdm_tile_slow.lib)
-TOP_TILE_FAST_LIB := $(wildcard $(TILE_BUILD)/sdm_tile_fast.lib)
-TOP_TILE_TYP_LIB := $(wildcard $(TILE_BUILD)/sdm_tile_typ.lib)
 
-# The flow takes a copy of the abstract, which changes only when the abstract's content does, so that a
-# different abstract restarts the flow from the netlist's database.
+# The flow takes copies of the tile's views, each written again only when its content changed, so that
+# a new abstract restarts the flow from the netlist's database and new timing views from the clock tree.
+TOP_VIEWS := $(TOP_BUILD)/views
 TOP_TILE_LEF := $(TOP_RESULTS)/sdm_tile.lef
+TOP_TILE_LIBS := $(foreach corner,slow typ fast,$(TOP_VIEWS)/sdm_tile_$(corner).lib)
 
 $(TOP_TILE_LEF): FORCE
 	mkdir -p $(@D)
 	cmp -s $(SDM_TILE_LEF) $@ || cp $(SDM_TILE_LEF) $@
+
+$(TOP_VIEWS)/sdm_tile_%.lib: FORCE
+	mkdir -p $(@D)
+	cmp -s $(TILE_BUILD)/sdm_tile_$*.lib $@ || cp $(TILE_BUILD)/sdm_tile_$*.lib $@
 
 .PHONY: FORCE
 FORCE:
@@ -30,28 +36,60 @@ FORCE:
 TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
 	WORK_HOME=$(TOP_WORK) FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(ROUTER) NUM_CORES=$(THREADS) \
 	SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDM_TILE_LEF=$(abspath $(TOP_TILE_LEF)) \
-	$(if $(TOP_TILE_SLOW_LIB),SDM_TILE_SLOW_LIB=$(abspath $(TOP_TILE_SLOW_LIB))) \
-	$(if $(TOP_TILE_FAST_LIB),SDM_TILE_FAST_LIB=$(abspath $(TOP_TILE_FAST_LIB))) \
-	$(if $(TOP_TILE_TYP_LIB),SDM_TILE_TYP_LIB=$(abspath $(TOP_TILE_TYP_LIB))) \
+	SDM_TILE_SLOW_LIB=$(abspath $(TOP_VIEWS)/sdm_tile_slow.lib) \
+	SDM_TILE_FAST_LIB=$(abspath $(TOP_VIEWS)/sdm_tile_fast.lib) \
+	SDM_TILE_TYP_LIB=$(abspath $(TOP_VIEWS)/sdm_tile_typ.lib) $(TOP_ROUTER_HOOKS) \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
+# A netlist or SDC that synthesis wrote again unchanged keeps its date here, so the layout does not restart.
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
 	mkdir -p $(@D)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
 $(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
 	mkdir -p $(@D)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
-# A stage whose scripts or settings changed is deleted, so that the flow restarts from it.
-TOP_STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_2_place_iop 3_3_place_gp
-TOP_STAGE_INPUTS_1_synth := $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_TILE_LEF)
-TOP_STAGE_INPUTS_2_1_floorplan := $(TOP_CONFIG)
+# A stage whose hooks, constraints or settings changed is deleted, so that the flow restarts from it.
+TOP_STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+	3_2_place_iop 3_3_place_gp 4_1_cts 5_1_grt 5_2_route 5_3_fillcell
+TOP_STAGE_INPUTS_1_synth := $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_TILE_LEF) $(TOP_TILE_LIBS)
+TOP_STAGE_INPUTS_2_1_floorplan := flow/scripts/make_tracks.tcl flow/sdm_top/fastroute.tcl flow/scripts/scan_swap.tcl
 TOP_STAGE_INPUTS_2_2_floorplan_macro := flow/sdm_top/macro_place.tcl
 TOP_STAGE_INPUTS_2_3_floorplan_tapcell := flow/sdm_top/rows.tcl
-TOP_STAGE_INPUTS_2_4_floorplan_pdn := flow/sdm_top/pdn.tcl flow/sdm_top/pdn_check.tcl
+TOP_STAGE_INPUTS_2_4_floorplan_pdn := flow/sdm_top/pdn.tcl flow/sdm_top/post_pdn.tcl flow/sdm_top/pdn_check.tcl
 TOP_STAGE_INPUTS_3_2_place_iop := flow/sdm_top/pins.tcl
-TOP_STAGE_INPUTS_3_3_place_gp := flow/sdm_top/global_place_report.tcl
+TOP_STAGE_INPUTS_3_3_place_gp := flow/sdm_top/global_place_report.tcl flow/sdm_top/post_global_place.tcl \
+	flow/sdm_top/scan_stitch.tcl $(wildcard flow/sdm_top/place_guides.tcl)
+TOP_STAGE_INPUTS_4_1_cts := flow/sdm_top/post_cts.tcl
+TOP_STAGE_INPUTS_5_1_grt := flow/sdm_top/tile_antennas.tcl
+TOP_STAGE_INPUTS_5_3_fillcell := $(TOP_ROUTER_HOOK_FILES)
+
+# The settings of each stage from placement on, by name; every other setting belongs to the floorplan.
+# A stage restarts only when one of its own lines in the configuration changed.
+TOP_SETTINGS_3_3_place_gp := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN PRE_GLOBAL_PLACE_TCL \
+	POST_GLOBAL_PLACE_TCL SDM_CLK_CHAINS
+TOP_SETTINGS_4_1_cts := CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL \
+	HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN SDM_FLOW_SDC
+TOP_SETTINGS_5_1_grt := PRE_GLOBAL_ROUTE_TCL MAX_REPAIR_ANTENNAS_ITER_GRT SKIP_INCREMENTAL_REPAIR GLOBAL_ROUTE_ARGS
+TOP_SETTINGS_5_2_route := MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_ARGS
+TOP_SETTINGS_5_3_fillcell := FILL_CELLS
+TOP_SETTINGS_6_final := ADDITIONAL_GDS
+TOP_LATER_STAGES := 3_3_place_gp 4_1_cts 5_1_grt 5_2_route 5_3_fillcell
+TOP_LATER_SETTINGS := $(foreach stage,$(TOP_LATER_STAGES) 6_final,$(TOP_SETTINGS_$(stage)))
+TOP_SETTINGS_PATTERN_2_1_floorplan := -v -E '^export ($(subst $(eval) ,|,$(strip $(TOP_LATER_SETTINGS)))) '
+$(foreach stage,$(TOP_LATER_STAGES) 6_final,\
+	$(eval TOP_SETTINGS_PATTERN_$(stage) := -E '^export ($(subst $(eval) ,|,$(strip $(TOP_SETTINGS_$(stage))))) '))
+
+# A stage's settings file is written again only when its lines differ, so its date tells when they changed.
+TOP_SETTINGS := $(TOP_BUILD)/settings
+$(foreach stage,2_1_floorplan $(TOP_LATER_STAGES),\
+	$(eval TOP_STAGE_INPUTS_$(stage) += $(TOP_SETTINGS)/$(stage).mk))
+
+$(TOP_SETTINGS)/%.mk: FORCE
+	@mkdir -p $(@D)
+	@grep $(TOP_SETTINGS_PATTERN_$*) $(TOP_CONFIG) | grep -v '^#' > $@.new || true
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "settings of $* changed"; fi
 
 $(foreach stage,$(TOP_STAGES),$(eval $(TOP_RESULTS)/$(stage).odb: $(TOP_STAGE_INPUTS_$(stage)) ; rm -f $$@))
 
@@ -64,12 +102,33 @@ floorplan-top: top-stale $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
 	$(if $(ROUTER),,$(error ROUTER, the place-and-route command, is not set))
 	$(TOP_ORFS) floorplan
 
-# pins and global placement of the top's own cells, tiles and SRAMs fixed
+# pins, global placement of the top's own cells (tiles and SRAMs fixed), scan chains
 .PHONY: place-top
 place-top: floorplan-top
 	$(TOP_ORFS) 3_3_place_gp
 	cp $(TOP_RESULTS)/3_3_place_gp.def $(TOP_DEF)
 	cp $(TOP_RESULTS)/3_3_place_gp.v $(TOP_PLACED_NETLIST)
+
+# Clock trees, repair, global routing with the tiles' diodes and antenna repair, detailed routing and
+# fill cells.
+.PHONY: route-top
+route-top: floorplan-top
+	$(TOP_ORFS) route
+
+# Final database, DEF and GDS; sign-off reads the DEF and the GDS from the build folder.
+.PHONY: final-top
+final-top: floorplan-top
+	$(TOP_ORFS) $(TOP_LOGS)/6_report.log
+	$(FLOW_MAKE) $(TOP_FINAL_DEF) $(TOP_GDS)
+
+$(TOP_FINAL_DEF): $(TOP_RESULTS)/6_final.def
+	cmp -s $< $@ || cp $< $@
+
+# The flow merges the GDS with the tile's and the SRAMs' on every call, so it is merged and copied only
+# when the DEF changed.
+$(TOP_GDS): $(TOP_FINAL_DEF) $(TOP_SETTINGS)/6_final.mk
+	$(TOP_ORFS) gds
+	cp $(TOP_RESULTS)/6_final.gds $@
 
 # Floorplan targets held against the placed layout and the settings. The second run rotates one sector
 # macro in the layout as read and must fail, which shows that the check sees such a fault.
@@ -88,9 +147,14 @@ check-floorplan-top: $(TILE_BUILD)/sdm_tile.place.def
 check-floorplan-tile: $(TILE_BUILD)/sdm_tile.place.def
 	python3 scripts/check_floorplan.py tile --def $< --config $(TILE_CONFIG) --lef $(TECH_LEF) $(STD_LEF)
 
-.PHONY: image-top
-image-top:
-	LAYOUT_DEF=$(TOP_DEF) LAYOUT_LEFS="$(FLOORPLAN_LEFS)" \
-	LAYOUT_IMAGE=$(abspath $(TOP_BUILD))/sdm_top.place.png QT_QPA_PLATFORM=offscreen \
+# Pictures of the placed and the routed top, without the power grid and tracks
+TOP_IMAGE = LAYOUT_LEFS="$(FLOORPLAN_LEFS)" QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -no_splash -exit flow/sdm_top/save_image.tcl > $(TOP_BUILD)/image.log 2>&1 \
-		|| { tail -n 20 $(TOP_BUILD)/image.log; false; }
+	|| { tail -n 20 $(TOP_BUILD)/image.log; false; }
+
+.PHONY: image-top image-top-routed
+image-top:
+	LAYOUT_DEF=$(TOP_DEF) LAYOUT_IMAGE=$(abspath $(TOP_BUILD))/sdm_top.place.png $(TOP_IMAGE)
+
+image-top-routed:
+	LAYOUT_DEF=$(TOP_FINAL_DEF) LAYOUT_IMAGE=$(abspath $(TOP_BUILD))/sdm_top.route.png $(TOP_IMAGE)

@@ -169,7 +169,8 @@ def def_statements(path):
                 words = current
                 current = []
                 if words and words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES",
-                                          "VIAS", "SCANCHAINS"):
+                                          "VIAS", "SCANCHAINS", "REGIONS", "GROUPS", "FILLS",
+                                          "NONDEFAULTRULES", "PROPERTYDEFINITIONS", "STYLES"):
                     section = words[0]
                 else:
                     yield None, words
@@ -509,13 +510,16 @@ class Checker:
             name, comp = named[("u_sectab", index)]
             cx = center(boxes[("u_sectab", index)])[0]
             side = self.pin_side(comp)
+            upright = ("N", "FS")
             if index in (0, 1, 2, 3):
                 region, facing = west[0] <= cx <= west[1], "north" if index < 2 else "south"
             elif index in (5, 6, 7, 8):
+                # the east end mirrors the west end, so its macros may also be flipped east to west
                 region, facing = east[0] <= cx <= east[1], "north" if index < 7 else "south"
+                upright = ("N", "FS", "S", "FN")
             else:
                 region, facing = west[1] < cx < east[0], "north"
-            if comp["orient"] not in ("N", "FS") or not region or side != facing:
+            if comp["orient"] not in upright or not region or side != facing:
                 wrong.append(f"u_sectab{index} {DEF_ORIENT_NAMES.get(comp['orient'])} pins {side} at x {cx:.0f}")
         for kind in ("u_symbuf", "u_llrbuf"):
             pair = sorted(range(2), key=lambda index: boxes[(kind, index)][0])

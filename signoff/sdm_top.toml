@@ -50,10 +50,10 @@ gds = "build/sdm_tile/sdm_tile.gds"
 lib = { slow = "build/sdm_tile/sdm_tile_slow.lib", typical = "build/sdm_tile/sdm_tile_typ.lib", fast = "build/sdm_tile/sdm_tile_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by the layout flow; the RTL declares the ports only"
+reason = "scan flops are swapped in and stitched by the layout flow; the RTL declares the ports only and ties the tiles' scan inputs low, which the chains drive and which matter only while scan_en is high"
 
 [[crossing]]
 scheme = "other"
@@ -66,3 +66,34 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each domain's reset enters its own two-stage reset synchronizer"
+
+# ring nodes: each four-phase handshake crosses on two-stage synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_control.u_handshake.request", "u_ring_control.u_handshake.acknowledge", "u_ring_weight.u_handshake.request", "u_ring_weight.u_handshake.acknowledge", "u_ring_table.u_handshake.request", "u_ring_table.u_handshake.acknowledge"]
+reason = "request (ring_clk into clk) and acknowledge (clk into ring_clk) of each ring node's handshake, each into its own two-stage sdm_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_weight.shadow_radial_weight", "u_ring_weight.shadow_llr_scale", "u_ring_control.status_clear", "u_ring_table.table_write", "u_ring_table.table_macro", "u_ring_table.table_sector", "u_ring_table.table_write_data"]
+reason = "ring registers held still while their node's request is high; the clk side loads or uses them only under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sector_table.table_read_data", "u_status.status_word"]
+reason = "clk results held still while the acknowledge is high; the ring side copies them only on the synchronized acknowledge"
+
+# The top has far more than 10,000 cells, so its decks run the main rules as a release does; the
+# extra rules ran for over an hour on this die
+[decks]
+extra_rules = false
+
+# scan ports in functional mode: scan_en is held at 0, so they reach only the scan data inputs;
+# the layout flow times them at 2 ns so that those paths get hold repair
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_2"
+load_ff = 15

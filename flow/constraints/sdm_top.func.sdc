@@ -16,9 +16,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Scan is idle in functional mode, so the clock gates pass only their stage
-# enables.
-set_case_analysis 0 [get_ports scan_en]
+# The layout flow reads this file without SIGNOFF_MODE and leaves scan_en
+# free, so that the shift paths get hold repair.
+set in_flow [expr {![info exists ::env(SIGNOFF_MODE)]}]
+if {!$in_flow} {
+    # Scan is idle in functional mode, so the clock gates pass only their
+    # stage enables.
+    set_case_analysis 0 [get_ports scan_en]
+}
 # The reset synchronizers are not bypassed in functional mode.
 set_case_analysis 0 [get_ports test_mode]
 
@@ -48,17 +53,34 @@ set_input_delay {*}$ring_outside -min 0.0 [get_ports ring_in_*]
 set_output_delay {*}$ring_outside -max 20.0 [get_ports ring_out_*]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports ring_out_*]
 
-# Scan data ports are timed against both clocks. Sixteen chains run on clk
-# and one on ring_clk, and the flow picks the ring chain's port when it
-# stitches them.
-set_input_delay {*}$outside -max 8.0 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-set_input_delay {*}$ring_outside -max 8.0 -add_delay [get_ports scan_in*]
-set_input_delay {*}$ring_outside -min 0.0 -add_delay [get_ports scan_in*]
-set_output_delay {*}$outside -max 8.0 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
-set_output_delay {*}$ring_outside -max 8.0 -add_delay [get_ports scan_out*]
-set_output_delay {*}$ring_outside -min 0.0 -add_delay [get_ports scan_out*]
+# Scan data ports. Chains 0 to 15 run on clk and chain 16 on ring_clk, as
+# the flow stitches them, so each port is timed against its own chain's
+# clock. In functional mode the ports carry nothing, and their budget only
+# keeps the chain wires buffered: a quarter of the period. The shift mode
+# holds them to the tester's 8 ns.
+set scan_budget 2.0
+set ring_chain 16
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < $ring_chain} {incr chain} {
+    lappend clk_scan_in "scan_in\[$chain\]"
+    lappend clk_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$outside -max $scan_budget [get_ports $clk_scan_in]
+set_input_delay {*}$outside -min 0.0 [get_ports $clk_scan_in]
+set_output_delay {*}$outside -max $scan_budget [get_ports $clk_scan_out]
+set_output_delay {*}$outside -min 0.0 [get_ports $clk_scan_out]
+set_input_delay {*}$ring_outside -max $scan_budget [get_ports "scan_in\[$ring_chain\]"]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports "scan_in\[$ring_chain\]"]
+set_output_delay {*}$ring_outside -max $scan_budget [get_ports "scan_out\[$ring_chain\]"]
+set_output_delay {*}$ring_outside -min 0.0 [get_ports "scan_out\[$ring_chain\]"]
+
+# In the flow scan_en, a static test control there, gets no budget, so that
+# its tree is buffered without a target that no path could meet.
+if {$in_flow} {
+    set_input_delay {*}$outside -max 0.0 [get_ports scan_en]
+    set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+}
 
 # resets
 set_input_delay {*}$outside 0.0 [get_ports rst_n]

@@ -1,6 +1,6 @@
 # sdm_top flow settings
 
-SDM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export SDM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 SDM_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 export DESIGN_NAME = sdm_top
@@ -9,18 +9,22 @@ export PLATFORM = ihp-sg13g2
 
 # design
 export SDC_FILE = $(SDM_ROOT)/flow/constraints/sdm_top.func.sdc
+# the constraints again after the clock tree, under a name of our own
+export SDM_FLOW_SDC = $(SDC_FILE)
 
 # hardened tile and SRAM views
 SDM_TILE_LEF ?= $(SDM_ROOT)/build/sdm_tile/sdm_tile.lef
-SDM_TILE_SLOW_LIB ?=
-SDM_TILE_FAST_LIB ?=
-SDM_TILE_TYP_LIB ?=
+SDM_TILE_SLOW_LIB ?= $(SDM_ROOT)/build/sdm_tile/sdm_tile_slow.lib
+SDM_TILE_FAST_LIB ?= $(SDM_ROOT)/build/sdm_tile/sdm_tile_fast.lib
+SDM_TILE_TYP_LIB ?= $(SDM_ROOT)/build/sdm_tile/sdm_tile_typ.lib
+SDM_TILE_GDS ?= $(SDM_ROOT)/build/sdm_tile/sdm_tile.gds
 SDM_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 
 export ADDITIONAL_LEFS = $(foreach m,$(SDM_MACROS),$(SDM_SRAM)/lef/$(m).lef) $(SDM_TILE_LEF)
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SDM_MACROS),$(SDM_SRAM)/lib/$(m)_slow_1p08V_125C.lib) $(SDM_TILE_SLOW_LIB)
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SDM_MACROS),$(SDM_SRAM)/lib/$(m)_fast_1p32V_m55C.lib) $(SDM_TILE_FAST_LIB)
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(SDM_MACROS),$(SDM_SRAM)/lib/$(m)_typ_1p20V_25C.lib) $(SDM_TILE_TYP_LIB)
+export ADDITIONAL_GDS = $(foreach m,$(SDM_MACROS),$(SDM_SRAM)/gds/$(m).gds) $(SDM_TILE_GDS)
 export CORNERS = slow fast
 
 # Outline, 4:1. The height is the west end stacked north to south: tile
@@ -47,18 +51,52 @@ export DIE_AREA = 0 0 4732.56 1183.14
 export CORE_AREA = 15.36 15.12 4716.96 1168.02
 
 # floorplan
+# Tracks on the cells' grid, as in the tile.
+export MAKE_TRACKS = $(SDM_ROOT)/flow/scripts/make_tracks.tcl
+export FASTROUTE_TCL = $(SDM_ROOT)/flow/sdm_top/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(SDM_ROOT)/flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(SDM_ROOT)/flow/sdm_top/macro_place.tcl
 # Halos are cut into the rows instead, so the channels keep their rows.
 export MACRO_PLACE_HALO = 0 0
 export TAPCELL_TCL = $(SDM_ROOT)/flow/sdm_top/rows.tcl
 export PDN_TCL = $(SDM_ROOT)/flow/sdm_top/pdn.tcl
-export POST_PDN_TCL = $(SDM_ROOT)/flow/sdm_top/pdn_check.tcl
+export POST_PDN_TCL = $(SDM_ROOT)/flow/sdm_top/post_pdn.tcl
+
+# Sign-off extracts the slow corner with 12 % more capacitance than the
+# flow's nominal rules, and the tiles' diodes load their long nets, so the
+# repairs keep a reserve on slew and load.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(SDM_ROOT)/flow/sdm_top/pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(SDM_ROOT)/flow/sdm_top/global_place_report.tcl
+export PRE_GLOBAL_PLACE_TCL = $(SDM_ROOT)/flow/sdm_top/place_guides.tcl
+export POST_GLOBAL_PLACE_TCL = $(SDM_ROOT)/flow/sdm_top/post_global_place.tcl
 export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+# 16 chains on clk, each ending in one tile chain, and one on ring_clk
+export SDM_CLK_CHAINS = 16
+
+# clock tree
+# The kit's fanout limit of 8 holds on the clock tree too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SDM_ROOT)/flow/sdm_top/post_cts.tcl
+# Hold into the SRAMs' inputs needs 0.1 ns in hand at the fast corner.
+export HOLD_SLACK_MARGIN = 0.1
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal2
+export PRE_GLOBAL_ROUTE_TCL = $(SDM_ROOT)/flow/sdm_top/tile_antennas.tcl
+# The south-west channel mouth keeps a residue of overflow that the router
+# reports and hands on to detailed routing instead of stopping.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -allow_congestion -verbose
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# finishing
+# Decap cells break the Metal1 rules of the kit.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

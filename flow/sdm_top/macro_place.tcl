@@ -76,30 +76,37 @@ sdm_place [dict get $sectab 1] [expr {$row_x + $sram_w + $row_gap}] $north_row_y
 sdm_place [dict get $sectab 2] $row_x $south_row_y R0
 sdm_place [dict get $sectab 3] [expr {$row_x + $sram_w + $row_gap}] $south_row_y R0
 
-# east end, mirror image of the west end
+# East end, mirror image of the west end. The tiles are mirrored east to
+# west, so their candidate pins run from east to west. The sector macros are
+# mirrored the same way (R180 and MY, pins still toward the tiles), so that
+# each data bit leaves its macro across the channel from its tile pin
+# instead of crossing the channel's length.
 sdm_place [dict get $tiles 2] [expr {$right - $end_w}] [expr {$top - $tile_h}] MY
 sdm_place [dict get $tiles 3] [expr {$right - $end_w}] $bottom R180
 
 set row_x [expr {$right - $end_w + ($end_w - 2 * $sram_w - $row_gap) / 2}]
-sdm_place [dict get $sectab 6] $row_x $north_row_y MX
-sdm_place [dict get $sectab 5] [expr {$row_x + $sram_w + $row_gap}] $north_row_y MX
-sdm_place [dict get $sectab 8] $row_x $south_row_y R0
-sdm_place [dict get $sectab 7] [expr {$row_x + $sram_w + $row_gap}] $south_row_y R0
+sdm_place [dict get $sectab 6] $row_x $north_row_y R180
+sdm_place [dict get $sectab 5] [expr {$row_x + $sram_w + $row_gap}] $north_row_y R180
+sdm_place [dict get $sectab 8] $row_x $south_row_y MY
+sdm_place [dict get $sectab 7] [expr {$row_x + $sram_w + $row_gap}] $south_row_y MY
 
 # Middle: the two-port buffers stand on end below a strip for the input
 # registers. R90 puts the pins on the east side and R270 on the west side,
 # so each pair faces its own vertical channel. The gaps at both sides
-# hold the side merges and the one in the centre the feeder.
+# hold the side merges.
 set middle_left [expr {$left + $end_w}]
 set middle_right [expr {$right - $end_w}]
 set pair_w [expr {2 * $buffer_h + $buffer_channel}]
-set spare [expr {($middle_right - $middle_left - 2 * $pair_w) / 3}]
+# The side gaps carry each end's minima bus and its north channel's buses
+# down to the logic band, so they get the room; the centre keeps 40 um.
+set centre 40.0
+set spare [expr {($middle_right - $middle_left - 2 * $pair_w - $centre) / 2}]
 set buffer_y [expr {$top - $north_strip - $buffer_w}]
 
 set x [expr {$middle_left + $spare}]
 sdm_place [dict get $symbuf 0] $x $buffer_y R90
 sdm_place [dict get $symbuf 1] [expr {$x + $buffer_h + $buffer_channel}] $buffer_y R270
-set x [expr {$middle_left + 2 * $spare + $pair_w}]
+set x [expr {$middle_left + $spare + $centre + $pair_w}]
 sdm_place [dict get $llrbuf 0] $x $buffer_y R90
 sdm_place [dict get $llrbuf 1] [expr {$x + $buffer_h + $buffer_channel}] $buffer_y R270
 

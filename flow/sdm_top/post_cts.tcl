@@ -1,0 +1,9 @@
+# sdm_top after the clock tree: port budgets now count from the tree's mean
+# arrival, so the constraints are read again before timing repair.
+set ::clock_tree_built 1
+read_sdc $::env(SDM_FLOW_SDC)
+report_clock_skew -digits 3
+report_worst_slack -max
+report_worst_slack -min
+repair_timing_helper
+detailed_placement
