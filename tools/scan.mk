@@ -14,7 +14,7 @@ SCAN_TILE_NETLIST ?= build/sdm_tile/sdm_tile.place.v
 SCAN_TOP_NETLIST ?= build/sdm_top/sdm_top.place.v
 SCAN_TOP_TILE_NETLIST ?= $(SCAN_TILE_NETLIST)
 SCAN_TILE_CHAINS := 4
-SCAN_TOP_CHAINS := 8
+SCAN_TOP_CHAINS := 17
 SCAN_BAD_CHAIN ?= 1
 
 SCAN_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
