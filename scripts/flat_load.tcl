@@ -79,7 +79,13 @@ foreach line [split [lindex [regexp -inline {unannotated drivers\.\n(.*?)Found} 
         continue
     }
     set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || [$pin net] ne "NULL"} {
+    if {$pin eq "NULL"} {
+        lappend unannotated $name
+        continue
+    }
+    # a driver whose net reaches no load (an SRAM port's unused outputs) has nothing to annotate
+    set net [$pin net]
+    if {$net ne "NULL" && [llength [get_pins -quiet -of_objects [get_nets [get_full_name $net]] -filter "direction == input"]] + [llength [get_ports -quiet -of_objects [get_nets [get_full_name $net]]]] > 0} {
         lappend unannotated $name
     }
 }
