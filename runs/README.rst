@@ -13,8 +13,9 @@ T02   sdm_tile placement      -0.63     --        --         --        --    278
 T03   sdm_tile placement      0.00      0.00      +0.06      --        --    278,835      t02_tile_place
 T04   sdm_tile sign-off       +0.811    0.00      +0.063     0         0     288,292      t04_tile_signoff
 P01   sdm_top  global route   -2.89     -84.54    -0.77      9.2%      --    656,806      p01_top_floorplan
-T05   sdm_tile sign-off       +0.989    0.00      +0.056     0         0     287,870      t05_tile_signoff_pass
 F01   both     function       --        --        --         --        --    --           f01_mutants
+T05   sdm_tile sign-off       +0.989    0.00      +0.056     0         0     287,870      t05_tile_signoff_pass
+P02   sdm_top  sign-off       +0.243    0.00      +0.067     5.1%      0     817,000      p02_top_route
 ===== ======== ============== ========= ========= ========== ========= ===== ============ ===============
 
 Area is the standard-cell area of the level's own logic (macros and tiles

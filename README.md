@@ -6,39 +6,46 @@ signed 12-bit) and returns twelve 5-bit max-log LLRs per cycle at 117.5 MHz. It
 is hardened on IHP SG13G2 as a top level, `sdm_top`, around four copies of one
 hardened tile, `sdm_tile`, with thirteen SRAM macros.
 
-![sdm_top after global placement](doc/images/sdm_top.png)
+![sdm_top after routing](doc/images/sdm_top.png)
 
-The picture is the top after global placement (run P01): the four tiles (red)
-at the corners, each facing two sector-table macros; the symbol and LLR buffers
+The picture is the routed top (run P02): the four tiles at the corners, each
+facing two sector-table macros across a channel; the symbol and LLR buffers
 rotated in the middle; the shared sector macro on the south edge.
 
 ## Status
 
-The design is **not signed off**. The tile has reached GDS and passes every
-layout, timing, logic and deck check of sign-off at its level (run T04); the
-top has reached global placement (run P01) and its clock tree, routing and
-sign-off are the open work. What is open is listed in `signoff/pending` and in
-the table below.
+The design is **not signed off**. The tile passes sign-off at its level
+(`SIGNOFF PASS`, run T05). The top is routed to a GDS with clean DRC and LVS and
+meets setup and hold at every corner in both modes (run P02), but sign-off's
+electrical check still finds a few slew and capacitance limits exceeded on long
+nets in the west end, and the top's figures are not recorded yet. The open items
+are listed in `signoff/pending`. The RTL is not frozen yet.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| compute clock, setup | 8.51 ns at slow 1.08 V 125 C, 5% OCV | tile +0.811 ns slack; top not routed | T04 |
-| hold | met at fast | tile +0.063 ns; top not routed | T04 |
-| scan shift mode | 20 ns, timed | tile +1.200 ns setup | T04 |
-| ring clock | 25 MHz, asynchronous | constrained; top not routed | early sign-off |
-| port budgets | in 3.8 ns, out 3.4 ns, ring 20 ns | in the constraints, early sign-off passes at both levels | CI |
+| compute clock, setup | 8.51 ns at slow 1.08 V 125 C, 5% OCV | tile +0.989 ns, top +0.243 ns slack | T05, P02 |
+| hold | met at every corner | tile +0.056 ns, top +0.067 ns (fast) | T05, P02 |
+| scan shift mode | 20 ns, timed | top +2.75 ns setup; 17 chains shift intact | P02 |
+| ring clock | 25 MHz, asynchronous | timed, crossings bounded and checked | P02 |
+| port budgets | in 3.8 ns, out 3.4 ns, ring 20 ns | sign-off's sdc and slack checks pass | P02 |
 | throughput | one symbol per cycle | 1.000 symbols per cycle | bench test=workload |
 | latency | at most 27 cycles | 22 cycles | latency probe |
 | tile size | about 17,000 cells | 18,265 cells (4 candidates) | T01 |
 | top's own size | about 15,000 cells | about 41,000 cells (missed: twelve LLR products, 5,100 registers) | synthesis |
-| starting utilization | tile 58%, top 46% | tile 68.4% placed, 70.75% final; top 46.7% | T03, T04, P01 |
+| starting utilization | tile 58%, top 46% | tile 68.4% placed; top 46.7% at first placement, 54.3% after the congestion work | T03, P01, P02 |
 | outline | 4:1, never grows after RTL freeze | 4732.56 x 1183.14 um (not frozen yet) | P01 |
-| routing layers | tile Metal1-Metal5, top to TopMetal2 | tile routed on Metal2-Metal5 | T04 |
-| static IR drop | 3% per rail, 1.5% per level | not measured by sign-off yet | open |
-| DC current density | technology LEF limits | tile Metal1 rails at 1.06 of the limit, grid changed, to be measured again | own check |
-| DRC and LVS | clean | tile clean | T04 |
+| plain channels between tiles | at most 40 um | none: no two tiles abut | P01 |
+| routing layers | tile Metal1-Metal5, top to TopMetal2 | as planned | T05, P02 |
+| static IR drop | 1.5% per level (3% per rail) | tile within limit, top 0.09% | T05, P02 |
+| DC current density | technology LEF limits | tile passes (Metal1 rails at 0.041 of the limit); top not checked yet | T05 |
+| DRC and LVS | clean | clean at both levels | T05, P02 |
+| slew, capacitance | Liberty and SDC limits | tile passes; top 12 slew and 3 capacitance pins over | T05, P02 |
+| flat timing | met at both corners | fast met; slow -0.003 ns on a reset-synchronizer recovery | P02 |
+
+The record of the two long buses (track use and slack at both corners) is
+[doc/bus_record.rst](doc/bus_record.rst).
 
 ## Layout of the repository
 
