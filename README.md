@@ -39,7 +39,7 @@ are listed in `signoff/pending`. The RTL is not frozen yet.
 | plain channels between tiles | at most 40 um | none: no two tiles abut | P01 |
 | routing layers | tile Metal1-Metal5, top to TopMetal2 | as planned | T05, P02 |
 | static IR drop | 1.5% per level (3% per rail) | tile within limit, top 0.09% | T05, P02 |
-| DC current density | technology LEF limits | tile passes (Metal1 rails at 0.041 of the limit); top not checked yet | T05 |
+| DC current density | technology LEF limits | tile passes (Metal1 rails at 0.041 of the limit); the check cannot read the top's macro via stacks yet | T05, P02 |
 | DRC and LVS | clean | clean at both levels | T05, P02 |
 | slew, capacitance | Liberty and SDC limits | tile passes; top 12 slew and 3 capacitance pins over | T05, P02 |
 | flat timing | met at both corners | fast met; slow -0.003 ns on a reset-synchronizer recovery | P02 |
