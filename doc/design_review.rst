@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work started by reviewers who had only the
 requirements and the plan, and every finding below came with a failing case
 worked through the plan. Rows R1 to R13 are those findings. Rows P1 to P5 are
-further cases that came up while the specification was written from the plan.
+further cases found by a second reading of the plan and the requirements.
 Each fix is in the design plan or the interface specification. The last column
 names the testbench runs (``test=...``), checks or run records that cover it,
 with what they do for that row. Sign-off's bench check runs ``test=workload``,
@@ -146,7 +146,7 @@ check has not run yet.
      - medium
      - Figure corrected, and hold is repaired at every corner.
      - sign-off's hold slack at every corner, +0.063 ns at the fast corner for
-       the tile (run T04). The top has not been signed off yet.
+       the tile (run T04), +0.067 ns for the routed top (run P02).
    * - P1
      - The symbol buffer fills. The plan left this undefined, and a partial or
        overwritten block would pair its estimate with the wrong symbols.
