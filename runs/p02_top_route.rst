@@ -52,3 +52,14 @@ each tile's parasitics passes at the fast corner (setup +3.454 ns, hold +0.067
 ns) and misses by 3 ps at the slow corner on the recovery of u_tile1's reset
 synchronizer from the top's synchronized reset (hold +0.206 ns); the bus
 record is in the bus record document.
+
+Two whole sign-off runs of the top on layout C followed (about 20 minutes each
+with ``-j 8``). The second wrote the top's figures to runs/signoff.csv::
+
+    SIGNOFF FAIL sdm_top (not signed off): 29 passed; failed: record; open: electrical
+    setup_slack_ns=0.24318 hold_slack_ns=0.067353 power_mw=96.488 synth_cells=41099
+    cell_area_um2=8.1655e+05 die_area_um2=5.5993e+06
+
+record failed only because its pending row had become stale once the figures
+were written; with the row removed and the figures committed, electrical is the
+one open item of the top. levels passed on the tile's own passing run.

@@ -16,3 +16,20 @@ sdm_tile,setup_slack_ns,0.989036
 sdm_tile,synth_cells,18265
 sdm_tile,timed_endpoints,9895
 sdm_tile,wire_length_um,872006
+sdm_top,bench_cycles,7883
+sdm_top,bench_symbols_per_cycle,1
+sdm_top,bench_workload_end_ns,56213
+sdm_top,bench_workload_start_ns,39193
+sdm_top,cell_area_um2,816551
+sdm_top,core_area_um2,5.42047e+06
+sdm_top,die_area_um2,5.59928e+06
+sdm_top,excepted_endpoints,12158
+sdm_top,exceptions,19
+sdm_top,hold_slack_ns,0.067353
+sdm_top,max_delays_ns,28.51
+sdm_top,period_ns,8.51
+sdm_top,power_mw,96.488
+sdm_top,setup_slack_ns,0.243183
+sdm_top,synth_cells,41099
+sdm_top,timed_endpoints,29682
+sdm_top,wire_length_um,6.44594e+06

@@ -16,9 +16,9 @@ rotated in the middle; the shared sector macro on the south edge.
 
 The design is **not signed off**. The tile passes sign-off at its level
 (`SIGNOFF PASS`, run T05). The top is routed to a GDS with clean DRC and LVS and
-meets setup and hold at every corner in both modes (run P02), but sign-off's
-electrical check still finds a few slew and capacitance limits exceeded on long
-nets in the west end, and the top's figures are not recorded yet. The open items
+meets setup and hold at every corner in both modes (run P02), and passes 29 of sign-off's
+checks, levels included; its electrical check still finds a few slew and
+capacitance limits exceeded on long nets in the west end. The open items
 are listed in `signoff/pending`. The RTL is not frozen yet.
 
 ## Targets and results
