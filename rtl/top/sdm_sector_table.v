@@ -8,6 +8,10 @@
 // reset and is cleared through sram_clear, so a clk reset never cuts into a
 // table write. The ring's macro, sector and write flag are copied into clk
 // registers when the access is launched, and only the copies are used after.
+// The write word is copied at e6 into one register for each macro group (the
+// four west macros, the shared macro, the four east macros), each placed at
+// its own macros, so that every macro's data pins are driven from close by.
+// All three copies load on the same enable, so a table write lands whole.
 module sdm_sector_table (
     input  wire         clk,
     input  wire         rst_n,
@@ -102,13 +106,11 @@ module sdm_sector_table (
     reg [8:0]  macro_enable;
     reg [8:0]  macro_write;
     reg [8:0]  macro_address [0:8];
-    reg [63:0] macro_write_data;
 
     wire [8:0] enable_next;
     wire [8:0] write_next;
     wire [8:0] address_next;
     wire       address_clk;
-    wire       data_clk;
 
     assign enable_next = lookup_valid ? 9'h1ff : (ring_here ? ring_select : 9'd0);
     assign write_next = (ring_here & ring_write) ? ring_select : 9'd0;
@@ -139,16 +141,38 @@ module sdm_sector_table (
         end
     end
 
-    sdm_clock_gate u_data_gate (
-        .clk        (clk),
-        .enable     (ring_here & ring_write),
-        .test_enable(scan_en),
-        .gated_clk  (data_clk)
-    );
+    // write word, one copy for each macro group: 0 west (macros 0 to 3),
+    // 1 shared (macro 4), 2 east (macros 5 to 8)
+    wire [191:0] group_write_data;
 
-    always @(posedge data_clk) begin
-        macro_write_data <= table_write_data;
-    end
+    genvar group;
+    generate
+        for (group = 0; group < 3; group = group + 1) begin : g_write_copy
+            reg [63:0] word;
+            wire       data_clk;
+
+            sdm_clock_gate u_data_gate (
+                .clk        (clk),
+                .enable     (ring_here & ring_write),
+                .test_enable(scan_en),
+                .gated_clk  (data_clk)
+            );
+
+            always @(posedge data_clk) begin
+                word <= table_write_data;
+            end
+
+            assign group_write_data[64*group +: 64] = word;
+        end
+    endgenerate
+
+    wire [63:0] west_write_data;
+    wire [63:0] shared_write_data;
+    wire [63:0] east_write_data;
+
+    assign west_write_data = group_write_data[63:0];
+    assign shared_write_data = group_write_data[127:64];
+    assign east_write_data = group_write_data[191:128];
 
     // macros
     wire [63:0] read_data0;
@@ -166,7 +190,7 @@ module sdm_sector_table (
         .enable      (macro_enable[0]),
         .write_enable(macro_write[0]),
         .address     (macro_address[0]),
-        .write_data  (macro_write_data),
+        .write_data  (west_write_data),
         .read_data   (read_data0)
     );
 
@@ -175,7 +199,7 @@ module sdm_sector_table (
         .enable      (macro_enable[1]),
         .write_enable(macro_write[1]),
         .address     (macro_address[1]),
-        .write_data  (macro_write_data),
+        .write_data  (west_write_data),
         .read_data   (read_data1)
     );
 
@@ -184,7 +208,7 @@ module sdm_sector_table (
         .enable      (macro_enable[2]),
         .write_enable(macro_write[2]),
         .address     (macro_address[2]),
-        .write_data  (macro_write_data),
+        .write_data  (west_write_data),
         .read_data   (read_data2)
     );
 
@@ -193,7 +217,7 @@ module sdm_sector_table (
         .enable      (macro_enable[3]),
         .write_enable(macro_write[3]),
         .address     (macro_address[3]),
-        .write_data  (macro_write_data),
+        .write_data  (west_write_data),
         .read_data   (read_data3)
     );
 
@@ -202,7 +226,7 @@ module sdm_sector_table (
         .enable      (macro_enable[4]),
         .write_enable(macro_write[4]),
         .address     (macro_address[4]),
-        .write_data  (macro_write_data),
+        .write_data  (shared_write_data),
         .read_data   (read_data4)
     );
 
@@ -211,7 +235,7 @@ module sdm_sector_table (
         .enable      (macro_enable[5]),
         .write_enable(macro_write[5]),
         .address     (macro_address[5]),
-        .write_data  (macro_write_data),
+        .write_data  (east_write_data),
         .read_data   (read_data5)
     );
 
@@ -220,7 +244,7 @@ module sdm_sector_table (
         .enable      (macro_enable[6]),
         .write_enable(macro_write[6]),
         .address     (macro_address[6]),
-        .write_data  (macro_write_data),
+        .write_data  (east_write_data),
         .read_data   (read_data6)
     );
 
@@ -229,7 +253,7 @@ module sdm_sector_table (
         .enable      (macro_enable[7]),
         .write_enable(macro_write[7]),
         .address     (macro_address[7]),
-        .write_data  (macro_write_data),
+        .write_data  (east_write_data),
         .read_data   (read_data7)
     );
 
@@ -238,7 +262,7 @@ module sdm_sector_table (
         .enable      (macro_enable[8]),
         .write_enable(macro_write[8]),
         .address     (macro_address[8]),
-        .write_data  (macro_write_data),
+        .write_data  (east_write_data),
         .read_data   (read_data8)
     );
 

@@ -77,7 +77,26 @@ module sdm_top #(
         sram_clear <= sram_clear_stage;
     end
 
-    // Symbols and estimates are taken only once the tiles are out of reset.
+    // Each tile's reset comes from a register of its own, placed beside the
+    // tile's pin: it clears with reset_n and releases one edge after it, so
+    // the long wire across the die ends in a top register and the tile's
+    // port path starts close by. In test mode the port controls it directly,
+    // as it does reset_n.
+    reg  [3:0] tile_reset_stage;
+    wire [3:0] tile_reset_n;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            tile_reset_stage <= 4'd0;
+        end else begin
+            tile_reset_stage <= 4'hf;
+        end
+    end
+
+    assign tile_reset_n = test_mode ? {4{reset_n}} : tile_reset_stage;
+
+    // Symbols and estimates are taken only once reset_n is two edges old; the
+    // first symbol reaches the tiles at e8, long after they leave reset.
     reg input_stage;
     reg input_enable;
 
@@ -427,7 +446,7 @@ module sdm_top #(
 
     sdm_tile u_tile0 (
         .clk             (clk),
-        .rst_n           (reset_n),
+        .rst_n           (tile_reset_n[0]),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
         .scan_in         (4'd0),
@@ -444,7 +463,7 @@ module sdm_top #(
 
     sdm_tile u_tile1 (
         .clk             (clk),
-        .rst_n           (reset_n),
+        .rst_n           (tile_reset_n[1]),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
         .scan_in         (4'd0),
@@ -461,7 +480,7 @@ module sdm_top #(
 
     sdm_tile u_tile2 (
         .clk             (clk),
-        .rst_n           (reset_n),
+        .rst_n           (tile_reset_n[2]),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
         .scan_in         (4'd0),
@@ -478,7 +497,7 @@ module sdm_top #(
 
     sdm_tile u_tile3 (
         .clk             (clk),
-        .rst_n           (reset_n),
+        .rst_n           (tile_reset_n[3]),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
         .scan_in         (4'd0),
