@@ -60,7 +60,7 @@ TOP_STAGE_INPUTS_2_3_floorplan_tapcell := flow/sdm_top/rows.tcl
 TOP_STAGE_INPUTS_2_4_floorplan_pdn := flow/sdm_top/pdn.tcl flow/sdm_top/post_pdn.tcl flow/sdm_top/pdn_check.tcl
 TOP_STAGE_INPUTS_3_2_place_iop := flow/sdm_top/pins.tcl
 TOP_STAGE_INPUTS_3_3_place_gp := flow/sdm_top/global_place_report.tcl flow/sdm_top/post_global_place.tcl \
-	flow/sdm_top/scan_stitch.tcl $(wildcard flow/sdm_top/place_guides.tcl)
+	flow/sdm_top/scan_stitch.tcl flow/sdm_top/spare_cells.tcl $(wildcard flow/sdm_top/place_guides.tcl)
 TOP_STAGE_INPUTS_4_1_cts := flow/sdm_top/post_cts.tcl
 TOP_STAGE_INPUTS_5_1_grt := flow/sdm_top/tile_antennas.tcl
 TOP_STAGE_INPUTS_5_3_fillcell := $(TOP_ROUTER_HOOK_FILES)
@@ -68,7 +68,7 @@ TOP_STAGE_INPUTS_5_3_fillcell := $(TOP_ROUTER_HOOK_FILES)
 # The settings of each stage from placement on, by name; every other setting belongs to the floorplan.
 # A stage restarts only when one of its own lines in the configuration changed.
 TOP_SETTINGS_3_3_place_gp := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN PRE_GLOBAL_PLACE_TCL \
-	POST_GLOBAL_PLACE_TCL SDM_CLK_CHAINS
+	POST_GLOBAL_PLACE_TCL SDM_CLK_CHAINS SPARE_SHARE
 TOP_SETTINGS_4_1_cts := CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL \
 	HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN SDM_FLOW_SDC
 TOP_SETTINGS_5_1_grt := PRE_GLOBAL_ROUTE_TCL MAX_REPAIR_ANTENNAS_ITER_GRT SKIP_INCREMENTAL_REPAIR GLOBAL_ROUTE_ARGS
@@ -108,6 +108,12 @@ place-top: floorplan-top
 	$(TOP_ORFS) 3_3_place_gp
 	cp $(TOP_RESULTS)/3_3_place_gp.def $(TOP_DEF)
 	cp $(TOP_RESULTS)/3_3_place_gp.v $(TOP_PLACED_NETLIST)
+
+# Clock trees, repair and global routing with the tiles' diodes and antenna repair, where a layout is
+# judged before detailed routing.
+.PHONY: grt-top
+grt-top: floorplan-top
+	$(TOP_ORFS) $(TOP_RESULTS)/5_1_grt.odb
 
 # Clock trees, repair, global routing with the tiles' diodes and antenna repair, detailed routing and
 # fill cells.

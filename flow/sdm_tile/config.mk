@@ -16,10 +16,11 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 # floorplan
-# The tile takes a 1.61 mm x 0.29 mm slot of the top, so the core keeps that aspect ratio.
-export CORE_UTILIZATION = 58
-export CORE_ASPECT_RATIO = 0.18
-export CORE_MARGIN = 4
+# The outline is frozen by value: 1526.655 x 281.36 um, which 58% starting utilization at an aspect
+# ratio of 0.18 with a 4 um margin gave (run T04). The top is built around it, so a netlist change
+# must not move it.
+export DIE_AREA = 0 0 1526.655 281.36
+export CORE_AREA = 4 4 1522.655 277.36
 export MAKE_TRACKS = flow/scripts/make_tracks.tcl
 export FASTROUTE_TCL = flow/scripts/fastroute.tcl
 export IO_CONSTRAINTS = flow/scripts/sdm_tile_pins.tcl

@@ -77,6 +77,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # 16 chains on clk, each ending in one tile chain, and one on ring_clk
 export SDM_CLK_CHAINS = 16
+# spare gates, 0.5 % of the top's own cells, as in the tile
+export SPARE_SHARE = 0.005
 
 # clock tree
 # The kit's fanout limit of 8 holds on the clock tree too.

@@ -89,3 +89,39 @@ foreach {tile row} {u_tile0 u_sectab1 u_tile1 u_sectab3 u_tile2 u_sectab6 u_tile
   $blockage setMaxDensity 30
   puts "place_guides: mouth of the $tile channel held to 30 % of cells"
 }
+
+# Ring nodes. The ring enters and leaves on the west edge, in the north
+# channel of the west end, so the three nodes are held in that channel's
+# west end, beside their pins: the ring's own bytes then stay short, and only
+# the nodes' static fields run to the middle.
+set ring_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_ring_(control|weight|table)\.} [$inst getName]]} {
+    lappend ring_cells $inst
+  }
+}
+if {[llength $ring_cells] == 0} {
+  utl::error FLW 9006 "no cells of the ring nodes"
+}
+set north_tile NULL
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match sdm_tile [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    if {[$box xMin] < [[$block getDieArea] xMax] / 2 &&
+        ($north_tile eq "NULL" || [$box yMin] > [[$north_tile getBBox] yMin])} {
+      set north_tile $inst
+    }
+  }
+}
+set north_row [sdm_box u_sectab0]
+set core [$block getCoreArea]
+set ring_depth 480.0
+set ring_box [list [$core xMin] [expr {[$north_row yMax] + round(10.0 * $dbu)}] \
+  [expr {[$core xMin] + round($ring_depth * $dbu)}] [expr {[[$north_tile getBBox] yMin] - round(10.0 * $dbu)}]]
+set region [odb::dbRegion_create $block ring_nodes]
+odb::dbBox_create $region {*}$ring_box
+set group [odb::dbGroup_create $region ring_nodes]
+foreach inst $ring_cells {
+  $group addInst $inst
+}
+puts "place_guides: [llength $ring_cells] ring node cells in the west end of the north channel"
