@@ -10,6 +10,139 @@ not grow after that. The rules below are what the surrounding design and its
 software must keep. Port timing and the ring map are in the interface
 specification, the reset sequence in the design plan (section Resets).
 
+Pins
+----
+
+The die is 4732.56 um wide and 1183.14 um high. The pin positions below come
+from the placed top of the layout flow, commit 16117c4, and pins do not move
+after placement. Coordinates are pin centres in um from the lower left corner of
+the die, x along the north and south edges and y along the west edge. A north or
+south pin is a Metal2 rectangle 0.20 um wide that reaches 0.72 um in from the
+edge, centred on the grid x = 0.48 + 0.96k um. A west pin is a Metal3 rectangle
+of the same size, centred on the grid y = 0.42 + 0.84k um. Within a group the
+bits are not in index order, so each bit's place is taken from the LEF.
+
+===== ====== ===================== ==================================================
+edge  layer  centres (um)          pins
+===== ====== ===================== ==================================================
+north Metal2 x 1847.52 to 1882.08  ``est_noise_var``, ``est_phase_var``, ``est_stream``,
+                                   ``est_valid``, ``sym_last``, ``sym_stream``,
+                                   ``sym_valid``
+north Metal2 x 2075.04 to 2142.24  ``sym_i``, ``sym_q``
+north Metal2 x 2356.32             ``clk``
+north Metal2 x 2357.28             ``rst_n``
+south Metal2 x 2387.04             ``llr_credit``
+south Metal2 x 2566.56 to 2750.88  ``llr_valid``, ``llr_stream``, ``llr_last``,
+                                   ``llr_data``
+west  Metal3 y 307.02 to 320.46    ``scan_out``
+west  Metal3 y 321.30 to 334.74    ``scan_in``
+west  Metal3 y 344.82, 345.66      ``scan_en``, ``test_mode``
+west  Metal3 y 837.06              ``ring_clk``
+west  Metal3 y 837.90 to 853.02    ``ring_in_data[0]`` to ``[7]``, ``ring_in_valid``,
+                                   ``ring_out_data[0]`` to ``[7]``, ``ring_out_valid``,
+                                   ``ring_rst_n``, in this order
+===== ====== ===================== ==================================================
+
+The supply pins are described under Supply.
+
+Clocks
+------
+
+======== ===================== ======= ======= ================================================
+clock    pin                   func    shift   drives
+======== ===================== ======= ======= ================================================
+clk      north, x 2356.32      8.51 ns 20 ns   every top register and SRAM, and the ``clk`` pins
+                                               of the four tiles
+ring_clk west, y 837.06        40 ns   20 ns   the ring nodes, including the ring side of their
+                                               handshakes, and the ring reset synchronizer
+======== ===================== ======= ======= ================================================
+
+The two clocks are asynchronous, and each tree is rooted at its own pin. The
+``clk`` tree starts at the middle of the north edge and balances each tile's
+clock pin against the tile's own insertion delay. The ring nodes are placed in
+the west end of the north channel beside their pins, so the ``ring_clk`` tree
+stays in that corner.
+
+The port budgets of the interface specification count from the mean arrival of
+each clock at the block's registers. The chip's clock tree must therefore treat
+each clock pin as a sink with the block's insertion delay behind it. That
+delay is given per corner below, and the figures come from the clock report of
+the signed-off run.
+
+======== ===================== ================================================
+clock    corner                sinks
+======== ===================== ================================================
+clk      slow, 1.08 V, 125 C   top registers, SRAM clock pins, tile ``clk`` pins
+clk      fast, 1.32 V, -40 C   top registers, SRAM clock pins, tile ``clk`` pins
+ring_clk slow, 1.08 V, 125 C   ring registers
+ring_clk fast, 1.32 V, -40 C   ring registers
+======== ===================== ================================================
+
+Supply
+------
+
+The block has one supply pair, VDD and VSS. The SRAMs' ``VDD!`` and ``VDDARRAY!``
+pins are joined to VDD and their ``VSS!`` pins to VSS inside the block, so the
+array supply cannot be fed apart. The supply pins are the TopMetal2 straps of
+the top's grid. They run east to west over the whole die width, 6.0 um wide,
+and alternate between the nets every 30 um, so each net repeats at a 60 um
+pitch:
+
+==== ========= ====== ================================ =====
+net  layer     width  centres (um)                     count
+==== ========= ====== ================================ =====
+VSS  TopMetal2 6.0 um y = 30.12 + 60k, k = 0 to 18     19
+VDD  TopMetal2 6.0 um y = 60.12 + 60k, k = 0 to 18     19
+==== ========= ====== ================================ =====
+
+A shorter VSS strap on TopMetal2, 6.0 um wide at y 1155.00 to 1161.00 um and x
+1823.76 to 2906.96 um, above the middle buffers, belongs to the VSS pin as well.
+The straps end on the west and east die edges, where the chip's TopMetal2
+supply lines join them. TopMetal2 is the kit's top metal, so nothing of the
+chip passes over the block. The placed DEF also lists the ends of the TopMetal1
+straps at the north and south edges and the ends of the Metal1 rails at the
+west and east edges among the supply pin shapes. The grid declares only the
+TopMetal2 straps as pins, and the hookup is planned on them alone.
+
+Inside, the TopMetal2 straps feed TopMetal1 straps (3.2 um wide, north to south,
+40 um pitch for each net), which feed the Metal1 rails (0.44 um) of the rows.
+The upright SRAMs take their supply through Metal5 straps (2.0 um, 20 um pitch)
+across their Metal4 pins, and the rotated buffers through their own TopMetal1
+straps (3.2 um, 20 um pitch). The core's TopMetal1 straps drop onto the tiles'
+Metal5 supply pins.
+
+The static IR-drop limit of each rail is shared between the two levels as
+follows.
+
+===== ===================================================================
+level share measured between
+===== ===================================================================
+tile  the tile's Metal5 supply pins and its cells
+top   the TopMetal2 straps and the top's cells, SRAM supply pins and tile
+      supply pins
+===== ===================================================================
+
+Blockages and keep-outs
+-----------------------
+
+Signals are routed on Metal2 to TopMetal2 and the rails on Metal1 over the whole
+outline, so the chip routes nothing across the block.
+
+The kit's rule TM2.bR asks for 5 um between a TopMetal2 line and a line wider
+than 2.5 um that runs beside it for more than 50 um. The router's LEF lacks the
+rule, so the layout places a 3 um routing obstruction along each side of every
+TopMetal2 supply strap wider than 2.5 um, and the router keeps its usual 2 um
+from it. Chip wiring on TopMetal2 that runs beside the block's straps where they
+leave the west and east edges keeps the same 5 um.
+
+The layout sets no halo around the block itself. The rows stop 15.36 um inside
+the west edge, 15.60 um inside the east edge and 15.12 um inside the north and
+south edges, and that margin holds only pins, wires and the ends of the grid.
+The Metal1 rails reach the west and east edges, so chip cells placed against
+those edges must share the block's rail positions or keep clear of them. Inside
+the block every tile and SRAM keeps a 10 um halo free of cells and a 2 um halo
+in the grid, which matters only to the block's own layout.
+
 Resets
 ------
 
@@ -25,10 +158,16 @@ estimates only for blocks that start after that point. An estimate sent for the
 dropped block is counted as stray if it comes before the next block ends, but
 pairs with that next block otherwise, so the tracker must not send it.
 
-``rst_n`` must stay low for at least four ``clk`` cycles with ``clk`` running, because
-the SRAM controls are cleared synchronously from a reset copy that needs three
-edges to act. ``ring_rst_n`` acts asynchronously and needs no clock. Each reset can
-be applied alone, and neither touches the table or the weights.
+Both resets are asserted at power-up and can be released in either order. Each
+goes only to its own two-stage synchronizer, so it can be driven asynchronously.
+``rst_n`` must stay low for at least four ``clk`` cycles with ``clk`` running,
+because the SRAM controls are cleared synchronously from a reset copy that
+needs three edges to act. ``ring_rst_n`` asserts asynchronously and needs no
+clock, but its release takes two ``ring_clk`` edges. ``ring_in_valid`` must
+therefore be low at the first two ``ring_clk`` edges that sample ``ring_rst_n``
+high, and the first packet starts at the third (interface specification,
+section Ring packets and resets). Each reset can be applied alone, and neither
+touches the table or the weights.
 
 Symbols and estimates
 ---------------------
@@ -59,7 +198,9 @@ After power-up the table and the weights are undefined. Software loads the table
 and then writes both weight shadows and commits them, all before the first
 symbol. The largest radius is 2896, so only radius bins 0 to 22 (sectors 0 to 367)
 can be addressed, and those sectors must be loaded. ``rst_n`` and ``ring_rst_n`` both
-keep the table and the committed weights.
+keep the table and the committed weights. Both sequences are worked out byte by
+byte in the interface specification (sections Loading the table and Committing
+the weights).
 
 Weights can change during traffic. Software writes both shadows, commits, and
 collects until done. Each stream moves to the new set at its next block, and a
@@ -96,19 +237,58 @@ shifts on ``ring_clk``. Their lengths are in the design plan (section Test).
 Hand-off views
 --------------
 
-The Makefile builds these views for chip integration:
+``make handoff`` builds these views into ``build/handoff/``, together with a
+manifest of the files. The corners are slow (1.08 V, 125 C), typical (1.20 V,
+25 C) and fast (1.32 V, -40 C), and the SRAMs' fast model is characterized at
+-55 C. A view whose figures rest on the SRAMs' typical-only or abstract models
+is an estimate.
 
 =========================== ================================================
 view                        content
 =========================== ================================================
 GDS                         ``sdm_top`` with the tiles merged, and ``sdm_tile``
 LEF                         abstracts of ``sdm_top`` and ``sdm_tile``
-Liberty                     timing models of ``sdm_tile`` at each corner
-netlist                     both levels, after routing
-SPEF                        parasitics of both levels at each corner
-SDC                         constraints by mode (``func``, ``shift``)
+Liberty                     timing models of ``sdm_tile`` at slow, typical and
+                            fast
+Verilog for timing          netlists of both levels after routing, signal
+                            connections only
+Verilog for LVS             netlists of both levels after routing, with the
+                            supply connections and the physical cells
+SPEF                        parasitics of both levels at each extraction
+                            corner
+SDC                         constraints of both levels by mode (``func``,
+                            ``shift``)
 ring map                    interface specification, section Register map
 centre bus record           track use per layer through the centre, and worst
                             setup and hold slack of the sector-data and minima
                             buses at both corners
 =========================== ================================================
+
+Spare cells and ECOs
+--------------------
+
+Both levels carry spare gates for metal-only changes, about 0.5% of their own
+cells, placed after global placement. The kinds are taken in turn from
+``sg13g2_inv_2``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``,
+``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_2`` and ``sg13g2_xor2_1``.
+There are no spare flops, because a spare flop would be an unclocked register.
+In the tile the spares sit on an even grid over the core. In the top they sit
+on a grid over the core that leaves out every point within 12 um of a tile or
+SRAM, so they spread over the middle band and the channels.
+
+Spare n is the instance ``spare_<n>``. Its signal inputs are tied low through
+its own tie cell ``spare_tie_<n>`` on the net ``spare_low_<n>``, and its output
+is left open. The gate, its tie cell and the net are kept from optimisation, so no
+repair step removes, resizes or reconnects them.
+
+An ECO reaches a spare in metal alone. The change takes the spares nearest the
+logic it alters, moves the inputs it needs off their tie net onto the new
+drivers, connects the outputs, and routes the new connections, so the base
+layers of the GDS stay as they are. A change inside the tile changes the one
+tile master and therefore all four tiles, and the tile's views are rebuilt
+before the top takes them.
+
+Open items
+----------
+
+This section lists what is not signed off.

@@ -144,12 +144,12 @@ Register ring
 -------------
 
 The ring is a byte stream on ``ring_clk`` through node 0 (control and status),
-node 1 (weights) and node 2 (sector table). Each node adds one register, so
-``ring_out`` follows ``ring_in`` three cycles later. A packet is 12 consecutive
-valid bytes, with valid low for at least one cycle between packets. A node counts
-bytes from the first valid byte after a low cycle (the ring reset counts as low),
-and bytes past the twelfth pass unchanged. A node changes only packets addressed
-to it.
+node 1 (weights) and node 2 (sector table), in that order. Each node adds one
+register, so ``ring_out`` follows ``ring_in`` three cycles later. A packet is 12
+consecutive valid bytes, with valid low for at least one cycle between packets.
+A node counts bytes from the first valid byte after a low cycle (the ring reset
+counts as low), and bytes past the twelfth pass unchanged. A node changes only
+packets addressed to it, so a packet for node 3 comes back as it was sent.
 
 ==== =============================================================================
 byte content
@@ -164,29 +164,43 @@ byte content
 ==== =============================================================================
 
 A write or start is accepted or refused when its status byte passes, and it
-acts only after byte 11. The ops work as follows.
+acts only after byte 11. Header and address bytes always come back as they were
+sent, and so do the data bytes of a write or start. The ops work as follows.
 
 * Read. The node replaces bytes 4 to 11 with the register, zero extended, and
   returns done = 1.
 * Write. If the node's handshake is idle, the write is accepted and returns
   done = 1. The node takes the data bytes as they pass and updates the register
-  after byte 11, so a short packet shows done = 1 but writes nothing. A refused
+  at byte 11, so a short packet shows done = 1 but writes nothing. A refused
   write returns busy = 1 and done = 0.
-* Start. If the node's handshake is idle, the start is accepted. The node loads
-  address and data as they pass, clears its done flag after byte 11 and starts
-  the posted access. A refused start returns busy = 1 and nothing starts. A
-  start always returns done = 0, and a short one starts nothing.
+* Start. If the node's handshake is idle, the start is accepted. The table node
+  loads address and data as they pass. At byte 11 the node clears its done flag
+  and posts the access to the ``clk`` side. A refused start returns busy = 1 and
+  nothing starts. A start always returns done = 0, and a short one starts
+  nothing.
 * Collect. The node returns its done flag, which is 1 once its last accepted
-  start has completed. A collect of a status snapshot or a table read replaces
-  bytes 4 to 11 with the last result the node copied, so a collect before done
-  returns the previous result. Other collects return zero data.
+  start has completed. Each node has one done flag, so a collect of either of
+  its posted registers returns the same flag. A collect of a status snapshot or
+  a table read replaces bytes 4 to 11 with the last result the node copied, so a
+  collect before done returns the previous result. Other collects return zero
+  data.
 
 hit = 1 for every recognized (register, op) of the addressed node. For an
 addressed packet with an unknown register or op, the node returns status 0 and
 leaves the other bytes as they came. busy = 1 appears only in the reply to a
 refused start or weight write. The handshake stays busy from an accepted start
 until it has fully returned to idle, which can be a few ring cycles after done,
-so software retries a start that comes back busy.
+so software sends a start again when it comes back busy. The status bytes that
+occur are these:
+
+====== ===========================================================================
+status meaning
+====== ===========================================================================
+0x05   read or write done, or collect after the last accepted start completed
+0x04   start accepted, or collect before the last accepted start completed
+0x06   start or weight write refused as busy, nothing changed
+0x00   unknown register or op for the addressed node
+====== ===========================================================================
 
 With ``clk`` at 8.51 ns and ``ring_clk`` at 40 ns, the node sets done 3 ring cycles
 after it takes byte 11 of a status snapshot, a clear or a commit, and 5 cycles
@@ -197,26 +211,62 @@ waits for a free scheduler slot, and a commit for its set.
 Register map
 ~~~~~~~~~~~~
 
-This table is the ring map handed to chip integration.
+This table is the ring map handed to chip integration. A register of width w
+travels in data bits [w-1:0]. "None" in the reset column means that neither
+reset touches the register and that it is undefined after power-up.
 
-==== === =============== ======================================================
-node reg ops             meaning
-==== === =============== ======================================================
-0    0   read            ID: data[15:0] = 16'h5D4D, [23:16] = CANDS,
-                         [31:24] = 8'h01 (version), rest 0
-0    1   start, collect  snapshot of the status word, returned by collect
-0    2   start, collect  clear the sticky status bits and stray counts
-1    0   read, write     shadow radial_weight in data[15:0]
-1    1   read, write     shadow llr_scale in data[15:0]
-1    2   start, collect  commit the shadows into a working set
-2    0   start, collect  table write of data[63:0] to (macro, sector)
-2    1   start, collect  table read of (macro, sector), collect returns
-                         data[63:0]
-==== === =============== ======================================================
+==== === ============= ============== ===== ======== ==============================================
+node reg name          ops            width reset    effect
+==== === ============= ============== ===== ======== ==============================================
+0    0   ID            read           32    constant reads 64'h0000_0000_0104_5D4D: [15:0] = 16'h5D4D,
+                                                     [23:16] = CANDS (4), [31:24] = 8'h01 (version)
+0    1   snapshot      start, collect 64    none     start takes a snapshot of the status word in
+                                                     ``clk``, collect returns it
+0    2   clear         start, collect --    --       start clears status bits 0 to 20, collect
+                                                     returns zero data
+1    0   radial_weight read, write    16    none     shadow radial_weight, data bytes 4 and 5
+1    1   llr_scale     read, write    16    none     shadow llr_scale, data bytes 4 and 5
+1    2   commit        start, collect --    --       start commits both shadows into a working set,
+                                                     collect returns zero data
+2    0   table write   start, collect 64    --       start writes data[63:0] to (macro, sector),
+                                                     collect returns zero data
+2    1   table read    start, collect 64    none     start reads (macro, sector), collect returns
+                                                     the word
+==== === ============= ============== ===== ======== ==============================================
 
-Writes to node 1 registers are refused while a commit is in progress (request or
-acknowledge high). The shadows are not reset. Macro numbers 9 to 15 must not be
-used. Such an access completes without touching a macro, and a read returns 0.
+A commit loads set 0 while neither working set is in use, and otherwise the set
+that is not ``newest``. It waits until no symbol in flight and no open block uses
+that set, copies both shadows into it and makes it ``newest``, and then done
+follows. Each stream moves to the new set at its next block. Writes to node 1
+are refused while a commit is in progress (request or synchronized acknowledge
+high), so the shadows cannot change under a commit.
+
+Macro numbers 0 to 8 select ``u_sectab0`` to ``u_sectab8`` (design plan, section
+Candidates and the table image), and address bits 11 to 9 are ignored. Macro
+numbers 9 to 15 must not be used. Such an access completes without touching a
+macro, and a read returns 0. The ``clk`` side copies macro, sector and write flag
+when it launches the access, and a write's word when the access reaches the
+table at e6.
+
+Reset values
+~~~~~~~~~~~~
+
+Neither reset touches the table or the weights. The state behind the ring map
+ends up as follows.
+
+=============================== ===== ========== ========== ==============
+state                           width power-up   ``rst_n``  ``ring_rst_n``
+=============================== ===== ========== ========== ==============
+done flag, one per node         1     undefined  kept       0
+posted access in progress       --    --         held       withdrawn
+shadows                         16    undefined  kept       kept
+snapshot copy in node 0         64    undefined  kept       kept
+read word copy in node 2        64    undefined  kept       kept
+status bits 0 to 20             21    undefined  0          kept
+working weight sets             2x32  undefined  kept       kept
+``newest``                      1     undefined  kept       kept
+sector table, 9 x 512 words     64    undefined  kept       kept
+=============================== ===== ========== ========== ==============
 
 Status word
 ~~~~~~~~~~~
@@ -236,6 +286,115 @@ others    0
 ========= ==========================================================
 
 Bits 0 to 20 are cleared by ``rst_n`` and by a clear (node 0 register 2).
+
+Loading the table
+~~~~~~~~~~~~~~~~~
+
+A sector takes nine table writes, one for each macro. Each is a start followed
+by collects until done. In the example we load sector 291 (0x123), so byte 2 is
+0x23, and byte 3 holds the macro in its high nibble and sector bit 8 in bit 0.
+Byte k of the word for macro m is 0xmk (macro 2 gets 0x2726252423222120), which
+makes the byte order easy to follow. Bytes are in hex and in the order they
+enter ``ring_in_data``::
+
+  A0 00 23 01 00 01 02 03 04 05 06 07    table write, macro 0
+  B0 00 00 00 00 00 00 00 00 00 00 00    collect, repeated until done
+  A0 00 23 11 10 11 12 13 14 15 16 17    macro 1
+  B0 00 00 00 00 00 00 00 00 00 00 00
+  A0 00 23 21 20 21 22 23 24 25 26 27    macro 2
+  B0 00 00 00 00 00 00 00 00 00 00 00
+  A0 00 23 31 30 31 32 33 34 35 36 37    macro 3
+  B0 00 00 00 00 00 00 00 00 00 00 00
+  A0 00 23 41 40 41 42 43 44 45 46 47    macro 4
+  B0 00 00 00 00 00 00 00 00 00 00 00
+  A0 00 23 51 50 51 52 53 54 55 56 57    macro 5
+  B0 00 00 00 00 00 00 00 00 00 00 00
+  A0 00 23 61 60 61 62 63 64 65 66 67    macro 6
+  B0 00 00 00 00 00 00 00 00 00 00 00
+  A0 00 23 71 70 71 72 73 74 75 76 77    macro 7
+  B0 00 00 00 00 00 00 00 00 00 00 00
+  A0 00 23 81 80 81 82 83 84 85 86 87    macro 8
+  B0 00 00 00 00 00 00 00 00 00 00 00
+
+The replies that ``ring_out_data`` can carry for the first two packets are::
+
+  A0 04 23 01 00 01 02 03 04 05 06 07    accepted
+  A0 06 23 01 00 01 02 03 04 05 06 07    refused as busy, send the start again
+  B0 04 00 00 00 00 00 00 00 00 00 00    not done yet, collect again
+  B0 05 00 00 00 00 00 00 00 00 00 00    done
+
+A start that the node accepts shows that its previous access has completed
+(unless a ring reset withdrew it), because the handshake is idle only after the
+acknowledge. A loader can therefore also send the nine starts back to back,
+each again while it comes back busy, and collect only after the last.
+
+Reading macro 4 back takes a read start and collects, and the collect that
+shows done carries the word in bytes 4 to 11::
+
+  A1 00 23 41 00 00 00 00 00 00 00 00    table read, macro 4, reply A1 04 23 41 00 ...
+  B1 00 00 00 00 00 00 00 00 00 00 00    collect, repeated until done
+  B1 05 00 00 40 41 42 43 44 45 46 47    reply when done
+
+Committing the weights
+~~~~~~~~~~~~~~~~~~~~~~
+
+Software writes both shadows and then commits them. The example sets
+radial_weight to 256 (0x0100, a weight of 1) and llr_scale to 3072 (0x0C00).
+Bytes 6 to 11 of a weight write are ignored and sent as 0::
+
+  50 00 00 00 00 01 00 00 00 00 00 00    write radial_weight
+  51 00 00 00 00 0C 00 00 00 00 00 00    write llr_scale
+  62 00 00 00 00 00 00 00 00 00 00 00    commit
+  72 00 00 00 00 00 00 00 00 00 00 00    collect, repeated until done
+
+and the replies are::
+
+  50 05 00 00 00 01 00 00 00 00 00 00    written
+  51 05 00 00 00 0C 00 00 00 00 00 00    written
+  62 04 00 00 00 00 00 00 00 00 00 00    commit accepted
+  72 04 00 00 00 00 00 00 00 00 00 00    not done yet, collect again
+  72 05 00 00 00 00 00 00 00 00 00 00    done, the new set is newest
+
+A write answered with status 06 came while an earlier commit was still in
+progress and is sent again, and so is a commit answered with 06.
+
+A read of a shadow (header 40 or 41) returns it in bytes 4 and 5, for example
+``40 05 00 00 00 01 00 00 00 00 00 00`` after the write above.
+
+Ring packets and resets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` leaves the ring running. Packets keep their three-cycle delay, and
+reads, writes and collects answer as usual. A start that reaches an idle node
+while ``clk`` is in reset is accepted, but its access waits. Collects return
+done = 0 and further starts busy until ``rst_n`` has been released and the
+access has been carried out. An access that is under way when ``rst_n`` asserts
+either completes first, with done = 1 as usual, or its request stays up and the
+access is carried out again after the release. This is safe for every posted
+access. A table write writes the same word again, and because the SRAM controls
+clear synchronously, a write cut by the reset has written its word whole or not
+at all. A snapshot then shows the status word after the reset, a clear clears
+again, and a commit copies the same shadows, which node 1 has kept by refusing
+writes.
+
+``ring_rst_n`` acts at once, without a clock edge. It clears the byte counters,
+the output valid registers, the accepted flags, the ring side of each handshake
+and the done flags. A packet inside the nodes is cut. ``ring_out_valid`` falls
+at once, so the bytes that had already left form a short packet and the rest
+are lost, and bytes on ``ring_in`` are ignored. A write or start cut before its
+node took byte 11 changes nothing. A write whose byte 11 had been taken has
+updated its shadow. A start whose byte 11 had been taken has raised its
+request, which the reset withdraws. Its access has then been carried out once
+or not at all, and done stays 0 until a new start completes.
+
+The ring restarts as follows. Let R0 be the first ``ring_clk`` edge that samples
+``ring_rst_n`` high. ``ring_in_valid`` must be low at R0 and R1, so that the
+first byte of the first packet is taken at R2 or later. A byte offered at R1 is
+lost, and the nodes then take the packet's second byte as its header. A packet
+cut by the reset is never continued after the release, because its remaining
+bytes would count as a new packet. Software then writes again every shadow
+whose write it did not see return done = 1, and repeats every start whose done
+it had not collected.
 
 Where requests meet
 -------------------
@@ -262,14 +421,12 @@ estimate in the cycle of ``sym_last``           The block counts as complete in 
                                                 estimate pairs with it if no older block waits.
 credit return during a send                     Both act and the counter is unchanged. Overflow
                                                 is judged after the send.
-``rst_n`` during a ring access                  The ``clk`` side returns to idle. Unless the ring side
-                                                has already seen the acknowledge, it still
-                                                requests, and the access is performed again after
-                                                the reset (table write, snapshot, clear and commit
-                                                are all safe to repeat).
-``ring_rst_n`` during a ring access             The ring side returns to idle and the done flag
-                                                clears. The access has been performed once or not
-                                                at all, and software repeats it.
+``rst_n`` during a ring access                  Unless the ring side has already seen the
+                                                acknowledge, the access is carried out after the
+                                                release, a second time if it had completed
+                                                (section Ring packets and resets).
+``ring_rst_n`` during a ring access             The access has been carried out once or not at
+                                                all, and done reads 0 until a new start completes.
 ``rst_n`` during a table write                  The SRAM controls clear synchronously, so the word
                                                 is written whole or not at all, and the repeated
                                                 access then writes it.
