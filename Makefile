@@ -8,6 +8,7 @@ include tools/scan.mk
 include mk/model.mk
 include mk/top_floorplan.mk
 include mk/layout_checks.mk
+include mk/handoff.mk
 
 SIGNOFF ?= signoff
 LEVELS := sdm_tile sdm_top
@@ -20,6 +21,7 @@ help:
 	@echo "make place-tile   tile through global placement; make place-top likewise"
 	@echo "make early        sign-off's early constraint checks at both levels"
 	@echo "make signoff      every level from a clean checkout to GDS, then sign-off and the own checks"
+	@echo "make handoff      hand-off views of both levels from their final databases into build/handoff"
 
 # ---------------------------------------------------------------- function
 
