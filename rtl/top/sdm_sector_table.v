@@ -8,10 +8,11 @@
 // reset and is cleared through sram_clear, so a clk reset never cuts into a
 // table write. The ring's macro, sector and write flag are copied into clk
 // registers when the access is launched, and only the copies are used after.
-// The write word is copied at e6 into one register for each macro group (the
-// four west macros, the shared macro, the four east macros), each placed at
-// its own macros, so that every macro's data pins are driven from close by.
-// All three copies load on the same enable, so a table write lands whole.
+// The write word is copied at e6 into one register for each row of macros
+// (two rows at each end and the shared macro), each placed at the data pins
+// of its row, so that no macro's data pins are driven from across the die and
+// no write word crosses a row. All copies load on the same enable, so a table
+// write lands whole.
 module sdm_sector_table (
     input  wire         clk,
     input  wire         rst_n,
@@ -141,13 +142,14 @@ module sdm_sector_table (
         end
     end
 
-    // write word, one copy for each macro group: 0 west (macros 0 to 3),
-    // 1 shared (macro 4), 2 east (macros 5 to 8)
-    wire [191:0] group_write_data;
+    // write word, one copy for each row of macros: 0 west north (macros 0
+    // and 1), 1 west south (2, 3), 2 shared (4), 3 east north (5, 6), 4 east
+    // south (7, 8)
+    wire [319:0] row_write_data;
 
-    genvar group;
+    genvar row;
     generate
-        for (group = 0; group < 3; group = group + 1) begin : g_write_copy
+        for (row = 0; row < 5; row = row + 1) begin : g_write_copy
             reg [63:0] word;
             wire       data_clk;
 
@@ -162,17 +164,9 @@ module sdm_sector_table (
                 word <= table_write_data;
             end
 
-            assign group_write_data[64*group +: 64] = word;
+            assign row_write_data[64*row +: 64] = word;
         end
     endgenerate
-
-    wire [63:0] west_write_data;
-    wire [63:0] shared_write_data;
-    wire [63:0] east_write_data;
-
-    assign west_write_data = group_write_data[63:0];
-    assign shared_write_data = group_write_data[127:64];
-    assign east_write_data = group_write_data[191:128];
 
     // macros
     wire [63:0] read_data0;
@@ -190,7 +184,7 @@ module sdm_sector_table (
         .enable      (macro_enable[0]),
         .write_enable(macro_write[0]),
         .address     (macro_address[0]),
-        .write_data  (west_write_data),
+        .write_data  (row_write_data[63:0]),
         .read_data   (read_data0)
     );
 
@@ -199,7 +193,7 @@ module sdm_sector_table (
         .enable      (macro_enable[1]),
         .write_enable(macro_write[1]),
         .address     (macro_address[1]),
-        .write_data  (west_write_data),
+        .write_data  (row_write_data[63:0]),
         .read_data   (read_data1)
     );
 
@@ -208,7 +202,7 @@ module sdm_sector_table (
         .enable      (macro_enable[2]),
         .write_enable(macro_write[2]),
         .address     (macro_address[2]),
-        .write_data  (west_write_data),
+        .write_data  (row_write_data[127:64]),
         .read_data   (read_data2)
     );
 
@@ -217,7 +211,7 @@ module sdm_sector_table (
         .enable      (macro_enable[3]),
         .write_enable(macro_write[3]),
         .address     (macro_address[3]),
-        .write_data  (west_write_data),
+        .write_data  (row_write_data[127:64]),
         .read_data   (read_data3)
     );
 
@@ -226,7 +220,7 @@ module sdm_sector_table (
         .enable      (macro_enable[4]),
         .write_enable(macro_write[4]),
         .address     (macro_address[4]),
-        .write_data  (shared_write_data),
+        .write_data  (row_write_data[191:128]),
         .read_data   (read_data4)
     );
 
@@ -235,7 +229,7 @@ module sdm_sector_table (
         .enable      (macro_enable[5]),
         .write_enable(macro_write[5]),
         .address     (macro_address[5]),
-        .write_data  (east_write_data),
+        .write_data  (row_write_data[255:192]),
         .read_data   (read_data5)
     );
 
@@ -244,7 +238,7 @@ module sdm_sector_table (
         .enable      (macro_enable[6]),
         .write_enable(macro_write[6]),
         .address     (macro_address[6]),
-        .write_data  (east_write_data),
+        .write_data  (row_write_data[255:192]),
         .read_data   (read_data6)
     );
 
@@ -253,7 +247,7 @@ module sdm_sector_table (
         .enable      (macro_enable[7]),
         .write_enable(macro_write[7]),
         .address     (macro_address[7]),
-        .write_data  (east_write_data),
+        .write_data  (row_write_data[319:256]),
         .read_data   (read_data7)
     );
 
@@ -262,7 +256,7 @@ module sdm_sector_table (
         .enable      (macro_enable[8]),
         .write_enable(macro_write[8]),
         .address     (macro_address[8]),
-        .write_data  (east_write_data),
+        .write_data  (row_write_data[319:256]),
         .read_data   (read_data8)
     );
 
