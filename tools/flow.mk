@@ -1,7 +1,8 @@
 # Synthesis, layout and equivalence rules, included by the main Makefile.
-# Each tool runs on THREADS threads.
+# Each tool runs on THREADS threads. Layouts repeat exactly only at the same thread count, so every
+# layout of record is made with the default.
 
-THREADS ?= 4
+THREADS ?= 8
 FLOW_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
