@@ -13,7 +13,6 @@ export PDK_ROOT FLOW_HOME
 KIT_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
-CURRENT_TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 LEVEL_LEFS := $(KIT_VIEWS)/lef/sg13g2_tech.lef $(KIT_VIEWS)/lef/sg13g2_stdcell.lef
 TOP_LEFS := $(LEVEL_LEFS) $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lef/$(macro).lef) build/sdm_tile/sdm_tile.lef
 
@@ -34,24 +33,52 @@ LEVEL_LIBS_sdm_top = $(call corner_libs,$(1)) build/sdm_tile/sdm_tile_$(call cor
 
 BUS_RECORD ?= $(LAYOUT_CHECKS)/bus_record.rst
 
-.PHONY: layout-checks check-current check-current-bad flat-timing flat-timing-bad \
-	clock-report clock-report-bad bus-record bus-record-bad
+.PHONY: layout-checks check-current check-current-bad check-current-bad-strap check-current-bad-via \
+	flat-timing flat-timing-bad clock-report clock-report-bad bus-record bus-record-bad
 
 layout-checks: check-current flat-timing clock-report bus-record
 
 # ---------------------------------------------------------------- DC current density
 
+# The levels' LEFs give the cells' and macros' supply pins, which the solver meshes beside the grid.
+CURRENT_IR_sdm_tile ?= build/signoff/sdm_tile/ir
+CURRENT_IR_sdm_top ?= build/signoff/sdm_top/ir
+CURRENT_BAD_LEVEL ?= sdm_top
+CURRENT_BAD := $(LAYOUT_CHECKS)/current_bad
+CURRENT_RUN = $(CHECK_PYTHON) scripts/check_current_density.py --lef $(LEVEL_LEFS_$(1)) --def $(2) $(CURRENT_IR_$(1))
+
 check-current:
 	@status=0; \
 	$(foreach level,sdm_tile sdm_top, \
 		echo "== $(level)"; \
-		$(CHECK_PYTHON) scripts/check_current_density.py --lef $(CURRENT_TECH_LEF) --def $(LEVEL_DEF_$(level)) \
-			build/signoff/$(level)/ir || status=1;) \
+		$(call CURRENT_RUN,$(level),$(LEVEL_DEF_$(level))) || status=1;) \
 	exit $$status
 
-# A rail and a via stack at ten times the current of a passing case, and a file with a foreign header.
-check-current-bad:
-	$(CHECK_PYTHON) scripts/check_current_density.py --lef $(CURRENT_TECH_LEF) --self-test
+# A copy of the level's DEF with its most loaded strap narrowed to twice its limit must fail on density.
+check-current-bad-strap:
+	@mkdir -p $(CURRENT_BAD); \
+	$(call CURRENT_RUN,$(CURRENT_BAD_LEVEL),$(LEVEL_DEF_$(CURRENT_BAD_LEVEL))) --narrow-strap $(CURRENT_BAD)/narrow.def \
+		> $(CURRENT_BAD)/narrow_copy.log 2>&1; \
+	grep '^narrowed' $(CURRENT_BAD)/narrow_copy.log || { tail -n 3 $(CURRENT_BAD)/narrow_copy.log; exit 1; }; \
+	$(call CURRENT_RUN,$(CURRENT_BAD_LEVEL),$(CURRENT_BAD)/narrow.def) > $(CURRENT_BAD)/narrow.log 2>&1; \
+	test $$? -eq 1 && grep ' over$$' $(CURRENT_BAD)/narrow.log \
+		|| { tail -n 3 $(CURRENT_BAD)/narrow.log; echo 'check-current-bad-strap: the narrowed strap passed'; exit 1; }; \
+	echo 'check-current-bad-strap: failed as expected'
+
+# A copy without the most loaded Via4 stack over a macro must fail, since the currents still use that via.
+check-current-bad-via:
+	@mkdir -p $(CURRENT_BAD); \
+	$(call CURRENT_RUN,$(CURRENT_BAD_LEVEL),$(LEVEL_DEF_$(CURRENT_BAD_LEVEL))) --drop-via Via4 $(CURRENT_BAD)/drop.def \
+		> $(CURRENT_BAD)/drop_copy.log 2>&1; \
+	grep '^took out' $(CURRENT_BAD)/drop_copy.log || { tail -n 3 $(CURRENT_BAD)/drop_copy.log; exit 1; }; \
+	$(call CURRENT_RUN,$(CURRENT_BAD_LEVEL),$(CURRENT_BAD)/drop.def) > $(CURRENT_BAD)/drop.log 2>&1; \
+	test $$? -eq 2 && grep 'no Via4 via of' $(CURRENT_BAD)/drop.log \
+		|| { tail -n 3 $(CURRENT_BAD)/drop.log; echo 'check-current-bad-via: the missing via passed'; exit 1; }; \
+	echo 'check-current-bad-via: failed as expected'
+
+# Both bad copies of the real layout, then the stand-in cases of the self-test.
+check-current-bad: check-current-bad-strap check-current-bad-via
+	$(CHECK_PYTHON) scripts/check_current_density.py --lef $(firstword $(LEVEL_LEFS)) --self-test
 
 # ---------------------------------------------------------------- flat timing
 
