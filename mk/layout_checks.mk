@@ -31,8 +31,6 @@ LEVEL_LEFS_sdm_top := $(TOP_LEFS)
 LEVEL_LIBS_sdm_tile = $(call corner_libs,$(1))
 LEVEL_LIBS_sdm_top = $(call corner_libs,$(1)) build/sdm_tile/sdm_tile_$(call corner_role,$(1)).lib
 
-BUS_RECORD ?= $(LAYOUT_CHECKS)/bus_record.rst
-
 .PHONY: layout-checks check-current check-current-bad check-current-bad-strap check-current-bad-via \
 	flat-timing flat-timing-bad clock-report clock-report-bad bus-record bus-record-bad
 
@@ -135,6 +133,9 @@ clock-report-bad:
 
 # ---------------------------------------------------------------- bus record
 
+# The record names the commit of the checkout it was made in; give BUS_COMMIT if the layout came from another.
+BUS_RECORD ?= doc/bus_record.rst
+BUS_COMMIT ?= $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),+modified)
 BUS_TIMING_RUN = FLAT_CORNER=$(1) BUS_TIMING_OUT=$(LAYOUT_CHECKS)/bus_timing_$(1).txt \
 	timeout 3600 $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/bus_timing.tcl
 
@@ -142,9 +143,10 @@ bus-record:
 	@mkdir -p $(LAYOUT_CHECKS)
 	@$(foreach corner,$(CHECK_CORNERS),$(call BUS_TIMING_RUN,$(corner)) > $(LAYOUT_CHECKS)/bus_timing_$(corner).log 2>&1 \
 		|| { tail -n 1 $(LAYOUT_CHECKS)/bus_timing_$(corner).log; exit 1; };)
-	$(CHECK_PYTHON) scripts/bus_record.py --def $(LEVEL_DEF_sdm_top) --lef $(TOP_LEFS) \
+	$(CHECK_PYTHON) scripts/bus_record.py --def $(LEVEL_DEF_sdm_top) --lef $(TOP_LEFS) --commit '$(BUS_COMMIT)' \
 		--timing $(foreach corner,$(CHECK_CORNERS),$(LAYOUT_CHECKS)/bus_timing_$(corner).txt) --out $(BUS_RECORD)
 
-# A stand-in top with one buffered bus net, once complete and once without its fast corner.
+# A stand-in floorplan with one buffered net per bus: its record must hold the counted crossings, and a
+# missing fast corner, a missing macro or an unrouted bus must fail.
 bus-record-bad:
 	$(CHECK_PYTHON) scripts/bus_record.py --self-test
