@@ -1,11 +1,13 @@
 # Hand-off views of both levels, built from their final databases into build/handoff.
-# Included by the Makefile after tools/flow.mk and mk/top_floorplan.mk, which give ROUTER, THREADS, the kit's
-# views and each level's results.
+# Included by the Makefile after tools/flow.mk and mk/top_floorplan.mk, which give ROUTER, the kit's views
+# and each level's results.
 
 HANDOFF := build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_RUN ?= $(shell git rev-parse --short HEAD)
 HANDOFF_PYTHON ?= python3
+# The tile's views came out the same at 4 and 8 threads, so the hand-off keeps to 4.
+HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 
@@ -69,7 +71,7 @@ HANDOFF_INPUTS = $(HANDOFF_RUN_RECORD) $(call HANDOFF_RECORD,$(1))
 # $(call handoff_router,level,log name,script,environment)
 define handoff_router
 	@mkdir -p $(@D) $(HANDOFF_WORK)/$(1)
-	$(4) $(ROUTER) -no_splash -threads $(THREADS) -exit $(3) > $(HANDOFF_WORK)/$(1)/$(2).log 2>&1 \
+	$(4) $(ROUTER) -no_splash -threads $(HANDOFF_THREADS) -exit $(3) > $(HANDOFF_WORK)/$(1)/$(2).log 2>&1 \
 		|| { tail -n 20 $(HANDOFF_WORK)/$(1)/$(2).log; false; }
 endef
 
