@@ -15,10 +15,10 @@ proc sdm_box {pattern} {
 # Capture registers. A macro's read data arrives 6.4 to 6.7 ns after the
 # clock at the slow corner, so each register that captures it is held in a
 # strip beside the pins of its own macro.
-proc sdm_pin_strip {macro depth} {
+proc sdm_pin_strip {macro depth {offset 0.0}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set box [$macro getBBox]
-  set halo [expr {round(10.0 * $dbu)}]
+  set halo [expr {round((10.0 + $offset) * $dbu)}]
   set reach [expr {$halo + round($depth * $dbu)}]
   switch [$macro getOrient] {
     R0 - MY { return [list [$box xMin] [expr {[$box yMin] - $reach}] [$box xMax] [expr {[$box yMin] - $halo}]] }
@@ -90,38 +90,33 @@ foreach {tile row} {u_tile0 u_sectab1 u_tile1 u_sectab3 u_tile2 u_sectab6 u_tile
   puts "place_guides: mouth of the $tile channel held to 30 % of cells"
 }
 
-# Ring nodes. The ring enters and leaves on the west edge, in the north
-# channel of the west end, so the three nodes are held in that channel's
-# west end, beside their pins: the ring's own bytes then stay short, and only
-# the nodes' static fields run to the middle.
-set ring_cells {}
-foreach inst [$block getInsts] {
-  if {[regexp {^u_ring_(control|weight|table)\.} [$inst getName]]} {
-    lappend ring_cells $inst
-  }
-}
-if {[llength $ring_cells] == 0} {
-  utl::error FLW 9006 "no cells of the ring nodes"
-}
-set north_tile NULL
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [string match sdm_tile [[$inst getMaster] getName]]} {
-    set box [$inst getBBox]
-    if {[$box xMin] < [[$block getDieArea] xMax] / 2 &&
-        ($north_tile eq "NULL" || [$box yMin] > [[$north_tile getBBox] yMin])} {
-      set north_tile $inst
+# Write-word copies. Each row of sector macros at the ends has its own copy
+# of the table write word, held in a strip just beyond its macros' capture
+# strips, so that the word reaches the data pins without crossing a macro row.
+# The shared macro's copy is left to the placer, because the buffers' halos
+# take the space beyond its capture strip.
+set rows {0 {0 1} 1 {2 3} 3 {5 6} 4 {7 8}}
+dict for {row macros} $rows {
+  set copy {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^u_sector_table\\.g_write_copy\\\\?\\\[$row\\\\?\\\]\\." [$inst getName]]} {
+      lappend copy $inst
     }
   }
+  if {[llength $copy] == 0} {
+    utl::error FLW 9006 "no cells of write-word copy $row"
+  }
+  set region [odb::dbRegion_create $block "write_copy_$row"]
+  foreach index $macros {
+    set macro [$block findInst "u_sector_table.u_sectab$index.u_macro"]
+    if {$macro eq "NULL"} {
+      utl::error FLW 9007 "no sector macro $index for write-word copy $row"
+    }
+    odb::dbBox_create $region {*}[sdm_pin_strip $macro 12.0 30.0]
+  }
+  set group [odb::dbGroup_create $region "write_copy_$row"]
+  foreach inst $copy {
+    $group addInst $inst
+  }
+  puts "place_guides: [llength $copy] cells of write-word copy $row beside macros $macros"
 }
-set north_row [sdm_box u_sectab0]
-set core [$block getCoreArea]
-set ring_depth 480.0
-set ring_box [list [$core xMin] [expr {[$north_row yMax] + round(10.0 * $dbu)}] \
-  [expr {[$core xMin] + round($ring_depth * $dbu)}] [expr {[[$north_tile getBBox] yMin] - round(10.0 * $dbu)}]]
-set region [odb::dbRegion_create $block ring_nodes]
-odb::dbBox_create $region {*}$ring_box
-set group [odb::dbGroup_create $region ring_nodes]
-foreach inst $ring_cells {
-  $group addInst $inst
-}
-puts "place_guides: [llength $ring_cells] ring node cells in the west end of the north channel"
