@@ -21,7 +21,7 @@ proc port_bits {name} {
 
 # Places the pins in order along one edge, from low to high coordinate, taking the layers in turn.
 # Pins of one layer need two tracks each to keep their spacing.
-proc spread_pins {pins edge layers pitch} {
+proc spread_pins {pins edge layers pitch {first 0.0} {last 1.0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set die [$block getDieArea]
@@ -29,7 +29,8 @@ proc spread_pins {pins edge layers pitch} {
     set die_bottom [expr {[$die yMin] / double($dbu)}]
     set die_right [expr {[$die xMax] / double($dbu)}]
     set die_top [expr {[$die yMax] / double($dbu)}]
-    set corner_keepout [expr {$::env(CORE_MARGIN) + 2.0}]
+    set core [$block getCoreArea]
+    set corner_keepout [expr {([$core xMin] - [$die xMin]) / double($dbu) + 2.0}]
     if {$edge in {south north}} {
         set low [expr {$die_left + $corner_keepout}]
         set high [expr {$die_right - $corner_keepout}]
@@ -39,6 +40,9 @@ proc spread_pins {pins edge layers pitch} {
         set high [expr {$die_top - $corner_keepout}]
         set size {0.96 0.24}
     }
+    set span [expr {$high - $low}]
+    set high [expr {$low + $last * $span}]
+    set low [expr {$low + $first * $span}]
     set count [llength $pins]
     set step [expr {($high - $low) / $count}]
     if {$step * [llength $layers] < 2 * $pitch} {
@@ -59,14 +63,18 @@ proc spread_pins {pins edge layers pitch} {
     }
 }
 
-# symbol bundle in the middle of the candidates, south edge
+# Candidates and the symbol bundle, south edge. The tile stands at the middle's side of its end, with
+# its two sector macros along this edge: the first macro's word faces the western half, the second's the
+# next third, and the shared macro's quarter and the symbol bundle, which both arrive from the middle,
+# take the last sixth, next to the channel's mouth.
 set candidates [port_bits cand]
-set half [expr {[llength $candidates] / 2}]
 set bundle {}
 foreach port {bc_valid bc_radius bc_angle bc_kappa bc_radial_weight} {
     lappend bundle {*}[port_bits $port]
 }
-spread_pins [concat [lrange $candidates 0 $half-1] $bundle [lrange $candidates $half end]] south Metal4 0.48
+spread_pins [lrange $candidates 0 63] south Metal4 0.48 0.0 0.47
+spread_pins [lrange $candidates 64 127] south Metal4 0.48 0.49 0.83
+spread_pins [concat [lrange $candidates 128 end] $bundle] south Metal4 0.48 0.835 1.0
 
 # Minima with their valid in the middle, east edge. The 385 pins need more tracks than Metal3 has on
 # this edge, so they alternate with Metal5, whose straps end at the core.
