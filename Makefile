@@ -41,6 +41,8 @@ ci:
 # ---------------------------------------------------------------- sign-off
 
 SIGNOFF_JOBS ?= 4
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_RECORD ?=
 
 # Own checks that the sign-off command does not make; each has a variant that must fail.
 .PHONY: own-checks
@@ -57,6 +59,6 @@ own-checks:
 signoff:
 	$(MAKE) --no-print-directory final-tile views-tile
 	$(MAKE) --no-print-directory final-top
-	$(SIGNOFF) run signoff/sdm_tile.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/sdm_top.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/sdm_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+	$(SIGNOFF) run signoff/sdm_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 	$(MAKE) --no-print-directory own-checks
