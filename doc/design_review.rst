@@ -192,3 +192,18 @@ check has not run yet.
      - ``test=weights`` (shadows written but not committed must not be used),
        ``test=errors`` (weight writes during a commit refused as busy, shadows
        read back), ``test=reset_ring`` (commits cut by a ring reset)
+
+Known weaknesses
+----------------
+
+These cases were found by reading the RTL against the interface specification.
+Each is safe within the specified clocks and has no fix in the RTL.
+
+* A ring reset withdraws a pending table write at once, but the ``clk`` side
+  copies the write word only when the access reaches e6, about seven ``clk``
+  cycles after its launch. A new write packet whose data bytes arrived within
+  those cycles would replace the word first. At the specified ring clock
+  (40 ns a byte) a packet's data bytes arrive at least 160 ns after its
+  header, so this cannot happen, but a ring clock several times faster could
+  write a mixed word. No test covers it, because the bench keeps the specified
+  clocks.

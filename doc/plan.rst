@@ -24,7 +24,7 @@ the status.
 level    instances planned cells cells at      own logic
                                  synthesis
 ======== ========= ============= ============= =====================================
-sdm_top  1         15,000        about 41,000  symbol store, scheduler, feeder,
+sdm_top  1         41,000        41,438        symbol store, scheduler, feeder,
                                                sector table, merges, LLR format,
                                                LLR buffer, ring, resets,
                                                13 SRAM macros
@@ -32,7 +32,9 @@ sdm_tile 4         17,000        18,265 each   candidate scoring, per-bit minima
 ======== ========= ============= ============= =====================================
 
 The planned cell counts were estimates. The tile came out 7% above its plan
-(run T01), and the top missed its plan by far (section Floorplan).
+(run T01). The top's first estimate of 15,000 cells left out most of its
+registers and the twelve LLR products, and was corrected to 41,000 cells from
+trial synthesis (section RTL freeze).
 
 The number of candidates per tile is ``CANDS`` = 4, set once in
 ``rtl/sdm_params.vh``. The main sizes follow from it and from the rate:
@@ -431,27 +433,23 @@ Floorplan
 The outline is 4:1 (width to height) between the equalizer and tracker to the
 north and the decoder to the south. Symbols and estimates enter on the north
 edge, LLRs and credits leave on the south edge, and the ring and scan ports use
-the west edge. The outline below is derived from measured sizes and is the one
-to freeze at RTL freeze, after which it never grows. RTL freeze has not been
-declared yet.
+the west edge. The outline below is derived from measured sizes. It was frozen
+at RTL freeze and never grows.
 
 ========================= ============================================ ==========
 item                      size                                         from
 ========================= ============================================ ==========
-``sdm_tile``              1526.655 x 281.36 um, 70.75% utilization     run T04
+``sdm_tile``              1526.655 x 281.36 um, 58% starting           run T04
+                          utilization, given by value in its settings
 512 x 64 sector macro     784.48 x 191.34 um                           kit LEF
 512 x 32 two-port buffer  685.49 x 219.77 um                           kit LEF
-die                       4732.56 x 1183.14 um                         run P01
+die                       4732.56 x 1183.14 um, 46% starting           run P01
+                          utilization of the free rows
 ========================= ============================================ ==========
 
-The top's own logic missed its planned size. Synthesis gives about 41,000 cells
-against the planned 15,000, and 0.57 mm2 against 0.24 mm2 (run P01). The
-registers alone (5,092 at synthesis) take 0.25 mm2, the whole planned area, and
-the twelve difference-times-scale products of the LLR format take about 0.12 mm2
-more. The plan's 16 um2 a cell was generous (synthesis averages 14 um2), so the
-miss lies in the number of cells. Placement adds a tie cell for each register without a
-reset, which brings the top's cells to 0.657 mm2 (run P01). The outline absorbs
-the miss with wider channels, as follows.
+The top's own logic is about 41,000 cells and 0.57 mm2 at synthesis. Placement
+adds a tie cell for each register without a reset, which brings the top's cells
+to about 0.65 mm2 (run P01). The outline is sized for this, as follows.
 
 The height is the west end stacked north to south: tile, channel, two macro rows
 back to back about 10 um apart, channel, tile. Each end is as wide as two sector
@@ -492,6 +490,46 @@ one 384-bit minimum enters the middle from each side. The minima run along the
 channels and over the macros on Metal5 and TopMetal2. No two tiles abut, so there
 is no plain channel between tiles.
 
+RTL freeze
+----------
+
+RTL freeze is declared at commit 1d0dc07. From then on, each RTL change needs a
+reason from a report, a review or a failing test, which its commit message and
+its run record name. The outlines are frozen with it: ``sdm_tile`` at
+1526.655 x 281.36 um, given by value in the tile's settings so that a netlist
+change cannot move it, and ``sdm_top`` at 4732.56 x 1183.14 um. The last changes
+before the freeze gave each row of sector macros its own copy of the table
+write word and each tile its own reset register (runs Q1 and Q2).
+
+The top's first estimate of 15,000 cells assumed about 1,500 registers and
+small arithmetic. The RTL has about 5,100 registers, because every stage of
+the 22-cycle pipeline carries the symbol's side band, and the LLR format holds
+twelve 17 x 16 products. We synthesized each module of the top on its own for
+area, with no clock, at the frozen RTL, and the whole top for its clock:
+
+======================================== ======= =========
+module                                   cells   registers
+======================================== ======= =========
+LLR format, twelve 17 x 16 products      14,607  569
+three minimum merges                     6,219   1,155
+kappa                                    4,367   377
+symbol store                             3,921   1,041
+CORDIC                                   2,046   124
+sector table, captures and write copies  1,623   1,027
+three ring nodes                         1,258   342
+weight sets, status, scheduler, fold,    1,356   367
+sector address, LLR buffer control
+pipeline delay lines, broadcast          about   about
+registers, resets                        3,200   140
+whole top for area                       38,556  5,145
+whole top for the 8.51 ns clock          41,438  5,352
+======================================== ======= =========
+
+Each product is about 1,150 cells, so the LLR format alone is as large as the
+first estimate for the whole top. Timing adds about 7% to the cells, most of
+it in the products and the CORDIC. The corrected size of the top's own logic is
+41,000 cells, and its ceiling is twice that.
+
 Power and clock distribution
 ----------------------------
 
@@ -509,8 +547,9 @@ densities stay within the technology LEF's DC limits.
 The ``clk`` tree is rooted at the middle of the north edge. The top balances each
 tile's clock pin against the tile's own insertion delay, and flat timing across
 the levels is checked by a project script. The tile places about 0.5% spare
-cells after global placement, and the top has none yet. Fill excludes decap
-cells, which break Metal1 rules in this kit.
+cells after global placement, and the top places 0.5% of its own cells as spare
+gates over the middle band and the channels. Fill excludes decap cells, which
+break Metal1 rules in this kit.
 
 Test
 ----

@@ -164,3 +164,11 @@ image-top:
 
 image-top-routed:
 	LAYOUT_DEF=$(TOP_FINAL_DEF) LAYOUT_IMAGE=$(abspath $(TOP_BUILD))/sdm_top.route.png $(TOP_IMAGE)
+
+# The global router's congestion report of the top drawn over the block outlines; the committed
+# picture doc/images/sdm_top_congestion.png is made by this target.
+.PHONY: congestion-top
+congestion-top:
+	python3 scripts/congestion_map.py --report $(TOP_REPORTS)/congestion.rpt --def $(TOP_DEF) \
+		--lef $(SRAM_LEFS) $(TOP_TILE_LEF) --image $(TOP_BUILD)/sdm_top_congestion.png \
+		--title "global route of $(TOP_RESULTS)/5_1_grt.odb"

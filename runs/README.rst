@@ -16,7 +16,16 @@ P01   sdm_top  global route   -2.89     -84.54    -0.77      9.2%      --    656
 F01   both     function       --        --        --         --        --    --           f01_mutants
 T05   sdm_tile sign-off       +0.989    0.00      +0.056     0         0     287,870      t05_tile_signoff_pass
 P02   sdm_top  sign-off       +0.243    0.00      +0.067     5.1%      0     817,000      p02_top_route
+Q1    sdm_top  global route   --        --        --         31,965    --    --           q01_top_congestion
+Q2    sdm_top  global route   --        --        --         10,950    --    --           q01_top_congestion
+Q3    sdm_top  global route   --        --        --         13,415    --    --           q01_top_congestion
+Q4    sdm_top  global route   --        --        --         7,238     --    --           q01_top_congestion
+Q5    sdm_top  global route   --        --        --         59,531    --    --           q01_top_congestion
+Q6    sdm_top  global route   --        --        --         14,535    --    --           q01_top_congestion
+Q7    sdm_top  global route   --        --        --         65,935    --    --           q01_top_congestion
+Q8    sdm_top  global route   --        --        --         --        --    --           q01_top_congestion
 ===== ======== ============== ========= ========= ========== ========= ===== ============ ===============
 
 Area is the standard-cell area of the level's own logic (macros and tiles
-excluded).
+excluded). Overflow is the global router's, as a share of the die for P01 and
+P02 and in tracks for the Q trials; Q8 stopped in detailed placement.
