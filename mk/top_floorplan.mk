@@ -165,6 +165,11 @@ image-top:
 image-top-routed:
 	LAYOUT_DEF=$(TOP_FINAL_DEF) LAYOUT_IMAGE=$(abspath $(TOP_BUILD))/sdm_top.route.png $(TOP_IMAGE)
 
+# The README's picture: the routed top at half size in 256 colours.
+.PHONY: readme-image
+readme-image: image-top-routed
+	convert $(TOP_BUILD)/sdm_top.route.png -resize 1200x -colors 256 doc/images/sdm_top.png
+
 # The global router's congestion report of the top drawn over the block outlines; the committed
 # picture doc/images/sdm_top_congestion.png is made by this target.
 .PHONY: congestion-top

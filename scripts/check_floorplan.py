@@ -13,7 +13,7 @@ from collections import defaultdict
 PLAN = {
     "tile": {
         "utilization": 58.0,
-        "core_utilization_setting": 58.0,
+        "outline_um": (1526.655, 281.36),
         "top_layer": "Metal5",
         "pins": [
             ("south", r"^(bc_|cand\[)"),
@@ -23,6 +23,7 @@ PLAN = {
     },
     "top": {
         "utilization": 46.0,
+        "outline_um": (4732.56, 1183.14),
         "top_layer": "TopMetal2",
         "pins": [
             ("north", r"^(sym_|est_|clk$|rst_n$)"),
@@ -412,11 +413,19 @@ class Checker:
         layer = self.config.get("MAX_ROUTING_LAYER")
         self.report("settings/top_layer", layer == self.plan["top_layer"],
                     f"MAX_ROUTING_LAYER = {layer}, planned {self.plan['top_layer']}")
-        if "core_utilization_setting" in self.plan:
-            value = self.config.get("CORE_UTILIZATION")
-            target = self.plan["core_utilization_setting"]
-            ok = value is not None and abs(float(value) - target) < 1e-6
-            self.report("settings/core_utilization", ok, f"CORE_UTILIZATION = {value}, planned {target:g}")
+        # The frozen outline is given by value, and the layout must have it.
+        width, height = self.plan["outline_um"]
+        setting = (self.config.get("DIE_AREA") or "").split()
+        try:
+            numbers = [float(word) for word in setting]
+        except ValueError:
+            numbers = []
+        ok = (len(numbers) == 4 and abs(numbers[2] - numbers[0] - width) < 1e-3
+              and abs(numbers[3] - numbers[1] - height) < 1e-3)
+        self.report("settings/outline", ok, f"DIE_AREA = {' '.join(setting) or None}, frozen {width:g} x {height:g} um")
+        die = self.design.die
+        ok = abs(die[2] - die[0] - width) < 1e-3 and abs(die[3] - die[1] - height) < 1e-3
+        self.report("outline", ok, f"die {die[2] - die[0]:g} x {die[3] - die[1]:g} um, frozen {width:g} x {height:g} um")
 
     # utilization of the rows left for cells
     def check_utilization(self):
