@@ -144,9 +144,10 @@ bus-record:
 	@$(foreach corner,$(CHECK_CORNERS),$(call BUS_TIMING_RUN,$(corner)) > $(LAYOUT_CHECKS)/bus_timing_$(corner).log 2>&1 \
 		|| { tail -n 1 $(LAYOUT_CHECKS)/bus_timing_$(corner).log; exit 1; };)
 	$(CHECK_PYTHON) scripts/bus_record.py --def $(LEVEL_DEF_sdm_top) --lef $(TOP_LEFS) --commit '$(BUS_COMMIT)' \
-		--timing $(foreach corner,$(CHECK_CORNERS),$(LAYOUT_CHECKS)/bus_timing_$(corner).txt) --out $(BUS_RECORD)
+		--timing $(foreach corner,$(CHECK_CORNERS),$(LAYOUT_CHECKS)/bus_timing_$(corner).txt) \
+		$(foreach level,sdm_top sdm_tile,--run $(LEVEL_DEF_$(level))=build/signoff/$(level)) --out $(BUS_RECORD)
 
 # A stand-in floorplan with one buffered net per bus: its record must hold the counted crossings, and a
-# missing fast corner, a missing macro or an unrouted bus must fail.
+# missing fast corner or macro, an unrouted bus or parasitics older than the DEF must fail.
 bus-record-bad:
 	$(CHECK_PYTHON) scripts/bus_record.py --self-test

@@ -152,12 +152,16 @@ def read_net(text, design):
             if token in ("MASK", "STYLE", "TAPERRULE"):
                 index += 2
             elif token in ("RECT", "VIRTUAL"):
-                index = tokens.index(")", tokens.index(")", index) + 1 if token == "RECT" else index) + 1
+                if tokens[index + 1:index + 2] != ["("] or ")" not in tokens[index:]:
+                    raise RecordError(f"net {name}: unreadable {token}")
+                index = tokens.index(")", index) + 1
             elif token == "(":
                 if via:
                     raise RecordError(f"net {name}: a wire goes on after via {via}, which this reader does not follow")
-                close = tokens.index(")", index)
-                values = tokens[index + 1:close]
+                close = tokens.index(")", index) if ")" in tokens[index:] else None
+                values = tokens[index + 1:close] if close else []
+                if len(values) not in (2, 3) or not all(re.fullmatch(r"-?\d+|\*", value) for value in values[:2]):
+                    raise RecordError(f"net {name}: unreadable point")
                 previous = points[-1] if points else (None, None)
                 point = (previous[0] if values[0] == "*" else int(values[0]),
                          previous[1] if values[1] == "*" else int(values[1]))
@@ -455,6 +459,31 @@ def read_timing(paths, buses):
     return slack
 
 
+def read_runs(entries):
+    """The sign-off runs whose parasitics the flat timing read, each at least as new as its level's DEF."""
+    runs = []
+    for entry in entries:
+        layout, _, folder = entry.partition("=")
+        if not folder:
+            raise RecordError(f"--run {entry}: expected DEF=RUN_FOLDER")
+        if not os.path.isfile(layout):
+            raise RecordError(f"DEF not found: {layout}")
+        extracted = [os.path.join(folder, "parasitics", name) for name in sorted(os.listdir(os.path.join(folder, "parasitics")))
+                     if name.endswith(".spef")] if os.path.isdir(os.path.join(folder, "parasitics")) else []
+        if not extracted:
+            raise RecordError(f"no parasitics in the sign-off run {folder}")
+        oldest = min(os.path.getmtime(spef) for spef in extracted)
+        if oldest < os.path.getmtime(layout):
+            raise RecordError(f"the parasitics of {folder} are older than {layout}, so the flat timing is not of that "
+                              "layout; run sign-off of that level again")
+        runs.append((folder, stamp(oldest)))
+    return runs
+
+
+def stamp(seconds):
+    return datetime.datetime.fromtimestamp(seconds, datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
+
+
 # ---------------------------------------------------------------- record
 
 def table(header, rows):
@@ -482,9 +511,8 @@ def place(line):
     return f"{line['axis']} = {line['at']:.1f}, {other} {line['span'][0]:.1f}-{line['span'][1]:.1f}"
 
 
-def record(args, directions, definitions, buses, seeds, band, lines, slack):
-    written = datetime.datetime.fromtimestamp(os.path.getmtime(args.layout), datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
-    source = f"{args.layout} (written {written})"
+def record(args, directions, definitions, buses, seeds, band, lines, slack, runs):
+    source = f"{args.layout} (written {stamp(os.path.getmtime(args.layout))})"
     commit = f"commit {args.commit}" if args.commit else "an unknown commit"
     counts = [f"{len(seeds[bus])} nets of the {TITLES.get(bus, bus).lower()} end at the {owner} {prefix} pins "
               f"({len(buses[bus])} with their buffers)" for bus, (owner, prefix) in definitions.items()]
@@ -494,7 +522,8 @@ def record(args, directions, definitions, buses, seeds, band, lines, slack):
             "and the minima leave the tiles' min_metric outputs for the side merges, which sit in the gaps "
             f"between the ends and the middle macros. In the DEF, {' and '.join(counts)}.", "",
             f"This record was taken from the routed top in {source}, at {commit}, and from the flat timing of "
-            "that layout.", "",
+            "that layout with the parasitics of the sign-off runs in "
+            f"{' and '.join(f'{folder} (extracted {when})' for folder, when in runs)}.", "",
             "Track use is counted where the routed wires cross a cut line. A vertical line (x fixed) is crossed by "
             "horizontal wires and a horizontal line (y fixed) by vertical ones, on every routing layer. The free "
             "tracks of a layer are its tracks that cross the line, less those over a tile or macro that blocks "
@@ -565,7 +594,8 @@ def run(args):
     directions = {layer: layers[layer] for layer in routed}
     track_use(design, directions, buses, lines, blocks)
     slack = read_timing(slack_paths, definitions)
-    text = record(args, directions, definitions, buses, seeds, band, lines, slack)
+    runs = read_runs(args.run)
+    text = record(args, directions, definitions, buses, seeds, band, lines, slack, runs)
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with open(args.out, "w") as handle:
         handle.write(text)
@@ -671,7 +701,7 @@ END DESIGN
 
 
 def self_test():
-    """A complete stand-in record passes; a missing fast corner, a missing macro or an unrouted bus fails."""
+    """A complete stand-in record passes; a missing fast corner or macro, an unrouted bus or stale parasitics fail."""
     outcome = True
     with tempfile.TemporaryDirectory() as folder:
         def path(name):
@@ -687,10 +717,17 @@ def self_test():
         for name, text in files.items():
             with open(path(name), "w") as handle:
                 handle.write(text)
+        written = os.path.getmtime(path("standin.def"))
+        for kind, offset in (("fresh", 60), ("stale", -60)):
+            os.makedirs(path(f"{kind}/parasitics"))
+            with open(path(f"{kind}/parasitics/slow.spef"), "w") as handle:
+                handle.write("*SPEF\n")
+            os.utime(path(f"{kind}/parasitics/slow.spef"), (written + offset, written + offset))
 
-        def argv(layout_name, *timing):
+        def argv(layout_name, *timing, parasitics="fresh"):
             return ["--lef", path("standin.lef"), "--def", path(layout_name), "--out", path("record.rst"),
-                    "--cuts", "3", "--commit", "0000000", "--timing", *(path(name) for name in timing)]
+                    "--cuts", "3", "--commit", "0000000", "--run", f"{path('standin.def')}={path(parasitics)}",
+                    "--timing", *(path(name) for name in timing)]
 
         # The middle band runs from 110 to 500 um. Its first line (x = 207.5) has 348 free Metal3 tracks, as two lie
         # in the blockage, and the word crosses it once. The word also runs along tile0's channel on Metal3 (50
@@ -704,7 +741,9 @@ def self_test():
                    ("Minima ", "2.000       0.200      4.000       0.060")]),
                  ("no fast corner", argv("standin.def", "slow.txt"), 2, [("bus_record", "no fast corner slack")]),
                  ("missing macro", argv("missing.def", "slow.txt", "fast.txt"), 2, [("bus_record", "expected 2 instances")]),
-                 ("unrouted", argv("unrouted.def", "slow.txt", "fast.txt"), 2, [("bus_record", "is not routed")])]
+                 ("unrouted", argv("unrouted.def", "slow.txt", "fast.txt"), 2, [("bus_record", "is not routed")]),
+                 ("stale parasitics", argv("standin.def", "slow.txt", "fast.txt", parasitics="stale"), 2,
+                  [("bus_record", "are older than")])]
         for name, arguments, expected, texts in cases:
             print(f"-- case {name}")
             status, output = 0, ""
@@ -735,6 +774,8 @@ def parser():
     arguments.add_argument("--band", help="X0:X1 of the middle band in um, instead of the gap between the tiles")
     arguments.add_argument("--cuts", type=int, default=5, help="lines through the middle band")
     arguments.add_argument("--commit", help="the commit of the layout, for the record's header")
+    arguments.add_argument("--run", action="append", default=[], metavar="DEF=RUN",
+                           help="a level's DEF and the sign-off run whose parasitics the flat timing read")
     arguments.add_argument("--out", help="the reStructuredText record")
     arguments.add_argument("--self-test", action="store_true")
     return arguments
@@ -745,8 +786,8 @@ def main():
     if args.self_test:
         return 0 if self_test() else 1
     try:
-        if not (args.layout and args.lef and args.timing and args.out):
-            raise RecordError("give --def, --lef, --timing and --out")
+        if not (args.layout and args.lef and args.timing and args.run and args.out):
+            raise RecordError("give --def, --lef, --timing, --run and --out")
         run(args)
     except RecordError as error:
         print(f"bus_record: {error}")
