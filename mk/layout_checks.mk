@@ -151,3 +151,18 @@ bus-record:
 # missing fast corner or macro, an unrouted bus or parasitics older than the DEF must fail.
 bus-record-bad:
 	$(CHECK_PYTHON) scripts/bus_record.py --self-test
+
+# ---------------------------------------------------------------- timing exceptions
+
+# Endpoints covered by each timing exception of the routed top, in both modes at the slow corner.
+EXCEPTION_LIBS = $(STD_SLOW_LIB) $(SRAM_SLOW_LIBS) $(TILE_BUILD)/sdm_tile_slow.lib
+
+.PHONY: exceptions-top
+exceptions-top:
+	@mkdir -p $(LAYOUT_CHECKS)
+	@for mode in func shift; do \
+		SIGNOFF_MODE=$$mode EXC_MODE=$$mode EXC_LIBS="$(EXCEPTION_LIBS)" EXC_SDC=flow/constraints/sdm_top.$$mode.sdc \
+		EXC_NETLIST=$(TOP_RESULTS)/6_final.v timeout 1800 $(STA) -no_init -no_splash -exit scripts/exception_endpoints.tcl \
+			> $(LAYOUT_CHECKS)/exceptions_$$mode.log 2>&1 || { tail -n 5 $(LAYOUT_CHECKS)/exceptions_$$mode.log; exit 1; }; \
+		grep '^exception_endpoints' $(LAYOUT_CHECKS)/exceptions_$$mode.log; \
+	done

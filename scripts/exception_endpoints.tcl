@@ -1,0 +1,42 @@
+# Endpoints that each timing exception of sdm_top covers, in one mode at the slow corner, in the timer.
+# A false path leaves no path to count, so its endpoints are counted on the paths that it shares with
+# the bound or the check beside it.
+
+proc setting {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "exception_endpoints: $name is not set"
+        exit 1
+    }
+    return $::env($name)
+}
+
+foreach lib [setting EXC_LIBS] {
+    read_liberty $lib
+}
+read_verilog [setting EXC_NETLIST]
+link_design sdm_top
+read_sdc [setting EXC_SDC]
+set mode [setting EXC_MODE]
+
+# every endpoint that a path of this kind reaches, each counted once
+proc endpoints {args} {
+    set names {}
+    foreach end [find_timing_paths {*}$args -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        dict set names [get_full_name [get_property $end endpoint]] 1
+    }
+    return [dict size $names]
+}
+
+puts "exception_endpoints: $mode timed endpoints [endpoints -path_delay min_max]"
+puts "exception_endpoints: $mode rst_n bound and hold false path [endpoints -from [get_ports rst_n] -path_delay max]"
+puts "exception_endpoints: $mode ring_rst_n bound and hold false path [endpoints -from [get_ports ring_rst_n] -path_delay max]"
+puts "exception_endpoints: $mode clk registers into ring_clk, bound and hold false path\
+    [endpoints -from [all_registers -clock clk] -to [get_clocks ring_clk] -path_delay max]"
+puts "exception_endpoints: $mode ring_clk registers into clk, bound and hold false path\
+    [endpoints -from [all_registers -clock ring_clk] -to [get_clocks clk] -path_delay max]"
+if {$mode eq "shift"} {
+    puts "exception_endpoints: $mode scan ports launched by ring_clk into clk registers, false path\
+        [endpoints -from [get_ports {scan_en scan_in*}] -to [all_registers -clock clk] -path_delay max]"
+    puts "exception_endpoints: $mode scan ports launched by clk into ring_clk registers, false path\
+        [endpoints -from [get_ports {scan_en scan_in*}] -to [all_registers -clock ring_clk] -path_delay max]"
+}
