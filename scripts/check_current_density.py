@@ -568,6 +568,9 @@ def run(tech_lef, cell_lefs, layout_def, current_files):
     print(f"{'net':6} {'layer':10} {'worst':>7} {'mA':>9} {'um/cuts':>8}  at (um)")
     for path in current_files:
         net = os.path.basename(path).removesuffix(".current.csv")
+        if os.path.getmtime(path) < os.path.getmtime(layout_def):
+            raise CheckError(f"{path} is older than {layout_def}, so its currents are not of that layout; "
+                             "run sign-off of the level again")
         pins, wires, placed = read_supply_wiring(design["sections"]["SPECIALNETS"], net, design["units"], design["vias"])
         pin_shapes, design["blocks"] = read_pin_shapes(design["sections"]["COMPONENTS"], design["units"], design["masters"], pins)
         worst, off_grid, loads = check_net(path, net, layers, order, wires, placed, pin_shapes)
@@ -623,6 +626,8 @@ def write_def(source, target, edit):
             writing.write(line)
     if changed != 1:
         raise CheckError(f"{changed} lines changed in the copy, expected exactly 1")
+    # The copy keeps the layout's date, so that the currents are not older than it.
+    os.utime(target, (os.path.getatime(source), os.path.getmtime(source)))
 
 
 def narrow_strap(results, design, target):
