@@ -544,11 +544,35 @@ Metal4 supply pins running east to west, parallel to Metal5, so it gets its own
 upright TopMetal1 straps that reach its pins through stacked vias. Current
 densities stay within the technology LEF's DC limits.
 
-The ``clk`` tree is rooted at the middle of the north edge. The top balances each
-tile's clock pin against the tile's own insertion delay, and flat timing across
-the levels is checked by a project script. The tile places about 0.5% spare
-cells after global placement, and the top places 0.5% of its own cells as spare
-gates over the middle band and the channels. Fill excludes decap cells, which
+The ``clk`` tree is rooted at the ``clk`` pin in the middle of the north edge. The
+tree builder makes it from buffers of one family, clustering at most eight sinks
+a leaf (the kit's fanout limit). In run P03 it holds 1,174 buffers in up to 18
+levels for 5,038 sinks, with sixteen- and eight-times buffers in its upper
+levels. It balances
+each tile's clock pin against the tile's own insertion delay, read from the
+tile's timing view (1.10 to 1.39 ns inside the tile at the slow corner), so the
+tile pins get their clock about 1.3 ns before the top's registers. The SRAM
+clock pins are leaves of the same tree. ``ring_clk`` has a tree of its own from
+its pin on the west edge.
+
+================================ ================= =================
+sinks (run P03)                  slow, ns          fast, ns
+================================ ================= =================
+top registers, ``clk``           2.56 to 3.36      1.09 to 1.35
+tile clock pins                  1.50 to 1.66      0.63 to 0.69
+sector macros                    1.60 to 2.33      0.66 to 0.99
+two-port buffers                 1.52 to 1.76      0.65 to 0.74
+top registers, ``ring_clk``      0.98 to 1.04      0.48 to 0.52
+================================ ================= =================
+
+The skew among the top's registers (0.80 ns at the slow corner) is set by the
+die's width: the ends lie 2.3 mm from the root, and the builder delays the
+registers near the root to meet them, unevenly. The skew costs margin only
+where a register near the root launches into a tile at an end, such as the
+kappa bundle into the east tiles, and those paths were given their own
+setup margin in the repairs before routing. The tile places about 0.5% spare
+cells after global placement, and the top places 0.5% of its own cells as
+spare gates over the middle band and the channels. Fill excludes decap cells, which
 break Metal1 rules in this kit.
 
 Test
