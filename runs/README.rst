@@ -24,6 +24,7 @@ Q5    sdm_top  global route   --        --        --         59,531    --    -- 
 Q6    sdm_top  global route   --        --        --         14,535    --    --           q01_top_congestion
 Q7    sdm_top  global route   --        --        --         65,935    --    --           q01_top_congestion
 Q8    sdm_top  global route   --        --        --         --        --    --           q01_top_congestion
+Q9    sdm_top  global route   --        --        --         13,146    --    --           q01_top_congestion
 P03   sdm_top  sign-off       -0.114    -0.224    --         7,238     --    --           p03_top_route
 P04   sdm_top  sign-off       -0.170    -0.170    +0.019     7,645     --    --           p04_top_margins
 ===== ======== ============== ========= ========= ========== ========= ===== ============ ===============

@@ -23,6 +23,8 @@ Q5    0671609  as Q4, symbol store held in the logic band and     59,531   4,612
 Q6    0671609  as Q4, side merges' band alone                     14,535   3,238  9,367  1,930
 Q7    0671609  as Q4, symbol store's region alone                 65,935   --     --     --
 Q8    0671609  as Q4, side gaps held to 50% of cells              --       --     --     --
+Q9    b6aa8be  as Q4, end macros' address registers beside their  13,146   7,952  2,511  2,683
+               macros, repeaters every 800 um before global route
 ===== ======== ================================================== ======== ====== ====== =====
 
 Overflow is in tracks, summed over the gcells of each third of the die (west
@@ -77,3 +79,10 @@ with none. It is listed in signoff/pending as an open item with this figure.
 
 The congestion picture of Q4 is doc/images/sdm_top_congestion.png, made by
 ``scripts/congestion_map.py`` from the router's report of that trial.
+
+Q9 came after the sign-off of P03, which missed setup on the kappa broadcast
+and slew on two address nets. Repeaters on every wire longer than 800 um
+(1,647 buffers in 1,498 nets) eased the side gaps but crowded the south
+channels beside their mouths, where the bundle and the address words enter,
+and the overflow rose to 13,146 tracks. It was not routed, and its two
+changes were not committed (the address registers came back in P04).
