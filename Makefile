@@ -9,6 +9,7 @@ include mk/model.mk
 include mk/top_floorplan.mk
 include mk/layout_checks.mk
 include mk/handoff.mk
+include mk/tile_view_check.mk
 
 SIGNOFF ?= signoff
 LEVELS := sdm_tile sdm_top
@@ -22,6 +23,7 @@ help:
 	@echo "make early        sign-off's early constraint checks at both levels"
 	@echo "make signoff      every level from a clean checkout to GDS, then sign-off and the own checks"
 	@echo "make handoff      hand-off views of both levels from their final databases into build/handoff"
+	@echo "make tile-view-check  the tile's Liberty views against its flat timing on the port paths"
 
 # ---------------------------------------------------------------- function
 
