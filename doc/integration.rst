@@ -59,24 +59,27 @@ ring_clk west, y 837.06        40 ns   20 ns   the ring nodes, including the rin
 
 The two clocks are asynchronous, and each tree is rooted at its own pin. The
 ``clk`` tree starts at the middle of the north edge and balances each tile's
-clock pin against the tile's own insertion delay. The ring nodes are placed in
-the west end of the north channel beside their pins, so the ``ring_clk`` tree
-stays in that corner.
+clock pin against the tile's own insertion delay. The ring nodes sit in the
+middle's logic band, so the ``ring_clk`` tree runs from the west edge along the
+north channel to them.
 
 The port budgets of the interface specification count from the mean arrival of
 each clock at the block's registers. The chip's clock tree must therefore treat
 each clock pin as a sink with the block's insertion delay behind it. That
-delay is given per corner below, and the figures come from the clock report of
-the signed-off run.
+delay is given per corner below, from the clock report of run P03 (late
+arrival at each sink, in ns; a tile's figure is at its ``clk`` pin, and its own
+tree adds 1.10 to 1.39 ns at the slow corner and 0.45 to 0.56 ns at the fast
+one).
 
-======== ===================== ================================================
-clock    corner                sinks
-======== ===================== ================================================
-clk      slow, 1.08 V, 125 C   top registers, SRAM clock pins, tile ``clk`` pins
-clk      fast, 1.32 V, -40 C   top registers, SRAM clock pins, tile ``clk`` pins
-ring_clk slow, 1.08 V, 125 C   ring registers
-ring_clk fast, 1.32 V, -40 C   ring registers
-======== ===================== ================================================
+======== ===================== ================== ================== ==============
+clock    corner                top registers      SRAM clock pins    tile clk pins
+                               min / mean / max   min to max         min to max
+======== ===================== ================== ================== ==============
+clk      slow, 1.08 V, 125 C   2.56 / 2.89 / 3.36 1.52 to 2.33       1.50 to 1.66
+clk      fast, 1.32 V, -40 C   1.09 / 1.20 / 1.35 0.65 to 0.99       0.63 to 0.69
+ring_clk slow, 1.08 V, 125 C   0.98 / 1.00 / 1.04 --                 --
+ring_clk fast, 1.32 V, -40 C   0.48 / 0.49 / 0.52 --                 --
+======== ===================== ================== ================== ==============
 
 Supply
 ------
@@ -114,13 +117,18 @@ Metal5 supply pins.
 The static IR-drop limit of each rail is shared between the two levels as
 follows.
 
-===== ===================================================================
-level share measured between
-===== ===================================================================
-tile  the tile's Metal5 supply pins and its cells
-top   the TopMetal2 straps and the top's cells, SRAM supply pins and tile
-      supply pins
-===== ===================================================================
+===== ===== =============================================== ==================
+level share measured between                                 worst static drop
+===== ===== =============================================== ==================
+tile  1.5%  the tile's Metal5 supply pins and its cells     VDD 0.024%, VSS
+                                                            0.032% (run S01)
+top   1.5%  the TopMetal2 straps and the top's cells, SRAM  VDD 0.084%, VSS
+            supply pins and tile supply pins                0.063% (run P03)
+===== ===== =============================================== ==================
+
+The drops are sign-off's static analysis with ideal supplies on the pins of
+each level, so a chip adds the drop of its own grid up to the block's
+TopMetal2 straps on top of them.
 
 Blockages and keep-outs
 -----------------------
@@ -268,7 +276,8 @@ Spare cells and ECOs
 --------------------
 
 Both levels carry spare gates for metal-only changes, about 0.5% of their own
-cells, placed after global placement. The kinds are taken in turn from
+cells, placed after global placement: 107 in each tile and 280 in the top
+(run P03). The kinds are taken in turn from
 ``sg13g2_inv_2``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``,
 ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_2`` and ``sg13g2_xor2_1``.
 There are no spare flops, because a spare flop would be an unclocked register.
@@ -291,4 +300,22 @@ before the top takes them.
 Open items
 ----------
 
-This section lists what is not signed off.
+This section lists what is not signed off. ``signoff/pending`` holds the same
+rows with their causes.
+
+========================= ======================================================= =====
+item                      figure                                                  run
+========================= ======================================================= =====
+top setup, slow corner    -0.114 ns on 2 of 12,432 endpoints, the kappa bundle    P03
+                          from its last divider register into the east tiles
+top slew, slow corner     1 pin, ``u_sector_table.macro_address[1][2]/D``          P03
+                          2.696 ns against 2.507
+top slew, fast corner     1 pin, ``u_sectab6`` ``A_ADDR[3]`` 0.3811 ns against     P03
+                          0.38
+top global route          7,238 tracks of overflow when detailed routing started, Q01
+                          which closed with no violation
+========================= ======================================================= =====
+
+Each of these was taken on three times without closing (the run records give
+the attempts). The top is therefore delivered as routed and checked, not signed
+off: the views above are those of this layout.
