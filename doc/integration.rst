@@ -266,11 +266,22 @@ SPEF                        parasitics of both levels at each extraction
                             corner
 SDC                         constraints of both levels by mode (``func``,
                             ``shift``)
-ring map                    interface specification, section Register map
-centre bus record           track use per layer through the centre, and worst
-                            setup and hold slack of the sector-data and minima
-                            buses at both corners
 =========================== ================================================
+
+The ring map is in the interface specification (section Register map) and the
+bus record in its own document; neither is built by ``make handoff``. The
+manifest marks as estimates the slow and fast SPEF and Liberty of the tile,
+whose capacitance is the kit's nominal extraction scaled by 1.12 and 0.88, and
+every SPEF of the top, where the tiles and SRAMs enter as abstracts.
+
+The tile's Liberty views are held to the tile's own flat timing on every port
+path by ``make tile-view-check``, which times each port's setup, hold and
+clock-to-output once through the view and once through the routed netlist with
+its parasitics. On run S01 they agree within 0.003 ns at all three corners with
+the router's extraction, from which the views are written. With sign-off's
+extraction the worst difference is 0.032 ns, at ``cand[131]`` at the slow
+corner, where the view's setup is that much optimistic and its hold as much
+pessimistic.
 
 Spare cells and ECOs
 --------------------
