@@ -47,21 +47,24 @@ and coverage all pass.
 The endpoints that each timing exception covers, from ``make exceptions-top``
 on this layout (the timer, slow corner)::
 
-    mode  exception                                                     endpoints
-    func  rst_n bound and hold false path                               7
-    func  ring_rst_n bound and hold false path                          3
-    func  clk registers into ring_clk, bound and hold false path        131
-    func  ring_clk registers into clk, bound and hold false path        428
-    shift rst_n bound and hold false path                               239
-    shift ring_rst_n bound and hold false path                          32
-    shift clk registers into ring_clk, bound and hold false path        147
-    shift ring_clk registers into clk, bound and hold false path        429
-    shift scan ports launched by ring_clk into clk registers            5,037
-    shift scan ports launched by clk into ring_clk registers            336
+    mode  exception                                       endpoints
+    func  rst_n bound and hold false path                 7
+    func  ring_rst_n bound and hold false path            3
+    func  clk into ring_clk, bound and hold false path    131, all register crossings
+    func  ring_clk into clk, bound and hold false path    428, all register crossings
+    shift rst_n bound and hold false path                 239
+    shift ring_rst_n bound and hold false path            32
+    shift clk into ring_clk, bound and hold false path    483, of which 336 only from the scan ports
+    shift ring_clk into clk, bound and hold false path    5,536, of which 5,107 only from the scan ports
 
-Before the shift constraints were narrowed, the two crossing bounds of shift
-mode took the scan ports' launch from the other clock as well, 5,373
-endpoints beyond the register crossings that their comment named. These now
-have an exception of their own, with its reason: each register checks the
-scan ports against its own clock's launch, setup and hold. The functional
-mode needs no such exception, because sign-off holds scan_en at 0 there.
+In shift mode the two crossing bounds also take the launch of ``scan_en`` and
+``scan_in`` from the other clock, because those ports are timed against both
+clocks. Their comment named only the register crossings, so it now says this
+too. Narrowing them was tried: bounds from each clock's registers alone left
+the scan ports' launch from the other clock unbounded, which sign-off's
+constrained check fails, and a separate bound with ``-through`` the ports
+matched no path, since a port starts its path. Each register still checks the
+scan ports against its own clock's launch, with setup and hold. In functional
+mode sign-off holds ``scan_en`` at 0, so the bounds cover register crossings
+only. Sign-off counts 13,726 excepted endpoints of 30,998 over both modes
+and both checks.

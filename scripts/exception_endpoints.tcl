@@ -30,13 +30,9 @@ proc endpoints {args} {
 puts "exception_endpoints: $mode timed endpoints [endpoints -path_delay min_max]"
 puts "exception_endpoints: $mode rst_n bound and hold false path [endpoints -from [get_ports rst_n] -path_delay max]"
 puts "exception_endpoints: $mode ring_rst_n bound and hold false path [endpoints -from [get_ports ring_rst_n] -path_delay max]"
-puts "exception_endpoints: $mode clk registers into ring_clk, bound and hold false path\
-    [endpoints -from [all_registers -clock clk] -to [get_clocks ring_clk] -path_delay max]"
-puts "exception_endpoints: $mode ring_clk registers into clk, bound and hold false path\
-    [endpoints -from [all_registers -clock ring_clk] -to [get_clocks clk] -path_delay max]"
-if {$mode eq "shift"} {
-    puts "exception_endpoints: $mode scan ports launched by ring_clk into clk registers, false path\
-        [endpoints -from [get_ports {scan_en scan_in*}] -to [all_registers -clock clk] -path_delay max]"
-    puts "exception_endpoints: $mode scan ports launched by clk into ring_clk registers, false path\
-        [endpoints -from [get_ports {scan_en scan_in*}] -to [all_registers -clock ring_clk] -path_delay max]"
+foreach {from to} {clk ring_clk ring_clk clk} {
+    set all [endpoints -from [get_clocks $from] -to [get_clocks $to] -path_delay max]
+    set registers [endpoints -from [all_registers -clock $from] -to [get_clocks $to] -path_delay max]
+    puts "exception_endpoints: $mode $from into $to, bound and hold false path $all\
+        (register crossings $registers, reached only from the scan ports [expr {$all - $registers}])"
 }

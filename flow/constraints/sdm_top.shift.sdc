@@ -78,21 +78,18 @@ set_false_path -hold -from [get_ports ring_rst_n]
 
 # clk and ring_clk stay asynchronous in shift, and chains never mix them.
 # Functional crossings are four-phase handshakes into two-stage synchronizers,
-# or data held stable under the request. Bound each crossing from a register
+# or data held stable under the request. scan_en and scan_in are timed against
+# both clocks, because each reaches registers of both, so these bounds also
+# take their launch from the other clock into every register, which each
+# register checks against its own clock's launch as well. Bound each crossing
 # to one shift period.
-set_max_delay 20.0 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ring_clk]
-# The same bound from ring_clk registers into clk.
-set_max_delay 20.0 -ignore_clock_latency -from [all_registers -clock ring_clk] -to [get_clocks clk]
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# The same bound from ring_clk into clk.
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Hold has no meaning between asynchronous clocks, because the synchronizers
-# take whatever edge comes first.
-set_false_path -hold -from [all_registers -clock clk] -to [get_clocks ring_clk]
-# The same from ring_clk registers into clk.
-set_false_path -hold -from [all_registers -clock ring_clk] -to [get_clocks clk]
-
-# scan_en and scan_in are timed against both clocks, because each reaches
-# registers of both. Each register checks them against its own clock's launch,
-# so the launch from the other clock is no path.
-set_false_path -from [get_clocks ring_clk] -through [get_ports {scan_en scan_in*}] -to [get_clocks clk]
-# The same launch from clk into ring_clk registers.
-set_false_path -from [get_clocks clk] -through [get_ports {scan_en scan_in*}] -to [get_clocks ring_clk]
+# take whatever edge comes first, and the scan ports are held by their own
+# clock's check.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# The same from ring_clk into clk.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
