@@ -66,5 +66,5 @@ constrained check fails, and a separate bound with ``-through`` the ports
 matched no path, since a port starts its path. Each register still checks the
 scan ports against its own clock's launch, with setup and hold. In functional
 mode sign-off holds ``scan_en`` at 0, so the bounds cover register crossings
-only. Sign-off counts 13,726 excepted endpoints of 30,998 over both modes
-and both checks.
+only. Sign-off's own figures for this layout are 13,726 excepted of 30,998
+timed endpoints.
