@@ -55,12 +55,14 @@ own-checks:
 	$(MAKE) --no-print-directory layout-checks
 	$(MAKE) --no-print-directory check-current-bad flat-timing-bad clock-report-bad bus-record-bad
 
-# Every level from its sources to GDS, then the whole sign-off of each level (the tile first, since
+# Every level from its sources to GDS (the placed netlists exported too, for the scan check), then the
+# whole sign-off of each level (the tile first, since
 # the top's levels check reads the tile's run) and the own checks. Each step stops the target on failure.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory final-tile views-tile
 	$(MAKE) --no-print-directory final-top
+	$(MAKE) --no-print-directory place-tile place-top
 	$(SIGNOFF) run signoff/sdm_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 	$(SIGNOFF) run signoff/sdm_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 	$(MAKE) --no-print-directory own-checks
