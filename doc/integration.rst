@@ -68,8 +68,8 @@ each clock at the block's registers. The chip's clock tree must therefore treat
 each clock pin as a sink with the block's insertion delay behind it. That
 delay is given per corner below, from the clock report of run P03 (late
 arrival at each sink, in ns; a tile's figure is at its ``clk`` pin, and its own
-tree adds 1.10 to 1.39 ns at the slow corner and 0.45 to 0.56 ns at the fast
-one).
+tree adds 1.24 to 1.34 ns at the slow corner and 0.51 to 0.56 ns at the fast
+one, run S02, whose top figures equal P03's).
 
 ======== ===================== ================== ================== ==============
 clock    corner                top registers      SRAM clock pins    tile clk pins
@@ -123,7 +123,7 @@ level share measured between                                 worst static drop
 tile  1.5%  the tile's Metal5 supply pins and its cells     VDD 0.024%, VSS
                                                             0.032% (run S01)
 top   1.5%  the TopMetal2 straps and the top's cells, SRAM  VDD 0.084%, VSS
-            supply pins and tile supply pins                0.063% (run P03)
+            supply pins and tile supply pins                0.089% (run S02)
 ===== ===== =============================================== ==================
 
 The drops are sign-off's static analysis with ideal supplies on the pins of

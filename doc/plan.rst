@@ -550,8 +550,8 @@ a leaf (the kit's fanout limit). In run P03 it holds 1,174 buffers in up to 18
 levels for 5,038 sinks, with sixteen- and eight-times buffers in its upper
 levels. It balances
 each tile's clock pin against the tile's own insertion delay, read from the
-tile's timing view (1.10 to 1.39 ns inside the tile at the slow corner), so the
-tile pins get their clock about 1.3 ns before the top's registers. The SRAM
+tile's timing view (1.24 to 1.34 ns inside the tile at the slow corner, run S02),
+so the tile pins get their clock about 1.3 ns before the top's registers. The SRAM
 clock pins are leaves of the same tree. ``ring_clk`` has a tree of its own from
 its pin on the west edge.
 

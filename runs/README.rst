@@ -25,8 +25,11 @@ Q6    sdm_top  global route   --        --        --         14,535    --    -- 
 Q7    sdm_top  global route   --        --        --         65,935    --    --           q01_top_congestion
 Q8    sdm_top  global route   --        --        --         --        --    --           q01_top_congestion
 Q9    sdm_top  global route   --        --        --         13,146    --    --           q01_top_congestion
-P03   sdm_top  sign-off       -0.114    -0.224    --         7,238     --    --           p03_top_route
+P03   sdm_top  sign-off       -0.114    -0.224    +0.094     7,238     0     829,800      p03_top_route
 P04   sdm_top  sign-off       -0.170    -0.170    +0.019     7,645     --    --           p04_top_margins
+S01   sdm_tile sign-off       +0.624    0.00      +0.073     0         0     287,586      s02_clean_signoff
+S02   sdm_tile sign-off       +0.624    0.00      +0.073     0         0     287,586      s02_clean_signoff
+S02   sdm_top  sign-off       -0.114    -0.224    +0.094     7,238     0     829,800      s02_clean_signoff
 ===== ======== ============== ========= ========= ========== ========= ===== ============ ===============
 
 Area is the standard-cell area of the level's own logic (macros and tiles

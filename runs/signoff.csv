@@ -3,33 +3,33 @@ sdm_tile,bench_cycles,7883
 sdm_tile,bench_symbols_per_cycle,1
 sdm_tile,bench_workload_end_ns,56213
 sdm_tile,bench_workload_start_ns,39193
-sdm_tile,cell_area_um2,287871
+sdm_tile,cell_area_um2,287586
 sdm_tile,core_area_um2,407465
 sdm_tile,die_area_um2,429540
 sdm_tile,excepted_endpoints,46
 sdm_tile,exceptions,5
-sdm_tile,hold_slack_ns,0.055714
+sdm_tile,hold_slack_ns,0.073359
 sdm_tile,max_delays_ns,4.25
 sdm_tile,period_ns,8.51
-sdm_tile,power_mw,10.7056
-sdm_tile,setup_slack_ns,0.989036
+sdm_tile,power_mw,10.6606
+sdm_tile,setup_slack_ns,0.624484
 sdm_tile,synth_cells,18265
 sdm_tile,timed_endpoints,9895
-sdm_tile,wire_length_um,872006
+sdm_tile,wire_length_um,893843
 sdm_top,bench_cycles,7883
 sdm_top,bench_symbols_per_cycle,1
 sdm_top,bench_workload_end_ns,56213
 sdm_top,bench_workload_start_ns,39193
-sdm_top,cell_area_um2,816551
+sdm_top,cell_area_um2,829805
 sdm_top,core_area_um2,5.42047e+06
 sdm_top,die_area_um2,5.59928e+06
-sdm_top,excepted_endpoints,12158
+sdm_top,excepted_endpoints,13726
 sdm_top,exceptions,19
-sdm_top,hold_slack_ns,0.067353
+sdm_top,hold_slack_ns,0.094102
 sdm_top,max_delays_ns,28.51
 sdm_top,period_ns,8.51
-sdm_top,power_mw,96.488
-sdm_top,setup_slack_ns,0.243183
-sdm_top,synth_cells,41099
-sdm_top,timed_endpoints,29682
-sdm_top,wire_length_um,6.44594e+06
+sdm_top,power_mw,96.5827
+sdm_top,setup_slack_ns,-0.11412
+sdm_top,synth_cells,41412
+sdm_top,timed_endpoints,30998
+sdm_top,wire_length_um,6.52763e+06
