@@ -60,7 +60,7 @@ Own checks after sign-off (``make own-checks``)::
 
 Release. ``make handoff`` on the same clean build (S01's, identical layouts)
 wrote all 31 views and the manifest in about a minute. ``signoff run
---release`` then gave::
+--release`` in that checkout, updated to commit 033d24a, then gave::
 
     SIGNOFF PASS sdm_tile: 28 passed
     SIGNOFF FAIL sdm_top (not signed off): 27 passed; failed: slack, electrical, record

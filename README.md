@@ -49,7 +49,7 @@ unless the run column names another.
 | latency | at most 27 cycles | 22 cycles | latency probe |
 | tile size | about 17,000 cells | 18,265 cells (4 candidates) | S02 |
 | top's own size | 41,000 cells, a corrected estimate (design plan, section RTL freeze) | 41,412 cells | S02 |
-| starting utilization | tile 58%, top 46% | tile 68.5% placed; top 56.8% of the free rows placed | S02 |
+| starting utilization | tile 58%, top 46% | tile 68.5% placed; top 56.3% of the free rows placed | S02 |
 | outline | 4:1, frozen at RTL freeze | tile 1526.655 x 281.36 um, top 4732.56 x 1183.14 um (5,599,300 um2, goal at most 5,600,000) | S02 |
 | plain channels between tiles | at most 40 um | none: no two tiles abut | S02 |
 | routing layers | tile Metal1-Metal5, top to TopMetal2 | as planned | S02 |
@@ -64,6 +64,16 @@ unless the run column names another.
 The record of the two long buses (track use and slack at both corners) is
 [doc/bus_record.rst](doc/bus_record.rst). The runs and their records are in
 [runs/README.rst](runs/README.rst).
+
+## Release 1.0
+
+Release 1.0 is the layout of run S02, built by `make signoff` from commit
+033d24a on a clean checkout. `sdm_tile` is signed off, and its release run
+(`signoff run --release`) passes. `sdm_top` is not signed off: its release run
+fails on the open setup path and the two slew pins above, which the release
+bars do not accept as pending. Its DRC, LVS and every other check pass. The
+views are rebuilt from a clean checkout with `make signoff` and then
+`make handoff`.
 
 ## Hand-off
 
