@@ -57,6 +57,12 @@ Own checks after sign-off (``make own-checks``)::
           recovery into the tiles' reset synchronizers +2.338 ns
     PASS  flat timing, fast: setup +3.641 ns, hold +0.094 ns
     PASS  clock report of both levels
+    PASS  bus record (doc/bus_record.rst, regenerated from this layout):
+          sector word setup +3.215 / hold +0.797 ns slow, minima setup
+          +0.161 / hold +0.603 ns slow, hold +0.202 ns fast
+    PASS  every bad-input variant failed as it must (current density with a
+          narrowed strap and a missing via, flat timing, clock report, bus
+          record)
 
 Release. ``make handoff`` on the same clean build (S01's, identical layouts)
 wrote all 31 views and the manifest in about a minute. ``signoff run
@@ -71,6 +77,7 @@ were written to runs/signoff.csv. DRC, LVS and levels pass in it.
 
 ``make own-checks`` stops at the first failing step, so after the flat timing
 miss the clock report, the bus record and the remaining bad-input variants
-were run with ``make -k`` in the same build. The placed netlists that the scan
+were run with ``make -k`` in the same build, updated to commit 2013ed5 (which
+changes only the make target). The placed netlists that the scan
 shift check reads were exported by hand in this run; ``make signoff`` now does
 it (commit 2013ed5).
