@@ -10,6 +10,7 @@ include mk/top_floorplan.mk
 include mk/layout_checks.mk
 include mk/handoff.mk
 include mk/tile_view_check.mk
+include mk/correlation.mk
 
 SIGNOFF ?= signoff
 LEVELS := sdm_tile sdm_top
@@ -46,23 +47,37 @@ SIGNOFF_JOBS ?= 4
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_RECORD ?=
 
-# Own checks that the sign-off command does not make; each has a variant that must fail.
+# Own checks that the sign-off command does not make; each has a variant that must fail. Every check
+# runs and prints its result, and the target fails at the end if any of them failed.
+OWN_CHECKS := xcheck xcheck-bad latency latency-bad scan-shift-tile scan-shift-top scan-shift-bad \
+	check-floorplan-tile check-floorplan-top check-current flat-timing clock-report bus-record correlation-top \
+	check-current-bad flat-timing-bad clock-report-bad bus-record-bad correlation-top-bad
+CHECK_RESULTS := build/check_results.txt
+
 .PHONY: own-checks
 own-checks:
-	$(MAKE) --no-print-directory xcheck xcheck-bad latency latency-bad
-	$(MAKE) --no-print-directory scan-shift-tile scan-shift-top scan-shift-bad
-	$(MAKE) --no-print-directory check-floorplan-tile check-floorplan-top
-	$(MAKE) --no-print-directory layout-checks
-	$(MAKE) --no-print-directory check-current-bad flat-timing-bad clock-report-bad bus-record-bad
+	@mkdir -p $(dir $(CHECK_RESULTS)); : > $(CHECK_RESULTS); \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check && result=PASS || result=FAIL; \
+		echo "$$result $$check" >> $(CHECK_RESULTS); \
+	done; \
+	echo "== own checks"; cat $(CHECK_RESULTS); \
+	! grep -q '^FAIL' $(CHECK_RESULTS)
 
 # Every level from its sources to GDS (the placed netlists exported too, for the scan check), then the
-# whole sign-off of each level (the tile first, since
-# the top's levels check reads the tile's run) and the own checks. Each step stops the target on failure.
+# whole sign-off of each level (the tile first, since the top's levels check reads the tile's run) and
+# the own checks. A failed build stops the target; sign-off and the own checks all run and report, and
+# the target fails at the end unless both levels give SIGNOFF PASS and every own check passes.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory final-tile views-tile
 	$(MAKE) --no-print-directory final-top
 	$(MAKE) --no-print-directory place-tile place-top
-	$(SIGNOFF) run signoff/sdm_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
-	$(SIGNOFF) run signoff/sdm_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
-	$(MAKE) --no-print-directory own-checks
+	@status=0; \
+	for level in $(LEVELS); do \
+		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) 2>&1 | tee build/signoff_$$level.log; \
+		grep -q "^SIGNOFF PASS $$level" build/signoff_$$level.log || status=1; \
+	done; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	echo "== sign-off"; for level in $(LEVELS); do tail -n 1 build/signoff_$$level.log; done; \
+	exit $$status

@@ -63,7 +63,7 @@ TOP_STAGE_INPUTS_3_3_place_gp := flow/sdm_top/global_place_report.tcl flow/sdm_t
 	flow/sdm_top/scan_stitch.tcl flow/sdm_top/spare_cells.tcl $(wildcard flow/sdm_top/place_guides.tcl)
 TOP_STAGE_INPUTS_4_1_cts := flow/sdm_top/post_cts.tcl
 TOP_STAGE_INPUTS_5_1_grt := flow/sdm_top/tile_antennas.tcl
-TOP_STAGE_INPUTS_5_3_fillcell := $(TOP_ROUTER_HOOK_FILES)
+TOP_STAGE_INPUTS_5_3_fillcell := $(TOP_ROUTER_HOOK_FILES) flow/scripts/signoff_parasitics.tcl
 
 # The settings of each stage from placement on, by name; every other setting belongs to the floorplan.
 # A stage restarts only when one of its own lines in the configuration changed.
@@ -73,7 +73,7 @@ TOP_SETTINGS_4_1_cts := CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_ARGS SKIP_CTS_REPA
 	HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN SDM_FLOW_SDC
 TOP_SETTINGS_5_1_grt := PRE_GLOBAL_ROUTE_TCL MAX_REPAIR_ANTENNAS_ITER_GRT SKIP_INCREMENTAL_REPAIR GLOBAL_ROUTE_ARGS
 TOP_SETTINGS_5_2_route := MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_ARGS
-TOP_SETTINGS_5_3_fillcell := FILL_CELLS
+TOP_SETTINGS_5_3_fillcell := FILL_CELLS SDM_ROUTE_SETUP_MARGIN SDM_ROUTE_HOLD_MARGIN
 TOP_SETTINGS_6_final := ADDITIONAL_GDS
 TOP_LATER_STAGES := 3_3_place_gp 4_1_cts 5_1_grt 5_2_route 5_3_fillcell
 TOP_LATER_SETTINGS := $(foreach stage,$(TOP_LATER_STAGES) 6_final,$(TOP_SETTINGS_$(stage)))
@@ -177,3 +177,22 @@ congestion-top:
 	python3 scripts/congestion_map.py --report $(TOP_REPORTS)/congestion.rpt --def $(TOP_DEF) \
 		--lef $(SRAM_LEFS) $(TOP_TILE_LEF) --image $(TOP_BUILD)/sdm_top_congestion.png \
 		--title "global route of $(TOP_RESULTS)/5_1_grt.odb"
+
+# Nets through the overflowing gcell edges of the top's global route, by group and region.
+# The -bad target feeds it a cut report, which must fail.
+OVERFLOW_REPORT ?= $(TOP_REPORTS)/congestion.rpt
+OVERFLOW_LEFS := $(STD_LEF) $(SRAM_LEFS) $(TOP_TILE_LEF)
+
+.PHONY: overflow-groups-top overflow-groups-top-bad
+overflow-groups-top:
+	python3 scripts/overflow_groups.py --report $(OVERFLOW_REPORT) --def $(TOP_FINAL_DEF) \
+		--lef $(OVERFLOW_LEFS) --output $(TOP_BUILD)/sdm_top_overflow_groups.rst
+
+overflow-groups-top-bad:
+	python3 scripts/overflow_groups.py --self-test
+	head -c 100000 $(OVERFLOW_REPORT) > $(TOP_BUILD)/congestion_cut.rpt
+	for report in $(TOP_BUILD)/congestion_cut.rpt $(TOP_BUILD)/no_such_congestion.rpt; do \
+		if python3 scripts/overflow_groups.py --report $$report --def $(TOP_FINAL_DEF) --lef $(OVERFLOW_LEFS) \
+			> $(TOP_BUILD)/overflow_groups_bad.log 2>&1; then echo "$$report was read"; exit 1; fi; \
+		grep -E 'unparsed line|truncated|cannot read' $(TOP_BUILD)/overflow_groups_bad.log || exit 1; \
+	done

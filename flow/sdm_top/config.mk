@@ -101,4 +101,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # finishing
 # Decap cells break the Metal1 rules of the kit.
+# Post-route repair on sign-off's slow-corner parasitics: what it keeps in hand is the residual between
+# the flow's correlated timing and sign-off's (run record C01).
+export SDM_ROUTE_SETUP_MARGIN = 0.01
+export SDM_ROUTE_HOLD_MARGIN = 0.03
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
