@@ -1,11 +1,54 @@
-# sdm_top after detailed routing, before fill cells: timing, slew and load
-# repaired on extracted wires, with the router's own post-route repair.
-# Sign-off extracts the slow corner with 12 % more capacitance than these
-# nominal rules, so setup keeps 0.6 ns in hand, and slew and load keep half
-# and a third of their limits (the SRAM data pins and the tiles' outputs
-# were the last to fail with less).
-repair_routed_timing -setup_margin 0.6 -hold_margin 0.05 \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -design_args [list -slew_margin 50 -cap_margin 30]
-report_worst_slack -max
-report_worst_slack -min
+# sdm_top post-route repair stage, on the routed database before fill cells, with the router's own
+# post-route repair (sizing and buffering at the driver, incremental detailed routing of the changed
+# nets, extraction again, bad rounds undone), with every net extracted exactly. It times on the parasitics that sign-off reads
+# (flow/scripts/signoff_parasitics.tcl): the LEF's cut resistances, and the nominal rules with every
+# capacitance times 1.12 for setup and slew at the slow corner, in a run-time copy of the rules in the
+# results folder. Where the fast corner's own reading (capacitance times 0.88) still shows a hold or
+# slew miss, a second round repairs on that copy of the rules with setup left alone. What each round
+# changed, and the readings before and after, go to the reports folder (5_3_route_repair.rpt). The flow
+# sources this file inside a procedure, so what the procedure below shares is global.
+source $::env(SDM_ROOT)/flow/scripts/signoff_parasitics.tcl
+sdm_parasitics::cut_resistances $::env(TECH_LEF)
+foreach corner {slow fast} {
+    set ::sdm_rules($corner) $::env(RESULTS_DIR)/rcx_$corner.rules
+    sdm_parasitics::scaled_rules $::env(RCX_RULES) [dict get $sdm_parasitics::scale $corner] $::sdm_rules($corner)
+}
+set ::sdm_record [open $::env(REPORTS_DIR)/5_3_route_repair.rpt w]
+
+proc reading {label corner} {
+    extract_parasitics -for_timing -exact -ext_model_file $::sdm_rules($corner)
+    with_output_to_variable setup { report_worst_slack -max -digits 4 }
+    with_output_to_variable tns { report_tns -digits 4 }
+    with_output_to_variable hold { report_worst_slack -min -digits 4 }
+    with_output_to_variable slews { report_check_types -max_slew -max_capacitance -violators }
+    set misses [regexp -all -line {\(VIOLATED\)} $slews]
+    set cells [llength [get_cells *]]
+    set figures [lsearch -all -inline -regexp [split "$setup\n$tns\n$hold" \n] {^(worst slack|tns)}]
+    puts $::sdm_record "$label, $corner parasitics: [join $figures {, }], $misses slew and load misses, $cells instances"
+    flush $::sdm_record
+    return [list [lindex $hold end] $misses]
+}
+
+# The port budgets count from a register that the constraints choose by its clock arrival. Read again
+# on the routed clock wires, they choose as sign-off does.
+reading "before repair" slow
+set ::clock_tree_built 1
+read_sdc $::env(SDM_FLOW_SDC)
+reading "constraints read again" slow
+repair_routed_timing -rounds 6 -all_gains \
+  -setup_margin $::env(SDM_ROUTE_SETUP_MARGIN) -hold_margin $::env(SDM_ROUTE_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $::sdm_rules(slow) -exact] \
+  -design_args [list -slew_margin 20 -cap_margin 20]
+reading "after the slow round" slow
+lassign [reading "after the slow round" fast] hold misses
+if {$hold < $::env(SDM_ROUTE_HOLD_MARGIN) || $misses > 0} {
+    puts $::sdm_record "fast round: hold [format %.4f $hold] ns, $misses slew and load misses at the fast reading"
+    repair_routed_timing -setup_margin -10 -hold_margin $::env(SDM_ROUTE_HOLD_MARGIN) \
+      -extract_args [list -ext_model_file $::sdm_rules(fast) -exact] \
+      -design_args [list -slew_margin 20 -cap_margin 20]
+    reading "after the fast round" slow
+    reading "after the fast round" fast
+} else {
+    puts $::sdm_record "fast round: not needed"
+}
+close $::sdm_record
