@@ -253,6 +253,59 @@ synth-top: $(TOP_NETLIST)
 TOP_ROUTER_HOOKS := PRE_FILLCELL_TCL=$(abspath tools/route_repair.tcl)
 TOP_ROUTER_HOOK_FILES := tools/route_repair.tcl
 
+# Equivalence of the routed netlist with the RTL, the tile and the SRAMs compared at their pins. The
+# netlist copy keeps scan_out as an inner wire, because the reference lacks it.
+TOP_EQ := $(TOP_BUILD)/eqcheck
+TOP_EQ_NETLIST := $(TOP_BUILD)/orfs/results/ihp-sg13g2/sdm_top/base/6_final.v
+TOP_EQ_LIBS := $(STD_SLOW_LIB) $(SRAM_SLOW_LIBS)
+TOP_EQ_BUDGET ?= 2400
+comma := ,
+
+# The chains also run through the tiles, whose scan_in pins the RTL ties to 0. The copy ties them
+# the same way: with scan_en at 0 the tile never reads them, as eqcheck-tile shows.
+TOP_EQ_TILE_SCAN := awk '/^ *\.scan_in\(/ { tie = 1; text = "" } \
+	tie { text = text $$0; if (text ~ /\}\)/) { body = text; sub(/^.*\(\{/, "", body); sub(/\}\).*$$/, "", body); \
+	rest = text; sub(/^.*\}\)/, "", rest); print "    .scan_in(" split(body, bits, ",") "'"'"'b0)" rest; tie = 0 } next } \
+	{ print }'
+
+# $(call eqcheck_top,folder,netlist filter): leaves the checker's exit status in $$status. The synthesis
+# stages know the tile only as a library cell, so each stage file gets the box as well; the checker
+# takes them as hints and believes nothing in them.
+define eqcheck_top
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	$(GATESYN) ref --top sdm_top $(addprefix --lib ,$(TOP_EQ_LIBS)) -I rtl --blackbox sdm_tile \
+		--remove-port scan_out --findings $(1)/findings.txt -o $(1)/in/reference.v $(TOP_RTL) \
+		> $(1)/reference.log 2>&1 || { tail -n 20 $(1)/reference.log; false; }
+	cp $(TOP_EQ_NETLIST) $(1)/final.v
+	tail -n 1 $(1)/final.v | grep -q '^endmodule' || { echo "$(1)/final.v is cut short"; false; }
+	$(2) < $(1)/final.v | sed -e '/^module sdm_top /,/);/{/^ *scan_out,$$/d}' \
+		-e 's/^\( *\)output \(\[[0-9:]*\] \)\?scan_out;/\1wire \2scan_out;/' | $(TOP_EQ_TILE_SCAN) > $(1)/in/netlist.v
+	! grep -q '^ *output .*scan_out;' $(1)/in/netlist.v
+	test $$(grep -c "^ *\.scan_in([0-9]*'b0)" $(1)/in/netlist.v) -eq $$(grep -c '^ *sdm_tile ' $(1)/in/netlist.v)
+	cp -r $(TOP_BUILD)/synth/stages $(1)/in/stages
+	for stage in $(1)/in/stages/*.v; do cat $(1)/in/reference.v.boxes >> $$stage; done
+	sed -e "s|@LIBRARIES@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(TOP_EQ_LIBS),'$(realpath $(lib))'))|" \
+		-e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(TOP_EQ_BUDGET)|' tools/eqcheck_job_top.yaml > $(1)/job.yaml
+	cd $$(realpath $(1)) && /usr/bin/time -f 'wall %e s, peak %M kB' -o time.txt $(EQCHECK) --config job.yaml > run.log 2>&1; \
+		status=$$?; grep -v 'is at work' run.log | tail -n 5; cat time.txt; echo "equivalence check exit $$status"
+endef
+
+.PHONY: eqcheck-top
+eqcheck-top:
+	$(call eqcheck_top,$(TOP_EQ)/final,cat); test $$status -eq 0
+
+# Fault copy: the first NAND2 that synthesis named (_N_) becomes an AND2. The proof must end in a
+# difference (exit 1), so no answer fails this target too.
+TOP_EQ_FAULT := awk '!done && /^ *sg13g2_nand2_1 _[0-9]+_ / { sub(/sg13g2_nand2_1/, "sg13g2_and2_1"); \
+	print "fault at " $$2 > "/dev/stderr"; swap = 1; done = 1 } swap { sub(/\.Y\(/, ".X("); if (/\);/) swap = 0 } { print }'
+
+.PHONY: eqcheck-top-bad
+eqcheck-top-bad:
+	$(call eqcheck_top,$(TOP_EQ)/bad,$(TOP_EQ_FAULT)); \
+		test $$(grep -c '^ *sg13g2_and2_1 ' in/netlist.v) -eq $$(( $$(grep -c '^ *sg13g2_and2_1 ' final.v) + 1 )) \
+		&& test $$status -eq 1
+
 # ---------------------------------------------------------------- CI and early sign-off
 
 .PHONY: ci-flow
