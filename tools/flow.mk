@@ -40,6 +40,51 @@ define synthesize
 	grep -E '^(cells|registers|area|worst slack)' $(2)/results.txt
 endef
 
+# Equivalence of a routed netlist with the RTL: $(call eqcheck_final,TILE or TOP,folder,netlist filter)
+# leaves the checker's exit status in $$status. The checker refuses links and inputs in its own folder,
+# so it runs in the real folder with its inputs one folder below. The top's synthesis stages know the
+# tile only as a library cell, so every stage file gets the reference's boxes as well; the checker takes
+# the stages as hints and believes nothing in them.
+comma := ,
+
+# The netlist copy keeps scan_out as an inner wire, because the reference lacks it.
+EQ_SCAN_OUT := awk '/^module / { head = 1 } \
+	head { text = text $$0 "\n"; if (!/\);/) next; sub(/\n *scan_out,/, "", text); sub(/,\n *scan_out\);/, ");", text); \
+	printf "%s", text; head = 0; text = ""; next } \
+	/^ *output (\[[0-9:]*\] )?scan_out;$$/ { sub(/output/, "wire") } { print }'
+
+define eqcheck_final
+	rm -rf $(2)
+	mkdir -p $(2)/in
+	$(GATESYN) ref --top $($(1)_EQ_MODULE) $(addprefix --lib ,$($(1)_EQ_LIBS)) -I rtl $($(1)_EQ_BOXES) \
+		--remove-port scan_out --findings $(2)/findings.txt -o $(2)/in/reference.v $($(1)_RTL) \
+		> $(2)/reference.log 2>&1 || { tail -n 20 $(2)/reference.log; false; }
+	cp $($(1)_EQ_NETLIST) $(2)/final.v
+	tail -n 1 $(2)/final.v | grep -q '^endmodule' || { echo "$(2)/final.v is cut short"; false; }
+	$(3) < $(2)/final.v | $(EQ_SCAN_OUT) | $($(1)_EQ_SCAN_IN) > $(2)/in/netlist.v
+	! grep -q '^ *output .*scan_out;' $(2)/in/netlist.v
+	test $$(grep -c "^ *\.scan_in([0-9]*'b0)" $(2)/in/netlist.v) -eq $$(grep -c '^ *sdm_tile ' $(2)/in/netlist.v)
+	cp -r $($(1)_BUILD)/synth/stages $(2)/in/stages
+	for stage in $(2)/in/stages/*.v; do cat $(2)/in/reference.v.boxes >> $$stage; done
+	sed -e 's|@TOP@|$($(1)_EQ_MODULE)|g' -e 's|@LIBRARY@|$(realpath $(firstword $($(1)_EQ_LIBS)))|g' \
+		-e "s|@LIBRARIES@|$(subst $(eval) ,$(comma) ,$(foreach lib,$($(1)_EQ_LIBS),'$(realpath $(lib))'))|" \
+		-e 's|@THREADS@|$(THREADS)|g' -e 's|@BUDGET@|$($(1)_EQ_BUDGET)|g' $($(1)_EQ_JOB) > $(2)/job.yaml
+	! grep '@[A-Z]*@' $(2)/job.yaml
+	cd $$(realpath $(2)) && /usr/bin/time -f 'wall %e s, peak %M kB' -o time.txt $(EQCHECK) --config job.yaml > run.log 2>&1; \
+		status=$$?; grep -v 'is at work' run.log | tail -n 5; cat time.txt; echo "equivalence check exit $$status"
+endef
+
+# Fault copy: the first NAND2 that synthesis named (_N_) becomes an AND2. The proof must end in a
+# difference (exit 1), so no answer fails as well.
+EQ_FAULT := awk '!done && /^ *sg13g2_nand2_1 _[0-9]+_ / { sub(/sg13g2_nand2_1/, "sg13g2_and2_1"); \
+	print "fault at " $$2 > "/dev/stderr"; swap = 1; done = 1 } swap { sub(/\.Y\(/, ".X("); if (/\);/) swap = 0 } { print }'
+
+define eqcheck_fault
+	$(call eqcheck_final,$(1),$(2),$(EQ_FAULT)); \
+		test $$(grep -c '^ *sg13g2_and2_1 ' in/netlist.v) -eq $$(( $$(grep -c '^ *sg13g2_and2_1 ' final.v) + 1 )) \
+		&& test $$status -eq 1
+endef
+
 # ---------------------------------------------------------------- tile
 
 TILE_RTL := $(sort $(wildcard rtl/tile/*.v)) rtl/lib/sdm_clock_gate.v rtl/lib/sdm_reset_sync.v
@@ -218,6 +263,7 @@ image-tile: $(TILE_BUILD)/sdm_tile.place.def
 # The checker refuses links and inputs in its own folder, so it runs in the real build folder with its
 # inputs one folder below.
 TILE_EQ := $(TILE_BUILD)/eqcheck
+TILE_EQ_BUDGET ?= 1800
 
 .PHONY: eqcheck-tile
 eqcheck-tile: $(TILE_BUILD)/sdm_tile.place.def
@@ -229,9 +275,26 @@ eqcheck-tile: $(TILE_BUILD)/sdm_tile.place.def
 	cp $(TILE_BUILD)/sdm_tile.place.noscan.v $(TILE_EQ)/in/netlist.v
 	cp -r $(TILE_BUILD)/synth/stages $(TILE_EQ)/in/stages
 	sed -e 's|@TOP@|sdm_tile|g' -e 's|@LIBRARY@|$(realpath $(STD_SLOW_LIB))|g' -e 's|@THREADS@|$(THREADS)|g' \
-		tools/eqcheck_job.yaml > $(TILE_EQ)/job.yaml
+		-e 's|@BUDGET@|$(TILE_EQ_BUDGET)|g' tools/eqcheck_job.yaml > $(TILE_EQ)/job.yaml
 	cd $$(realpath $(TILE_EQ)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 		status=$$?; tail -n 5 run.log; echo "equivalence check exit $$status"; test $$status -eq 0
+
+# The routed netlist, checked as the top's is. The router writes it without fill and tap cells, so only
+# scan_out needs changing. Note that eqcheck-tile clears the whole folder, these results included.
+TILE_EQ_MODULE := sdm_tile
+TILE_EQ_NETLIST := $(TILE_RESULTS)/6_final.v
+TILE_EQ_LIBS := $(STD_SLOW_LIB)
+TILE_EQ_BOXES :=
+TILE_EQ_SCAN_IN := cat
+TILE_EQ_JOB := tools/eqcheck_job.yaml
+
+.PHONY: eqcheck-tile-final
+eqcheck-tile-final:
+	$(call eqcheck_final,TILE,$(TILE_EQ)/final,cat); test $$status -eq 0
+
+.PHONY: eqcheck-tile-final-bad
+eqcheck-tile-final-bad:
+	$(call eqcheck_fault,TILE,$(TILE_EQ)/bad)
 
 # ---------------------------------------------------------------- top
 
@@ -249,62 +312,35 @@ $(TOP_NETLIST): $(TOP_RTL) rtl/sdm_params.vh $(TOP_SDC) tools/synth.tcl $(TILE_A
 synth-top: $(TOP_NETLIST)
 
 # The top's router hooks that use commands of the router's own, handed to the flow by mk/top_floorplan.mk:
-# repair on extracted wires after detailed routing, before the fill cells.
-TOP_ROUTER_HOOKS := PRE_FILLCELL_TCL=$(abspath tools/route_repair.tcl)
+# layer ranges of single nets before global routing (sourced by the global-route hook), and repair on
+# extracted wires after detailed routing, before the fill cells.
+TOP_ROUTER_HOOKS := PRE_FILLCELL_TCL=$(abspath tools/route_repair.tcl) SDM_NET_LAYERS_TCL=$(abspath tools/net_layers.tcl)
 TOP_ROUTER_HOOK_FILES := tools/route_repair.tcl
+TOP_ROUTER_GRT_HOOK_FILES := tools/net_layers.tcl
 
-# Equivalence of the routed netlist with the RTL, the tile and the SRAMs compared at their pins. The
-# netlist copy keeps scan_out as an inner wire, because the reference lacks it.
+# Equivalence of the routed netlist with the RTL, the tile and the SRAMs compared at their pins.
 TOP_EQ := $(TOP_BUILD)/eqcheck
+TOP_EQ_MODULE := sdm_top
 TOP_EQ_NETLIST := $(TOP_BUILD)/orfs/results/ihp-sg13g2/sdm_top/base/6_final.v
 TOP_EQ_LIBS := $(STD_SLOW_LIB) $(SRAM_SLOW_LIBS)
+TOP_EQ_BOXES := --blackbox sdm_tile
+TOP_EQ_JOB := tools/eqcheck_job_top.yaml
 TOP_EQ_BUDGET ?= 2400
-comma := ,
 
 # The chains also run through the tiles, whose scan_in pins the RTL ties to 0. The copy ties them
 # the same way: with scan_en at 0 the tile never reads them, as eqcheck-tile shows.
-TOP_EQ_TILE_SCAN := awk '/^ *\.scan_in\(/ { tie = 1; text = "" } \
+TOP_EQ_SCAN_IN := awk '/^ *\.scan_in\(/ { tie = 1; text = "" } \
 	tie { text = text $$0; if (text ~ /\}\)/) { body = text; sub(/^.*\(\{/, "", body); sub(/\}\).*$$/, "", body); \
 	rest = text; sub(/^.*\}\)/, "", rest); print "    .scan_in(" split(body, bits, ",") "'"'"'b0)" rest; tie = 0 } next } \
 	{ print }'
 
-# $(call eqcheck_top,folder,netlist filter): leaves the checker's exit status in $$status. The synthesis
-# stages know the tile only as a library cell, so each stage file gets the box as well; the checker
-# takes them as hints and believes nothing in them.
-define eqcheck_top
-	rm -rf $(1)
-	mkdir -p $(1)/in
-	$(GATESYN) ref --top sdm_top $(addprefix --lib ,$(TOP_EQ_LIBS)) -I rtl --blackbox sdm_tile \
-		--remove-port scan_out --findings $(1)/findings.txt -o $(1)/in/reference.v $(TOP_RTL) \
-		> $(1)/reference.log 2>&1 || { tail -n 20 $(1)/reference.log; false; }
-	cp $(TOP_EQ_NETLIST) $(1)/final.v
-	tail -n 1 $(1)/final.v | grep -q '^endmodule' || { echo "$(1)/final.v is cut short"; false; }
-	$(2) < $(1)/final.v | sed -e '/^module sdm_top /,/);/{/^ *scan_out,$$/d}' \
-		-e 's/^\( *\)output \(\[[0-9:]*\] \)\?scan_out;/\1wire \2scan_out;/' | $(TOP_EQ_TILE_SCAN) > $(1)/in/netlist.v
-	! grep -q '^ *output .*scan_out;' $(1)/in/netlist.v
-	test $$(grep -c "^ *\.scan_in([0-9]*'b0)" $(1)/in/netlist.v) -eq $$(grep -c '^ *sdm_tile ' $(1)/in/netlist.v)
-	cp -r $(TOP_BUILD)/synth/stages $(1)/in/stages
-	for stage in $(1)/in/stages/*.v; do cat $(1)/in/reference.v.boxes >> $$stage; done
-	sed -e "s|@LIBRARIES@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(TOP_EQ_LIBS),'$(realpath $(lib))'))|" \
-		-e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(TOP_EQ_BUDGET)|' tools/eqcheck_job_top.yaml > $(1)/job.yaml
-	cd $$(realpath $(1)) && /usr/bin/time -f 'wall %e s, peak %M kB' -o time.txt $(EQCHECK) --config job.yaml > run.log 2>&1; \
-		status=$$?; grep -v 'is at work' run.log | tail -n 5; cat time.txt; echo "equivalence check exit $$status"
-endef
-
 .PHONY: eqcheck-top
 eqcheck-top:
-	$(call eqcheck_top,$(TOP_EQ)/final,cat); test $$status -eq 0
-
-# Fault copy: the first NAND2 that synthesis named (_N_) becomes an AND2. The proof must end in a
-# difference (exit 1), so no answer fails this target too.
-TOP_EQ_FAULT := awk '!done && /^ *sg13g2_nand2_1 _[0-9]+_ / { sub(/sg13g2_nand2_1/, "sg13g2_and2_1"); \
-	print "fault at " $$2 > "/dev/stderr"; swap = 1; done = 1 } swap { sub(/\.Y\(/, ".X("); if (/\);/) swap = 0 } { print }'
+	$(call eqcheck_final,TOP,$(TOP_EQ)/final,cat); test $$status -eq 0
 
 .PHONY: eqcheck-top-bad
 eqcheck-top-bad:
-	$(call eqcheck_top,$(TOP_EQ)/bad,$(TOP_EQ_FAULT)); \
-		test $$(grep -c '^ *sg13g2_and2_1 ' in/netlist.v) -eq $$(( $$(grep -c '^ *sg13g2_and2_1 ' final.v) + 1 )) \
-		&& test $$status -eq 1
+	$(call eqcheck_fault,TOP,$(TOP_EQ)/bad)
 
 # ---------------------------------------------------------------- CI and early sign-off
 
