@@ -50,8 +50,8 @@ SIGNOFF_RECORD ?=
 # Own checks that the sign-off command does not make; each has a variant that must fail. Every check
 # runs and prints its result, and the target fails at the end if any of them failed.
 OWN_CHECKS := xcheck xcheck-bad latency latency-bad scan-shift-tile scan-shift-top scan-shift-bad \
-	check-floorplan-tile check-floorplan-top check-current flat-timing clock-report bus-record correlation-top eqcheck-top \
-	check-current-bad flat-timing-bad clock-report-bad bus-record-bad correlation-top-bad eqcheck-top-bad
+	check-floorplan-tile check-floorplan-top check-current flat-timing clock-report bus-record correlation-top eqcheck-tile-final eqcheck-top \
+	check-current-bad flat-timing-bad clock-report-bad bus-record-bad correlation-top-bad eqcheck-tile-final-bad eqcheck-top-bad
 CHECK_RESULTS := build/check_results.txt
 
 .PHONY: own-checks
