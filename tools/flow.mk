@@ -312,11 +312,9 @@ $(TOP_NETLIST): $(TOP_RTL) rtl/sdm_params.vh $(TOP_SDC) tools/synth.tcl $(TILE_A
 synth-top: $(TOP_NETLIST)
 
 # The top's router hooks that use commands of the router's own, handed to the flow by mk/top_floorplan.mk:
-# layer ranges of single nets before global routing (sourced by the global-route hook), and repair on
-# extracted wires after detailed routing, before the fill cells.
-TOP_ROUTER_HOOKS := PRE_FILLCELL_TCL=$(abspath tools/route_repair.tcl) SDM_NET_LAYERS_TCL=$(abspath tools/net_layers.tcl)
+# repair on extracted wires after detailed routing, before the fill cells.
+TOP_ROUTER_HOOKS := PRE_FILLCELL_TCL=$(abspath tools/route_repair.tcl)
 TOP_ROUTER_HOOK_FILES := tools/route_repair.tcl
-TOP_ROUTER_GRT_HOOK_FILES := tools/net_layers.tcl
 
 # Equivalence of the routed netlist with the RTL, the tile and the SRAMs compared at their pins.
 TOP_EQ := $(TOP_BUILD)/eqcheck
