@@ -48,8 +48,3 @@ puts "tile_antennas: $count diodes"
 global_connect
 detailed_placement
 check_placement -verbose
-
-# Layer ranges of single nets, where the router takes them
-if {[info exists ::env(SDM_NET_LAYERS_TCL)] && $::env(SDM_NET_LAYERS_TCL) ne ""} {
-  source $::env(SDM_NET_LAYERS_TCL)
-}
