@@ -207,3 +207,22 @@ Each is safe within the specified clocks and has no fix in the RTL.
   header, so this cannot happen, but a ring clock several times faster could
   write a mixed word. No test covers it, because the bench keeps the specified
   clocks.
+
+Implementation weaknesses
+-------------------------
+
+These were found in the layout and its checks, not in the RTL.
+
+* The flow's post-route timing uses the router's own extraction, scaled as
+  sign-off scales its corners. It reads setup 61 to 181 ps worse than sign-off
+  on the 50 worst endpoints (run record C01), so the repair spends area that
+  sign-off does not ask for. Its hold and slew readings are within 17 ps.
+* Sign-off's comparison of the final netlists with the RTL leaves the
+  restructured multipliers to random simulation. Our own proofs of both
+  routed netlists are complete, but the top's proof ties the tiles' scan
+  inputs to 0 and does not look at glitches or clock crossings.
+* The top's global route keeps 7,017 tracks of overflow in the side gaps and
+  the south channel mouths (run record O01). Detailed routing closes with no
+  violation, but a change to the top that adds wires there may not.
+* The tiles' synchronized reset reaches them through a chain of about 25
+  buffers, 5.9 ns long, which meets recovery with about 1.9 ns to spare.
