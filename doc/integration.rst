@@ -311,22 +311,14 @@ before the top takes them.
 Open items
 ----------
 
-This section lists what is not signed off. ``signoff/pending`` holds the same
-rows with their causes.
+Both levels are signed off in run S03 (the README gives the verdicts). One
+item stays open in ``signoff/pending``, as the project's own row, because no
+sign-off check judges it:
 
 ========================= ======================================================= =====
 item                      figure                                                  run
 ========================= ======================================================= =====
-top setup, slow corner    -0.114 ns on 2 of 12,432 endpoints, the kappa bundle    P03
-                          from its last divider register into the east tiles
-top slew, slow corner     1 pin, ``u_sector_table.macro_address[1][2]/D``          P03
-                          2.696 ns against 2.507
-top slew, fast corner     1 pin, ``u_sectab6`` ``A_ADDR[3]`` 0.3811 ns against     P03
-                          0.38
-top global route          7,238 tracks of overflow when detailed routing started, Q01
-                          which closed with no violation
+top global route          7,017 tracks of overflow when detailed routing starts,  R01,
+                          in the side gaps and the south channel mouths; detailed O01
+                          routing closes with no violation
 ========================= ======================================================= =====
-
-Each of these was taken on three times without closing (the run records give
-the attempts). The top is therefore delivered as routed and checked, not signed
-off: the views above are those of this layout.
