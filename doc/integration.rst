@@ -66,17 +66,17 @@ north channel to them.
 The port budgets of the interface specification count from the mean arrival of
 each clock at the block's registers. The chip's clock tree must therefore treat
 each clock pin as a sink with the block's insertion delay behind it. That
-delay is given per corner below, from the clock report of run P03 (late
+delay is given per corner below, from the clock report of run S03 (late
 arrival at each sink, in ns; a tile's figure is at its ``clk`` pin, and its own
 tree adds 1.24 to 1.34 ns at the slow corner and 0.51 to 0.56 ns at the fast
-one, run S02, whose top figures equal P03's).
+one, runs S02 and S03).
 
 ======== ===================== ================== ================== ==============
 clock    corner                top registers      SRAM clock pins    tile clk pins
                                min / mean / max   min to max         min to max
 ======== ===================== ================== ================== ==============
-clk      slow, 1.08 V, 125 C   2.56 / 2.89 / 3.36 1.52 to 2.33       1.50 to 1.66
-clk      fast, 1.32 V, -40 C   1.09 / 1.20 / 1.35 0.65 to 0.99       0.63 to 0.69
+clk      slow, 1.08 V, 125 C   2.56 / 2.90 / 3.36 1.52 to 2.35       1.50 to 1.67
+clk      fast, 1.32 V, -40 C   1.09 / 1.20 / 1.35 0.65 to 1.00       0.63 to 0.69
 ring_clk slow, 1.08 V, 125 C   0.98 / 1.00 / 1.04 --                 --
 ring_clk fast, 1.32 V, -40 C   0.48 / 0.49 / 0.52 --                 --
 ======== ===================== ================== ================== ==============
@@ -123,7 +123,7 @@ level share measured between                                 worst static drop
 tile  1.5%  the tile's Metal5 supply pins and its cells     VDD 0.024%, VSS
                                                             0.032% (run S01)
 top   1.5%  the TopMetal2 straps and the top's cells, SRAM  VDD 0.084%, VSS
-            supply pins and tile supply pins                0.089% (run S02)
+            supply pins and tile supply pins                0.089% (run S03)
 ===== ===== =============================================== ==================
 
 The drops are sign-off's static analysis with ideal supplies on the pins of

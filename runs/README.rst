@@ -30,8 +30,18 @@ P04   sdm_top  sign-off       -0.170    -0.170    +0.019     7,645     --    -- 
 S01   sdm_tile sign-off       +0.624    0.00      +0.073     0         0     287,586      s02_clean_signoff
 S02   sdm_tile sign-off       +0.624    0.00      +0.073     0         0     287,586      s02_clean_signoff
 S02   sdm_top  sign-off       -0.114    -0.224    +0.094     7,238     0     829,800      s02_clean_signoff
+C01   both     correlation    --        --        --         --        --    --           c01_correlation
+A     sdm_top  sign-off       -0.035    --        +0.065     7,017     0     --           r01_route_repair
+B     sdm_top  sign-off       -0.158    --        +0.088     7,910     0     --           r01_route_repair
+C     sdm_top  sign-off       +0.041    0.00      +0.097     7,017     0     --           r01_route_repair
+E     sdm_top  detailed route --        --        --         5,339     50797 --           r01_route_repair
+O01   sdm_top  global route   --        --        --         7,238     --    --           o01_overflow_groups
+S03   sdm_tile sign-off       +0.624    0.00      +0.073     0         0     287,586      s03_release
+S03   sdm_top  sign-off       +0.109    0.00      +0.088     7,017     0     831,559      s03_release
 ===== ======== ============== ========= ========= ========== ========= ===== ============ ===============
 
 Area is the standard-cell area of the level's own logic (macros and tiles
 excluded). Overflow is the global router's, as a share of the die for P01 and
-P02 and in tracks for the Q trials; Q8 stopped in detailed placement.
+P02 and in tracks for the Q trials and later; Q8 stopped in detailed placement.
+A, B, C and E are layouts of run R01, judged by sign-off's slack and
+electrical checks only; E stopped in detailed routing with 50,797 violations.

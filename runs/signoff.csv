@@ -20,16 +20,16 @@ sdm_top,bench_cycles,7883
 sdm_top,bench_symbols_per_cycle,1
 sdm_top,bench_workload_end_ns,56213
 sdm_top,bench_workload_start_ns,39193
-sdm_top,cell_area_um2,829805
+sdm_top,cell_area_um2,831559
 sdm_top,core_area_um2,5.42047e+06
 sdm_top,die_area_um2,5.59928e+06
 sdm_top,excepted_endpoints,13726
 sdm_top,exceptions,19
-sdm_top,hold_slack_ns,0.094102
+sdm_top,hold_slack_ns,0.087668
 sdm_top,max_delays_ns,28.51
 sdm_top,period_ns,8.51
-sdm_top,power_mw,96.5827
-sdm_top,setup_slack_ns,-0.11412
+sdm_top,power_mw,96.6551
+sdm_top,setup_slack_ns,0.109151
 sdm_top,synth_cells,41412
 sdm_top,timed_endpoints,30998
-sdm_top,wire_length_um,6.52763e+06
+sdm_top,wire_length_um,6.53056e+06

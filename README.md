@@ -8,72 +8,88 @@ hardened tile, `sdm_tile`, with thirteen SRAM macros.
 
 ![sdm_top after routing](doc/images/sdm_top.png)
 
-The picture is the routed top (run S02): the four tiles at the corners, each
+The picture is the routed top (run S03): the four tiles at the corners, each
 facing two sector-table macros across a channel; the symbol and LLR buffers
 rotated in the middle; the shared sector macro on the south edge. Its global
 route is drawn in [doc/images/sdm_top_congestion.png](doc/images/sdm_top_congestion.png).
 
 ## Status
 
-The design is **not signed off**. `make signoff` on a clean checkout (run S02)
-rebuilt both levels to GDS and ran the whole sign-off of each:
+Both levels are **signed off**. `make signoff` on a clean checkout of commit
+9c5dce1 (run S03) rebuilt both levels to GDS, ran the whole sign-off of each
+and every own check, and ended with:
 
 - `sdm_tile`: **SIGNOFF PASS**.
-- `sdm_top`: not signed off. It is routed with clean DRC and LVS, and every
-  check passes but two, both listed in `signoff/pending`: one setup path misses
-  by 0.114 ns at the slow corner (the kappa bundle from its last divider
-  register into the east tiles, 2 of 12,432 endpoints), and two pins exceed the
-  slew limit (one at each of the slow and fast corners). Detailed routing was
-  started with 7,238 tracks of global-route overflow left in the side gaps and
-  the south channel mouths, and closed with no violation.
+- `sdm_top`: **SIGNOFF PASS**.
 
-Each open item was taken on three times without closing; the run records
-(`runs/`) give the attempts. RTL freeze is declared at commit 1d0dc07 with the
-frozen outlines (design plan, section RTL freeze). Release 1.0 goes out from
-this layout, and the views that `make handoff` builds are those of a routed
-top that is not signed off.
+Every own check passed, each also seen to fail on a bad input (run record
+S03). One item stays open in `signoff/pending` as the project's own row,
+outside what sign-off judges: the top's global route leaves 7,017 tracks of
+overflow in the side gaps and the south channel mouths, and detailed routing
+starts with it and closes with no violation (run records R01 and O01).
+
+The top was closed by timing its post-route repair on the parasitics that
+sign-off reads (run records C01 and R01). RTL freeze is declared at commit
+1d0dc07 with the frozen outlines (design plan, section RTL freeze), and no RTL
+changed since.
 
 ## Targets and results
 
-Figures are from run S02, `make signoff` on a clean checkout of commit 033d24a,
-unless the run column names another.
+Figures are from run S03, `make signoff` on a clean checkout of commit
+9c5dce1, unless the run column names another.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| compute clock, setup | 8.51 ns at slow 1.08 V 125 C, 5% OCV | tile +0.624 ns; top -0.114 ns (2 endpoints, open) | S02 |
-| hold | met at every corner | tile +0.073 ns, top +0.094 ns | S02 |
-| scan shift mode | 20 ns, timed | met at both levels; 17 chains shift intact | S02 |
-| ring clock | 25 MHz, asynchronous | timed, crossings bounded and checked | S02 |
-| port budgets | in 3.8 ns, out 3.4 ns, ring 20 ns | sign-off's sdc and constrained checks pass | S02 |
+| compute clock, setup | 8.51 ns at slow 1.08 V 125 C, 5% OCV | tile +0.624 ns, top +0.109 ns | S03 |
+| hold | met at every corner | tile +0.073 ns, top +0.088 ns | S03 |
+| scan shift mode | 20 ns, timed | met at both levels; 17 chains shift intact | S03 |
+| ring clock | 25 MHz, asynchronous | timed, crossings bounded and checked | S03 |
+| port budgets | in 3.8 ns, out 3.4 ns, ring 20 ns | sign-off's sdc and constrained checks pass | S03 |
 | throughput | one symbol per cycle | 1.000 symbols per cycle | bench test=workload |
 | latency | at most 27 cycles | 22 cycles | latency probe |
-| tile size | about 17,000 cells | 18,265 cells (4 candidates) | S02 |
-| top's own size | 41,000 cells, a corrected estimate (design plan, section RTL freeze) | 41,412 cells | S02 |
-| starting utilization | tile 58%, top 46% | tile 68.5% placed; top 56.3% of the free rows placed | S02 |
-| outline | 4:1, frozen at RTL freeze | tile 1526.655 x 281.36 um, top 4732.56 x 1183.14 um (5,599,300 um2, goal at most 5,600,000) | S02 |
-| plain channels between tiles | at most 40 um | none: no two tiles abut | S02 |
-| routing layers | tile Metal1-Metal5, top to TopMetal2 | as planned | S02 |
-| static IR drop | 1.5% per level (3% per rail) | tile 0.032%, top 0.089% | S02 |
-| DC current density | technology LEF limits | both levels pass; worst 0.119 of the limit (a top Metal1 rail), every via of the macro grid read | S02 |
-| DRC and LVS | clean | clean at both levels | S02 |
-| slew, capacitance, fanout | Liberty and SDC limits | tile passes; top 1 slew pin over at slow and 1 at fast (open) | S02 |
-| global route | no overflow before detailed routing | top 7,238 tracks left (open) | Q01 |
-| flat timing | met at both corners | fast met; slow -0.107 ns, the same kappa path as the open setup item (the reset recovery miss of P02 is met) | S02 |
+| tile size | about 17,000 cells | 18,265 cells (4 candidates) | S03 |
+| top's own size | 41,000 cells, a corrected estimate (design plan, section RTL freeze) | 41,412 cells | S03 |
+| starting utilization | tile 58%, top 46% | tile 68.5% placed; top 56.3% of the free rows placed | S03 |
+| outline | 4:1, frozen at RTL freeze | tile 1526.655 x 281.36 um, top 4732.56 x 1183.14 um (5,599,300 um2, goal at most 5,600,000) | S03 |
+| plain channels between tiles | at most 40 um | none: no two tiles abut | S03 |
+| routing layers | tile Metal1-Metal5, top to TopMetal2 | as planned | S03 |
+| static IR drop | 1.5% per level (3% per rail) | tile 0.032%, top 0.089% | S03 |
+| DC current density | technology LEF limits | both levels pass; worst 0.119 of the limit (a top Metal1 rail), every via of the macro grid read | S03 |
+| DRC and LVS | clean | clean at both levels | S03 |
+| slew, capacitance, fanout | Liberty and SDC limits | both levels pass; the top's worst SRAM input slew 0.283 ns against 0.595 (slow) | S03 |
+| global route | no overflow before detailed routing | top 7,017 tracks left (open) | R01, O01 |
+| flat timing | met at both corners | met; slow setup +0.109 ns, hold +0.263 ns; fast setup +3.628 ns, hold +0.088 ns | S03 |
+| equivalence with the RTL | proved | both routed netlists proved equal, every point decided (own runs); see Equivalence | S03 |
+| flow's timing against sign-off | -- | setup 61 to 181 ps pessimistic on the 50 worst endpoints, hold within 17 ps, slews within 13 ps | C01, S03 |
 | tile views against flat timing | -- | within 0.003 ns (router's extraction), 0.032 ns (sign-off's) | S02 |
 
 The record of the two long buses (track use and slack at both corners) is
 [doc/bus_record.rst](doc/bus_record.rst). The runs and their records are in
 [runs/README.rst](runs/README.rst).
 
-## Release 1.0
+## Equivalence
 
-Release 1.0 is the layout of run S02, built by `make signoff` from commit
-033d24a on a clean checkout. `sdm_tile` is signed off, and its release run
-(`signoff run --release`) passes. `sdm_top` is not signed off: its release run
-fails on the open setup path and the two slew pins above, which the release
-bars do not accept as pending. Its DRC, LVS and every other check pass. The
-views are rebuilt from a clean checkout with `make signoff` and then
-`make handoff`.
+Sign-off proves each level's final netlist equal to its synthesized netlist
+in full (its `equiv` check). Its comparison of the final netlist with the RTL
+(`rtl`) is not a full proof at either level: in the tile 160 of 5,797 compare points, in the top 591 of 20,768, rest on 20,000 random cycles (run S03). That is where
+synthesis restructured the multipliers (the tile's angular products, the
+top's kappa and CORDIC products). Our own equivalence runs close the gap: the
+routed netlist of each level is proved equal to the RTL with every compare
+point decided, with the synthesis stages given as hints (`make
+eqcheck-tile-final`, `make eqcheck-top`, both in `make own-checks`, each with
+a fault copy that must fail). Two limits apply to them. The top's run holds
+`scan_en` and `test_mode` at 0 and ties the tiles' `scan_in` pins to 0 as the
+RTL does, and, with two clocks, it does not look for glitches or clock
+crossings, which sign-off's `crossings` check covers.
+
+## Release 1.1
+
+Release 1.1 is the layout of run S03, built by `make signoff` from commit
+9c5dce1 on a clean checkout. In that checkout `make handoff` wrote the views
+and `signoff run --release` gave SIGNOFF PASS at both levels (`sdm_tile` 29
+checks passed, `sdm_top` 31, the record of S03's figures among them). The bus record was
+regenerated by `make bus-record` from the same layout. Release 1.0 (commit
+366ae97, run S02) stays buildable from its commit; its top was not signed off.
 
 ## Hand-off
 
@@ -118,4 +134,9 @@ through global placement with the layout checks and the equivalence of its
 netlist with the RTL, and early sign-off at both levels. `make signoff` rebuilds
 every level from a clean checkout to GDS and runs the whole sign-off of both
 levels and the own checks (`make signoff SIGNOFF_RECORD=--record` also writes
-the figures to `runs/signoff.csv`).
+the figures to `runs/signoff.csv`). Sign-off and every own check run and report
+before it fails, and it passes only when both levels give `SIGNOFF PASS` and
+every own check passes. The own checks add, after layout, the current density,
+flat timing, clock report, bus record, the correlation of the flow's timing with
+sign-off's (`make correlation-top`) and the equivalence of both routed netlists
+with the RTL (`make eqcheck-tile-final`, `make eqcheck-top`).
