@@ -56,7 +56,7 @@ EQ_SCAN_OUT := awk '/^module / { head = 1 } \
 define eqcheck_final
 	rm -rf $(2)
 	mkdir -p $(2)/in
-	$(GATESYN) ref --top $($(1)_EQ_MODULE) $(addprefix --lib ,$($(1)_EQ_LIBS)) -I rtl $($(1)_EQ_BOXES) \
+	$(GATESYN) ref --top $($(1)_EQ_MODULE) $(addprefix --lib ,$($(1)_EQ_LIBS)) -I $($(1)_EQ_INCLUDE) $($(1)_EQ_BOXES) \
 		--remove-port scan_out --findings $(2)/findings.txt -o $(2)/in/reference.v $($(1)_RTL) \
 		> $(2)/reference.log 2>&1 || { tail -n 20 $(2)/reference.log; false; }
 	cp $($(1)_EQ_NETLIST) $(2)/final.v
@@ -64,7 +64,7 @@ define eqcheck_final
 	$(3) < $(2)/final.v | $(EQ_SCAN_OUT) | $($(1)_EQ_SCAN_IN) > $(2)/in/netlist.v
 	! grep -q '^ *output .*scan_out;' $(2)/in/netlist.v
 	test $$(grep -c "^ *\.scan_in([0-9]*'b0)" $(2)/in/netlist.v) -eq $$(grep -c '^ *sdm_tile ' $(2)/in/netlist.v)
-	cp -r $($(1)_BUILD)/synth/stages $(2)/in/stages
+	cp -r $($(1)_EQ_STAGES) $(2)/in/stages
 	for stage in $(2)/in/stages/*.v; do cat $(2)/in/reference.v.boxes >> $$stage; done
 	sed -e 's|@TOP@|$($(1)_EQ_MODULE)|g' -e 's|@LIBRARY@|$(realpath $(firstword $($(1)_EQ_LIBS)))|g' \
 		-e "s|@LIBRARIES@|$(subst $(eval) ,$(comma) ,$(foreach lib,$($(1)_EQ_LIBS),'$(realpath $(lib))'))|" \
@@ -285,6 +285,8 @@ TILE_EQ_MODULE := sdm_tile
 TILE_EQ_NETLIST := $(TILE_RESULTS)/6_final.v
 TILE_EQ_LIBS := $(STD_SLOW_LIB)
 TILE_EQ_BOXES :=
+TILE_EQ_INCLUDE := rtl
+TILE_EQ_STAGES := $(TILE_BUILD)/synth/stages
 TILE_EQ_SCAN_IN := cat
 TILE_EQ_JOB := tools/eqcheck_job.yaml
 
@@ -322,6 +324,8 @@ TOP_EQ_MODULE := sdm_top
 TOP_EQ_NETLIST := $(TOP_BUILD)/orfs/results/ihp-sg13g2/sdm_top/base/6_final.v
 TOP_EQ_LIBS := $(STD_SLOW_LIB) $(SRAM_SLOW_LIBS)
 TOP_EQ_BOXES := --blackbox sdm_tile
+TOP_EQ_INCLUDE := rtl
+TOP_EQ_STAGES := $(TOP_BUILD)/synth/stages
 TOP_EQ_JOB := tools/eqcheck_job_top.yaml
 TOP_EQ_BUDGET ?= 2400
 
@@ -353,3 +357,6 @@ ci-flow: synth-tile
 early: $(TILE_BUILD)/sdm_tile.place.def $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/sdm_tile.toml --early $(TILE_BUILD)/sdm_tile.place.def
 	$(SIGNOFF) run signoff/sdm_top.toml --early $(TOP_NETLIST)
+
+# The router's detailed route of a metal-only change (mk/eco.mk).
+ECO_ROUTE_HOOK := tools/eco_route.tcl
