@@ -8,9 +8,11 @@ include tools/scan.mk
 include mk/model.mk
 include mk/top_floorplan.mk
 include mk/layout_checks.mk
+include mk/eco.mk
 include mk/handoff.mk
 include mk/tile_view_check.mk
 include mk/correlation.mk
+include mk/eco_checks.mk
 
 SIGNOFF ?= signoff
 LEVELS := sdm_tile sdm_top
@@ -64,20 +66,33 @@ own-checks:
 	echo "== own checks"; cat $(CHECK_RESULTS); \
 	! grep -q '^FAIL' $(CHECK_RESULTS)
 
-# Every level from its sources to GDS (the placed netlists exported too, for the scan check), then the
-# whole sign-off of each level (the tile first, since the top's levels check reads the tile's run) and
-# the own checks. A failed build stops the target; sign-off and the own checks all run and report, and
-# the target fails at the end unless both levels give SIGNOFF PASS and every own check passes.
+# Every level from its sources to GDS (the placed netlists exported too, for the scan check), the change
+# of Release 1.2 on the routed top, then the whole sign-off of each configuration and the own checks. The
+# tile's sign-off runs beside the top's layout, since the top's levels check reads only its finished run;
+# the base's own checks run beside the change's sign-off. Sign-off itself runs one configuration at a
+# time. A failed build stops the target; sign-off and the own checks all run and report, and the target
+# fails at the end unless every configuration gives SIGNOFF PASS and every own check passes.
+SIGNOFF_CONFIGS := sdm_tile sdm_top sdm_top_eco
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > build/signoff_$(1).log 2>&1; \
+	tail -n 3 build/signoff_$(1).log
+
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory final-tile views-tile
-	$(MAKE) --no-print-directory final-top
-	$(MAKE) --no-print-directory place-tile place-top
-	@status=0; \
-	for level in $(LEVELS); do \
-		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) 2>&1 | tee build/signoff_$$level.log; \
-		grep -q "^SIGNOFF PASS $$level" build/signoff_$$level.log || status=1; \
+	@mkdir -p build; \
+	{ $(call signoff_run,sdm_tile); } & tile=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory final-top && $(MAKE) --no-print-directory place-tile place-top \
+		&& $(MAKE) --no-print-directory final-eco || status=1; \
+	wait $$tile; \
+	test $$status -eq 0 || exit 1; \
+	$(call signoff_run,sdm_top); \
+	{ $(MAKE) --no-print-directory own-checks > build/own_checks.log 2>&1; echo $$? > build/own_checks.status; } & checks=$$!; \
+	$(call signoff_run,sdm_top_eco); \
+	wait $$checks; cat build/own_checks.log; test "$$(cat build/own_checks.status)" -eq 0 || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(ECO_OWN_CHECKS)" CHECK_RESULTS=$(ECO_CHECK_RESULTS) || status=1; \
+	echo "== sign-off"; for config in $(SIGNOFF_CONFIGS); do \
+		tail -n 1 build/signoff_$$config.log; \
+		grep -q "^SIGNOFF PASS $$config" build/signoff_$$config.log || status=1; \
 	done; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	echo "== sign-off"; for level in $(LEVELS); do tail -n 1 build/signoff_$$level.log; done; \
 	exit $$status

@@ -80,7 +80,8 @@ check-current-bad: check-current-bad-strap check-current-bad-via
 
 # ---------------------------------------------------------------- flat timing
 
-FLAT_RUN = FLAT_TOP=$(2)/sdm_top FLAT_TILE=$(2)/sdm_tile FLAT_CORNER=$(1) \
+# $(call FLAT_RUN,corner,sign-off folder,the top's run when it lies elsewhere)
+FLAT_RUN = FLAT_TOP=$(or $(3),$(2)/sdm_top) FLAT_TILE=$(2)/sdm_tile FLAT_CORNER=$(1) \
 	timeout 3600 $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl
 
 flat-timing:
