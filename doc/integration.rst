@@ -191,13 +191,16 @@ Symbols and estimates
 Credits
 -------
 
-The decoder's input buffer holds at least ``LLR_CREDITS`` (32) words. A project
+The decoder's input buffer holds at least ``LLR_CREDITS`` words: 32 in Releases
+1.0 and 1.1, 24 in Release 1.2. A project
 that changes ``LLR_CREDITS`` keeps it at 63 or less, because the credit counter
 and its field in the status word are 6 bits wide. The decoder drives
 ``llr_credit`` high for one cycle per word it frees and can hold it high in
 consecutive cycles. A credit beyond the words actually sent is dropped and sets
 the credit overflow bit. For full rate, credits must come back within the bound
-given in the interface specification (section Credit link).
+given in the interface specification (section Credit link): the credit for each
+word sampled no later than the 28th edge after the edge that raised its
+``llr_valid`` at 32 credits, and the 20th at 24.
 
 Table and weights
 -----------------

@@ -40,9 +40,11 @@ scan_in             in   17    west   chain inputs, 0 to 15 on ``clk``, 16 on ``
 scan_out            out  17    west   chain outputs, tied low in the RTL
 =================== ==== ===== ====== ==================================================
 
-``sdm_top`` has one parameter, ``LLR_CREDITS`` = 32, the depth of the decoder's input
-buffer in words. It is never overridden, and its range is given in the integration
-notes (section Credits).
+``sdm_top`` has one parameter, ``LLR_CREDITS``, the depth of the decoder's input
+buffer in words: 32 in Releases 1.0 and 1.1, and 24 in Release 1.2, which sets it
+in the RTL and in metal on the routed top of Release 1.1 (section Credit link,
+and the integration notes, section Releases). It is never overridden, and its
+range is given in the integration notes (section Credits).
 
 Ports of sdm_tile
 -----------------
@@ -136,9 +138,23 @@ and a word at c + 4. A credit that would raise the counter above ``LLR_CREDITS``
 is dropped and sets the sticky credit overflow bit.
 
 At full rate the counter never runs dry if the credit for each word is sampled
-no later than the 28th edge after the edge that raised its ``llr_valid``. For
-example, a decoder that samples the word at the next edge and answers in the
-cycle after that leaves 26 cycles for its own latency.
+no later than edge ``LLR_CREDITS`` - 4 after the edge that raised its
+``llr_valid``: the word took its credit at s, two edges before, and a credit
+sampled at c is counted at c + 1 for a send at c + 2. For example, a decoder that
+samples the word at the next edge and answers in the cycle after that leaves
+``LLR_CREDITS`` - 6 cycles for its own latency. By release:
+
+========= =============== ========================================= ==================
+release   ``LLR_CREDITS`` latest credit sample for full rate        decoder's latency
+========= =============== ========================================= ==================
+1.0, 1.1  32              28th edge after the edge that raised       26 cycles
+                          ``llr_valid``
+1.2       24              20th edge after the edge that raised       18 cycles
+                          ``llr_valid``
+========= =============== ========================================= ==================
+
+The counter after ``rst_n``, the limit above which a credit is dropped and the
+count in the status word (bits 37 to 32) are ``LLR_CREDITS`` of the release.
 
 Register ring
 -------------
