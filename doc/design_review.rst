@@ -226,3 +226,17 @@ These were found in the layout and its checks, not in the RTL.
   violation, but a change to the top that adds wires there may not.
 * The tiles' synchronized reset reaches them through a chain of about 25
   buffers, 5.9 ns long, which meets recovery with about 1.9 ns to spare.
+* Release 1.2's change in metal (run record E01) puts a spare inverter on D
+  and on Q of ``credits[3]``, ``[4]`` and ``[5]``, up to 180 um from the
+  counter. The worst setup path through the counter, which runs to the send
+  decision and back, keeps 0.933 ns at the slow corner, against 2.255 ns in
+  Release 1.1.
+* Those three flops store the opposite value in Release 1.2, so a scan
+  pattern set written for Release 1.1 reads them inverted; the chains
+  themselves shift as before.
+* The change's script finds the counter, its zero test and its compare by
+  their structure in Release 1.1's netlist and stops if that is not found.
+  It serves that netlist alone: a change of the base layout needs a new look
+  at the netlist of record before the script is run again.
+* The eight tie cells of the spares that Release 1.2 used drive nets with no
+  load left.

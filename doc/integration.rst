@@ -271,6 +271,10 @@ SDC                         constraints of both levels by mode (``func``,
                             ``shift``)
 =========================== ================================================
 
+The top of Release 1.2 has its own GDS, netlists, SPEF and SDC in
+``build/handoff/sdm_top_eco/`` (files ``sdm_top_eco.*``, module ``sdm_top``); its
+abstract is Release 1.1's ``sdm_top.lef`` (section Releases).
+
 The ring map is in the interface specification (section Register map) and the
 bus record in its own document; neither is built by ``make handoff``. The
 manifest marks as estimates the slow and fast SPEF and Liberty of the tile,
@@ -310,6 +314,35 @@ drivers, connects the outputs, and routes the new connections, so the base
 layers of the GDS stay as they are. A change inside the tile changes the one
 tile master and therefore all four tiles, and the tile's views are rebuilt
 before the top takes them.
+
+Release 1.2 used eight of the top's 280 spares, all near the credit counter in
+the middle band: ``spare_33``, ``spare_34``, ``spare_51``, ``spare_52``,
+``spare_88``, ``spare_89``, ``spare_90`` and ``spare_124`` (run record E01).
+Their tie cells stay in place with no load. The other 272 and all the tiles'
+spares are free.
+
+Releases
+--------
+
+Each release is one GDS of ``sdm_top`` with the same tiles, SRAMs, pins,
+outline, clock tree and base layers. Release 1.2 differs from Release 1.1 in
+metal only (sign-off's frozen check on Release 1.1's final database: no cell
+added, removed, moved or resized, 24 nets routed again), so its LEF abstract,
+pin placement and supply connections are those of Release 1.1.
+
+========= =============== ==================================== =============================
+release   ``LLR_CREDITS`` latest credit sample for full rate   hand-off views
+========= =============== ==================================== =============================
+1.0, 1.1  32              28th edge after the ``llr_valid``    ``build/handoff/sdm_top``
+                          edge
+1.2       24              20th edge after the ``llr_valid``    ``build/handoff/sdm_top_eco``
+                          edge                                 and the LEF of ``sdm_top``
+========= =============== ==================================== =============================
+
+The decoder of Release 1.2 must hold 24 words and may count on no more than 24
+credits: the counter starts at 24 after ``rst_n``, and a 25th credit is
+dropped and sets the credit overflow bit. The status word's count field reads
+the true count in every release.
 
 Open items
 ----------
