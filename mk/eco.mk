@@ -69,7 +69,7 @@ ECO_FLOW := $(subst -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sd
 $(ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_1_fill.sdc $(ECO_DIR)/eco.tcl $(ECO_ROUTE_HOOK) \
 		flow/scripts/signoff_parasitics.tcl
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) $(ECO_BUILD)
 	cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/$(ECO_START).odb
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/$(ECO_START).sdc
 	ECO_START=$(ECO_START) ECO_ROUTE=$(abspath $(ECO_ROUTE_HOOK)) ECO_RECORD=$(abspath $(ECO_REPORTS))/6_eco.rpt \
@@ -83,6 +83,7 @@ eco-layout: $(ECO_RESULTS)/6_1_fill.odb
 
 # The flow's final report (database, DEF, netlist, SPEF) and GDS merge of the variant.
 $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb
+	mkdir -p $(ECO_BUILD)
 	$(ECO_FLOW) do-6_report > $(ECO_BUILD)/final.log 2>&1 || { tail -n 30 $(ECO_BUILD)/final.log; false; }
 	test -f $@ && test -f $(ECO_FINAL_NETLIST)
 
