@@ -38,6 +38,10 @@ E     sdm_top  detailed route --        --        --         5,339     50797 -- 
 O01   sdm_top  global route   --        --        --         7,238     --    --           o01_overflow_groups
 S03   sdm_tile sign-off       +0.624    0.00      +0.073     0         0     287,586      s03_release
 S03   sdm_top  sign-off       +0.109    0.00      +0.088     7,017     0     831,559      s03_release
+E01   eco      sign-off       +0.108    0.00      +0.088     --        0     831,559      e01_credit_eco
+S04   sdm_tile sign-off       +0.624    0.00      +0.073     0         0     287,586      s04_release
+S04   sdm_top  sign-off       +0.109    0.00      +0.088     7,017     0     831,559      s04_release
+S04   eco      sign-off       +0.108    0.00      +0.088     --        0     831,559      s04_release
 ===== ======== ============== ========= ========= ========== ========= ===== ============ ===============
 
 Area is the standard-cell area of the level's own logic (macros and tiles
@@ -45,3 +49,7 @@ excluded). Overflow is the global router's, as a share of the die for P01 and
 P02 and in tracks for the Q trials and later; Q8 stopped in detailed placement.
 A, B, C and E are layouts of run R01, judged by sign-off's slack and
 electrical checks only; E stopped in detailed routing with 50,797 violations.
+``eco`` is ``sdm_top_eco``, the top of Release 1.2: Release 1.1's routed top
+with the credit-depth change in metal, which has no global route of its own
+(its 24 nets are routed incrementally); E01 failed only sign-off's record
+check, before the configuration had a row in runs/signoff.csv.
