@@ -69,7 +69,9 @@ each clock pin as a sink with the block's insertion delay behind it. That
 delay is given per corner below, from the clock report of run S03 (late
 arrival at each sink, in ns; a tile's figure is at its ``clk`` pin, and its own
 tree adds 1.24 to 1.34 ns at the slow corner and 0.51 to 0.56 ns at the fast
-one, runs S02 and S03).
+one, runs S02 and S03). Release 1.2 keeps the clock tree (sign-off's frozen
+check), and its clock report in run S04 differs from Release 1.1's by 2 ps
+at most (the single-port SRAMs' clock pins and the ring registers' mean).
 
 ======== ===================== ================== ================== ==============
 clock    corner                top registers      SRAM clock pins    tile clk pins
@@ -347,7 +349,8 @@ the true count in every release.
 Open items
 ----------
 
-Both levels are signed off in run S03 (the README gives the verdicts). One
+Both levels and the top of Release 1.2 are signed off in run S04 (the README
+gives the verdicts). One
 item stays open in ``signoff/pending``, as the project's own row, because no
 sign-off check judges it:
 
