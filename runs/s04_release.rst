@@ -65,5 +65,13 @@ Own checks of the change (``build/check_results_eco.txt``)::
     PASS eqcheck-eco          EQUIVALENT (exit 0), 267 s, every point decided
     PASS eqcheck-eco-bad      NOT-EQUIVALENT (exit 1) on the fault copy
 
-The release steps in the same checkout are in the README (section Release
-1.2).
+In the same checkout, ``make handoff`` then wrote the views of all three
+configurations (42 files in ``build/handoff/MANIFEST.csv``), and ``signoff run
+--release`` on each configuration gave::
+
+    SIGNOFF PASS sdm_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS sdm_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS sdm_top_eco: 32 passed; not applicable: rebuilt, faults
+
+with the record of this run's figures passing in each (12, 33 and 35 minutes
+at -j 4, -j 6 and -j 6).
