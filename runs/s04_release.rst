@@ -62,8 +62,8 @@ Own checks of the change (``build/check_results_eco.txt``)::
     PASS flat-timing-eco      slow setup +0.108, hold +0.263 ns; fast setup +3.628, hold +0.088 ns
     PASS check-current-eco    worst 0.121 of the limit (a Metal1 rail)
     PASS clock-report-eco
-    PASS eqcheck-eco          EQUIVALENT (exit 0), 267 s, every point decided
-    PASS eqcheck-eco-bad      NOT-EQUIVALENT (exit 1) on the fault copy
+    PASS equivalence          routed netlist equal to the patched RTL, 267 s, every point decided
+    PASS equivalence, fault   the fault copy ends in a difference
 
 In the same checkout, ``make handoff`` then wrote the views of all three
 configurations (42 files in ``build/handoff/MANIFEST.csv``), and ``signoff run
