@@ -8,11 +8,9 @@ include tools/scan.mk
 include mk/model.mk
 include mk/top_floorplan.mk
 include mk/layout_checks.mk
-include mk/eco.mk
 include mk/handoff.mk
 include mk/tile_view_check.mk
 include mk/correlation.mk
-include mk/eco_checks.mk
 
 SIGNOFF ?= signoff
 LEVELS := sdm_tile sdm_top
@@ -50,10 +48,13 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_RECORD ?=
 
 # Own checks that the sign-off command does not make; each has a variant that must fail. Every check
-# runs and prints its result, and the target fails at the end if any of them failed.
-OWN_CHECKS := xcheck xcheck-bad latency latency-bad scan-shift-tile scan-shift-top scan-shift-bad \
-	check-floorplan-tile check-floorplan-top check-current flat-timing clock-report bus-record correlation-top eqcheck-tile-final eqcheck-top \
-	check-current-bad flat-timing-bad clock-report-bad bus-record-bad correlation-top-bad eqcheck-tile-final-bad eqcheck-top-bad
+# runs and prints its result, and the target fails at the end if any of them failed. The first group
+# reads only the build; the second reads what sign-off left in build/signoff.
+OWN_CHECKS_BUILD := xcheck xcheck-bad latency latency-bad scan-shift-tile scan-shift-top scan-shift-bad \
+	check-floorplan-tile check-floorplan-top eqcheck-tile-final eqcheck-top eqcheck-tile-final-bad eqcheck-top-bad
+OWN_CHECKS_SIGNOFF := check-current flat-timing clock-report bus-record correlation-top \
+	check-current-bad flat-timing-bad clock-report-bad bus-record-bad correlation-top-bad
+OWN_CHECKS := $(OWN_CHECKS_BUILD) $(OWN_CHECKS_SIGNOFF)
 CHECK_RESULTS := build/check_results.txt
 
 .PHONY: own-checks
@@ -66,13 +67,12 @@ own-checks:
 	echo "== own checks"; cat $(CHECK_RESULTS); \
 	! grep -q '^FAIL' $(CHECK_RESULTS)
 
-# Every level from its sources to GDS (the placed netlists exported too, for the scan check), the change
-# of Release 1.2 on the routed top, then the whole sign-off of each configuration and the own checks. The
-# tile's sign-off runs beside the top's layout, since the top's levels check reads only its finished run;
-# the base's own checks run beside the change's sign-off. Sign-off itself runs one configuration at a
-# time. A failed build stops the target; sign-off and the own checks all run and report, and the target
-# fails at the end unless every configuration gives SIGNOFF PASS and every own check passes.
-SIGNOFF_CONFIGS := sdm_tile sdm_top sdm_top_eco
+# Every level from its sources to GDS (the placed netlists exported too, for the scan check), then the
+# whole sign-off of each level and the own checks. The tile's sign-off runs beside the top's layout,
+# since the top's levels check reads only its finished run; the own checks that read only the build run
+# beside the top's sign-off, and the rest after it. Sign-off itself runs one level at a time. A failed build stops the target; sign-off and the
+# own checks all run and report, and the target fails at the end unless every level gives SIGNOFF PASS
+# and every own check passes.
 signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > build/signoff_$(1).log 2>&1; \
 	tail -n 3 build/signoff_$(1).log
 
@@ -82,17 +82,18 @@ signoff:
 	@mkdir -p build; \
 	{ $(call signoff_run,sdm_tile); } & tile=$$!; \
 	status=0; \
-	$(MAKE) --no-print-directory final-top && $(MAKE) --no-print-directory place-tile place-top \
-		&& $(MAKE) --no-print-directory final-eco || status=1; \
+	$(MAKE) --no-print-directory final-top && $(MAKE) --no-print-directory place-tile place-top || status=1; \
 	wait $$tile; \
 	test $$status -eq 0 || exit 1; \
+	{ $(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS_BUILD)" CHECK_RESULTS=build/check_results_build.txt \
+		> build/own_checks_build.log 2>&1; echo $$? > build/own_checks_build.status; } & checks=$$!; \
 	$(call signoff_run,sdm_top); \
-	{ $(MAKE) --no-print-directory own-checks > build/own_checks.log 2>&1; echo $$? > build/own_checks.status; } & checks=$$!; \
-	$(call signoff_run,sdm_top_eco); \
-	wait $$checks; cat build/own_checks.log; test "$$(cat build/own_checks.status)" -eq 0 || status=1; \
-	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(ECO_OWN_CHECKS)" CHECK_RESULTS=$(ECO_CHECK_RESULTS) || status=1; \
-	echo "== sign-off"; for config in $(SIGNOFF_CONFIGS); do \
-		tail -n 1 build/signoff_$$config.log; \
-		grep -q "^SIGNOFF PASS $$config" build/signoff_$$config.log || status=1; \
+	wait $$checks; cat build/own_checks_build.log; test "$$(cat build/own_checks_build.status)" -eq 0 || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS_SIGNOFF)" CHECK_RESULTS=build/check_results_signoff.txt \
+		|| status=1; \
+	cat build/check_results_build.txt build/check_results_signoff.txt > $(CHECK_RESULTS); \
+	echo "== sign-off"; for level in $(LEVELS); do \
+		tail -n 1 build/signoff_$$level.log; \
+		grep -q "^SIGNOFF PASS $$level" build/signoff_$$level.log || status=1; \
 	done; \
 	exit $$status

@@ -149,7 +149,7 @@ release   ``LLR_CREDITS`` latest credit sample for full rate        decoder's la
 ========= =============== ========================================= ==================
 1.0, 1.1  32              28th edge after the edge that raised       26 cycles
                           ``llr_valid``
-1.2       24              20th edge after the edge that raised       18 cycles
+1.2, 1.3  24              20th edge after the edge that raised       18 cycles
                           ``llr_valid``
 ========= =============== ========================================= ==================
 

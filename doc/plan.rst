@@ -501,6 +501,12 @@ change cannot move it, and ``sdm_top`` at 4732.56 x 1183.14 um. The last changes
 before the freeze gave each row of sector macros its own copy of the table
 write word and each tile its own reset register (runs Q1 and Q2).
 
+One change was made after the freeze. The decoder's input buffer holds 24 LLR
+words, not 32, so ``LLR_CREDITS`` is 24 in ``sdm_top`` and ``sdm_llr_buffer``
+from Release 1.3 on (interface specification, section Credit link). Release 1.2
+made the same change in metal on the routed top of Release 1.1 (run record
+E01); Release 1.3 carries it in the RTL and is laid out again from it.
+
 The top's first estimate of 15,000 cells assumed about 1,500 registers and
 small arithmetic. The RTL has about 5,100 registers, because every stage of
 the 22-cycle pipeline carries the symbol's side band, and the LLR format holds

@@ -34,15 +34,6 @@ HANDOFF_ORDER_sdm_top := $(TOP_GDS):$(TOP_FINAL_DEF) $(TOP_GDS):$(TILE_GDS)
 HANDOFF_SAME_sdm_top := $(TOP_TILE_LEF):$(TILE_LEF) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/sdm_tile_$(corner).lib:$(TILE_BUILD)/sdm_tile_$(corner).lib)
 
-# Release 1.2: the top after the credit-depth change (mk/eco.mk). Its pins, outline and cells are the
-# base's (sign-off's frozen check), so its abstract is the base's sdm_top.lef.
-HANDOFF_DB_sdm_top_eco := $(ECO_RESULTS)/6_final.odb
-HANDOFF_FLOW_DEF_sdm_top_eco := $(ECO_RESULTS)/6_final.def
-HANDOFF_DEF_sdm_top_eco := $(ECO_FINAL_DEF)
-HANDOFF_FLOW_sdm_top_eco := final-eco
-HANDOFF_SOURCES_sdm_top_eco := $(HANDOFF_DB_sdm_top_eco) $(ECO_FINAL_DEF) $(ECO_GDS)
-HANDOFF_ORDER_sdm_top_eco := $(ECO_GDS):$(ECO_FINAL_DEF) $(ECO_GDS):$(TILE_GDS) $(ECO_FINAL_DEF):$(TOP_FINAL_DEF)
-
 HANDOFF_RECORD = $(HANDOFF_WORK)/$(1)/sources.sha256
 HANDOFF_RUN_RECORD := $(HANDOFF_WORK)/run.txt
 HANDOFF_COMMIT = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain --untracked-files=no),+modified)
@@ -186,39 +177,16 @@ $(HANDOFF_TOP_SDCS): $(HANDOFF_TOP)/sdm_top.%.sdc: $(call HANDOFF_INPUTS,sdm_top
 	$(call handoff_sdc,sdm_top,flow/constraints/sdm_top.$*.sdc)
 
 # top of Release 1.2
-HANDOFF_ECO := $(HANDOFF)/sdm_top_eco
-HANDOFF_ECO_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ECO)/sdm_top_eco_$(corner).spef)
-HANDOFF_ECO_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_ECO)/sdm_top_eco.$(mode).sdc)
-HANDOFF_LIBS_sdm_top_eco_slow := $(HANDOFF_LIBS_sdm_top_slow)
-HANDOFF_LIBS_sdm_top_eco_typ := $(HANDOFF_LIBS_sdm_top_typ)
-HANDOFF_LIBS_sdm_top_eco_fast := $(HANDOFF_LIBS_sdm_top_fast)
-
-$(HANDOFF_ECO)/sdm_top_eco.gds: $(call HANDOFF_INPUTS,sdm_top_eco)
-	$(call handoff_copy,$(ECO_GDS))
-
-$(HANDOFF_ECO)/sdm_top_eco.v $(HANDOFF_ECO)/sdm_top_eco.lvs.v &: $(call HANDOFF_INPUTS,sdm_top_eco) flow/scripts/handoff_netlist.tcl
-	$(call handoff_netlists,sdm_top_eco)
-
-$(HANDOFF_ECO_SPEFS): $(HANDOFF_ECO)/sdm_top_eco_%.spef: $(call HANDOFF_INPUTS,sdm_top_eco) flow/scripts/handoff_spef.tcl
-	$(call handoff_spef,sdm_top_eco)
-
-$(HANDOFF_ECO_SDCS): $(HANDOFF_ECO)/sdm_top_eco.%.sdc: $(call HANDOFF_INPUTS,sdm_top_eco) flow/scripts/handoff_sdc.tcl \
-		flow/constraints/sdm_top.%.sdc $(HANDOFF_ECO_SPEFS)
-	$(call handoff_sdc,sdm_top_eco,flow/constraints/sdm_top.$*.sdc)
-
 # ---------------------------------------------------------------- manifest and targets
 
 HANDOFF_VIEWS_sdm_tile := $(addprefix $(HANDOFF_TILE)/,sdm_tile.gds sdm_tile.lef sdm_tile.v sdm_tile.lvs.v) \
 	$(HANDOFF_TILE_LIBS) $(HANDOFF_TILE_SPEFS) $(HANDOFF_TILE_SDCS)
 HANDOFF_VIEWS_sdm_top := $(addprefix $(HANDOFF_TOP)/,sdm_top.gds sdm_top.lef sdm_top.v sdm_top.lvs.v) \
 	$(HANDOFF_TOP_SPEFS) $(HANDOFF_TOP_SDCS)
-HANDOFF_VIEWS_sdm_top_eco := $(addprefix $(HANDOFF_ECO)/,sdm_top_eco.gds sdm_top_eco.v sdm_top_eco.lvs.v) \
-	$(HANDOFF_ECO_SPEFS) $(HANDOFF_ECO_SDCS)
 
 # What the manifest needs to mark estimates: the blocks that a level's extraction sees only as their
 # abstracts, and the parasitics that the flow made each tile timing model from.
 HANDOFF_BLOCKS_sdm_top := sdm_tile $(SRAM_NAMES)
-HANDOFF_BLOCKS_sdm_top_eco := $(HANDOFF_BLOCKS_sdm_top)
 HANDOFF_MADE_FROM_sdm_tile := $(foreach corner,$(HANDOFF_CORNERS),sdm_tile/sdm_tile_$(corner).lib=$(TILE_VIEWS)/$(corner).spef)
 comma := ,
 
@@ -229,18 +197,15 @@ handoff_manifest = $(HANDOFF_PYTHON) scripts/handoff_manifest.py --root $(1) --r
 		$(addprefix --made-from ,$(HANDOFF_MADE_FROM_$(level)))) \
 	--out $(3) $(patsubst $(HANDOFF)/%,%,$(foreach level,$(2),$(HANDOFF_VIEWS_$(level))))
 
-.PHONY: handoff handoff-tile handoff-top handoff-eco handoff-check handoff-bad
-handoff: $(HANDOFF_VIEWS_sdm_tile) $(HANDOFF_VIEWS_sdm_top) $(HANDOFF_VIEWS_sdm_top_eco)
-	$(call handoff_manifest,$(HANDOFF),sdm_tile sdm_top sdm_top_eco,$(HANDOFF)/MANIFEST.csv)
+.PHONY: handoff handoff-tile handoff-top handoff-check handoff-bad
+handoff: $(HANDOFF_VIEWS_sdm_tile) $(HANDOFF_VIEWS_sdm_top)
+	$(call handoff_manifest,$(HANDOFF),sdm_tile sdm_top,$(HANDOFF)/MANIFEST.csv)
 
 handoff-tile: $(HANDOFF_VIEWS_sdm_tile)
 	$(call handoff_manifest,$(HANDOFF),sdm_tile,$(HANDOFF)/MANIFEST.csv)
 
 handoff-top: $(HANDOFF_VIEWS_sdm_top)
 	$(call handoff_manifest,$(HANDOFF),sdm_top,$(HANDOFF)/MANIFEST.csv)
-
-handoff-eco: $(HANDOFF_VIEWS_sdm_top_eco)
-	$(call handoff_manifest,$(HANDOFF),sdm_top_eco,$(HANDOFF)/MANIFEST.csv)
 
 # every file that the manifest lists, held to its size and hash
 handoff-check:

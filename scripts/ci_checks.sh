@@ -30,9 +30,6 @@ step model make model
 step function-tile signoff run signoff/sdm_tile.toml --only "${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
 step function-top signoff run signoff/sdm_top.toml --only "${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
 
-# Release 1.2: the patched copy of the sources made by make, and the bench on it as sign-off runs it
-step function-eco bash -c 'make eco-design && signoff run signoff/sdm_top_eco.toml --only "${ECO_FUNCTION_CHECKS:-lock,design,bench}"'
-
 # own simulation checks, each also seen to fail on its bad input
 step xcheck make xcheck
 step xcheck-bad make xcheck-bad

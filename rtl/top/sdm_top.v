@@ -9,7 +9,7 @@
 `include "sdm_params.vh"
 
 module sdm_top #(
-    parameter LLR_CREDITS = 32
+    parameter LLR_CREDITS = 24
 ) (
     input  wire        clk,
     input  wire        rst_n,

@@ -1,124 +1,0 @@
-# sdm_top with the credit depth of 24 words (Release 1.2): the metal-only change on the routed top of
-# Release 1.1, with the same limits. The RTL and bench are the patched copy in the build folder
-# (eco/llr_credits_24); the layout is the change's own database, held against Release 1.1's.
-include = "signoff/sdm_top.limits.toml"
-name = "sdm_top_eco"
-design = "build/eco/llr_credits_24/sdm_top.json"
-patience = 3
-
-[files]
-synth = "build/eco/llr_credits_24/synth/sdm_top.v"
-def = "build/eco/llr_credits_24/sdm_top.final.def"
-gds = "build/eco/llr_credits_24/sdm_top.gds"
-
-# Release 1.1's routed top is the start: the change may rewire metal only. Cells keep their masters
-# and places (fill too), and pins, pin order, outline and clock tree stay as they are.
-[frozen]
-start = "build/sdm_top/sdm_top.final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-reason = "Release 1.2 changes the credit depth in metal alone, with the spare gates of Release 1.1"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-
-# functional mode; scan_en and test_mode held at 0
-[[mode]]
-name = "func"
-sdc = ["flow/constraints/sdm_top.func.sdc"]
-
-# scan shift at 20 ns on both clocks; test_mode held at 1, scan_en timed
-[[mode]]
-name = "shift"
-sdc = ["flow/constraints/sdm_top.shift.sdc"]
-
-# reset inputs: asynchronous, each into its own synchronizer; the limits give them no driver
-[[timing.port]]
-name = ["rst_n", "ring_rst_n"]
-driver = "sg13g2_buf_2"
-
-# functional ports in shift mode: held by the tester, timed at the shift period like the scan ports
-[[timing.port]]
-name = ["sym_*", "est_*", "llr_credit", "ring_in_*"]
-modes = ["shift"]
-input_ns = [0.0, 8.0]
-driver = "sg13g2_buf_2"
-
-[[timing.port]]
-name = ["llr_valid", "llr_stream", "llr_last", "llr_data*", "ring_out_*"]
-modes = ["shift"]
-output_ns = [0.0, 8.0]
-load_ff = 15
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-# the hardened tile, from its own layout
-[[macro]]
-name = "sdm_tile"
-lef = "build/sdm_tile/sdm_tile.lef"
-gds = "build/sdm_tile/sdm_tile.gds"
-lib = { slow = "build/sdm_tile/sdm_tile_slow.lib", typical = "build/sdm_tile/sdm_tile_typ.lib", fast = "build/sdm_tile/sdm_tile_fast.lib" }
-
-[[inserted]]
-hold = { scan_en = 0, "u_tile*/scan_in*" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched by the layout flow; the RTL declares the ports only and ties the tiles' scan inputs low, which the chains drive and which matter only while scan_en is high"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode selects the raw resets while scan shifts"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "each domain's reset enters its own two-stage reset synchronizer"
-
-# ring nodes: each four-phase handshake crosses on two-stage synchronizers
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_control.u_handshake.request", "u_ring_control.u_handshake.acknowledge", "u_ring_weight.u_handshake.request", "u_ring_weight.u_handshake.acknowledge", "u_ring_table.u_handshake.request", "u_ring_table.u_handshake.acknowledge"]
-reason = "request (ring_clk into clk) and acknowledge (clk into ring_clk) of each ring node's handshake, each into its own two-stage sdm_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_weight.shadow_radial_weight", "u_ring_weight.shadow_llr_scale", "u_ring_control.status_clear", "u_ring_table.table_write", "u_ring_table.table_macro", "u_ring_table.table_sector", "u_ring_table.table_write_data"]
-reason = "ring registers held still while their node's request is high; the clk side loads or uses them only under the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_sector_table.table_read_data", "u_status.status_word"]
-reason = "clk results held still while the acknowledge is high; the ring side copies them only on the synchronized acknowledge"
-
-# The top has far more than 10,000 cells, so its decks run the main rules as a release does; the
-# extra rules ran for over an hour on this die
-[decks]
-extra_rules = false
-
-# scan ports in functional mode: scan_en is held at 0, so they reach only the scan data inputs;
-# the layout flow times them at 2 ns so that those paths get hold repair
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-driver = "sg13g2_buf_2"
-load_ff = 15
