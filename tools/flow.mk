@@ -358,5 +358,3 @@ early: $(TILE_BUILD)/sdm_tile.place.def $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/sdm_tile.toml --early $(TILE_BUILD)/sdm_tile.place.def
 	$(SIGNOFF) run signoff/sdm_top.toml --early $(TOP_NETLIST)
 
-# The router's detailed route of a metal-only change (mk/eco.mk).
-ECO_ROUTE_HOOK := tools/eco_route.tcl
