@@ -11,6 +11,7 @@ include mk/layout_checks.mk
 include mk/handoff.mk
 include mk/tile_view_check.mk
 include mk/correlation.mk
+include mk/area_power.mk
 
 SIGNOFF ?= signoff
 LEVELS := sdm_tile sdm_top

@@ -42,6 +42,7 @@ E01   eco      sign-off       +0.108    0.00      +0.088     --        0     831
 S04   sdm_tile sign-off       +0.624    0.00      +0.073     0         0     287,586      s04_release
 S04   sdm_top  sign-off       +0.109    0.00      +0.088     7,017     0     831,559      s04_release
 S04   eco      sign-off       +0.108    0.00      +0.088     --        0     831,559      s04_release
+B01   sdm_top  analysis       --        --        --         --        --    831,559      b01_area_power
 ===== ======== ============== ========= ========= ========== ========= ===== ============ ===============
 
 Area is the standard-cell area of the level's own logic (macros and tiles
