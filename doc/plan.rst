@@ -481,6 +481,11 @@ east   ``u_sectab8``, ``7``     MY          mirror image of the west south row
 east   ``u_tile3``              R180        mirror image of ``u_tile1``
 ====== ======================== =========== ============================================
 
+The pins were frozen with the outline. From Release 1.3 on, the layout places
+every signal pin of the top where the routed top of Release 1.2 has it
+(``flow/sdm_top/pin_positions.tcl``, written by
+``scripts/top_pin_positions.py``), and the floorplan check holds them there.
+
 Each tile faces its own two end macros across its channel, which holds the table
 capture registers, so the sector data hop stays short. The east end is mirrored
 east to west, macros included, so each data bit leaves its macro across the
@@ -549,6 +554,17 @@ TopMetal1 mesh drops onto the tiles' Metal5 pins. A macro in R90 or R270 has its
 Metal4 supply pins running east to west, parallel to Metal5, so it gets its own
 upright TopMetal1 straps that reach its pins through stacked vias. Current
 densities stay within the technology LEF's DC limits.
+
+TopMetal1 is the only upright layer over the tiles and the end macros, so the
+mesh is kept thin there. Its core straps (3.2 um) stand 120 um apart and the
+rotated buffers' own straps 60 um apart. Until Release 1.2 they stood 40 and
+20 um apart, and each core strap also took a stack of vias down to every
+Metal1 rail it crossed, which blocked Metal2 to Metal5 as well. The thinner
+mesh gives the global router about three times the TopMetal1 capacity and
+about 12% more on Metal2 and Metal4 (run record O02), and the static drop
+stays far below its share. The kit's LEF gives TopMetal1 a pitch of 2.28 um
+for wires that need 1.64 um of width and of spacing, so the top's TopMetal1
+tracks are laid at 3.28 um instead.
 
 The ``clk`` tree is rooted at the ``clk`` pin in the middle of the north edge. The
 tree builder makes it from buffers of one family, clustering at most eight sinks

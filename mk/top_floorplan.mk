@@ -54,13 +54,14 @@ $(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
 TOP_STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
 	3_2_place_iop 3_3_place_gp 4_1_cts 5_1_grt 5_2_route 5_3_fillcell
 TOP_STAGE_INPUTS_1_synth := $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_TILE_LEF) $(TOP_TILE_LIBS)
-TOP_STAGE_INPUTS_2_1_floorplan := flow/scripts/make_tracks.tcl flow/sdm_top/fastroute.tcl flow/scripts/scan_swap.tcl
+TOP_STAGE_INPUTS_2_1_floorplan := flow/sdm_top/make_tracks.tcl flow/sdm_top/fastroute.tcl flow/scripts/scan_swap.tcl
 TOP_STAGE_INPUTS_2_2_floorplan_macro := flow/sdm_top/macro_place.tcl
 TOP_STAGE_INPUTS_2_3_floorplan_tapcell := flow/sdm_top/rows.tcl
 TOP_STAGE_INPUTS_2_4_floorplan_pdn := flow/sdm_top/pdn.tcl flow/sdm_top/post_pdn.tcl flow/sdm_top/pdn_check.tcl
-TOP_STAGE_INPUTS_3_2_place_iop := flow/sdm_top/pins.tcl
+TOP_STAGE_INPUTS_3_2_place_iop := flow/sdm_top/pins.tcl flow/sdm_top/pin_positions.tcl
 TOP_STAGE_INPUTS_3_3_place_gp := flow/sdm_top/global_place_report.tcl flow/sdm_top/post_global_place.tcl \
-	flow/sdm_top/scan_stitch.tcl flow/sdm_top/spare_cells.tcl $(wildcard flow/sdm_top/place_guides.tcl)
+	flow/sdm_top/scan_stitch.tcl flow/sdm_top/spare_cells.tcl flow/sdm_top/share_ties.tcl \
+	$(wildcard flow/sdm_top/place_guides.tcl)
 TOP_STAGE_INPUTS_4_1_cts := flow/sdm_top/post_cts.tcl
 TOP_STAGE_INPUTS_5_1_grt := flow/sdm_top/tile_antennas.tcl
 TOP_STAGE_INPUTS_5_3_fillcell := $(TOP_ROUTER_HOOK_FILES) flow/scripts/signoff_parasitics.tcl
@@ -139,15 +140,22 @@ $(TOP_GDS): $(TOP_FINAL_DEF) $(TOP_SETTINGS)/6_final.mk
 # Floorplan targets held against the placed layout and the settings. The second run rotates one sector
 # macro in the layout as read and must fail, which shows that the check sees such a fault.
 FLOORPLAN_LEFS := $(TECH_LEF) $(STD_LEF) $(SRAM_LEFS) $(TOP_TILE_LEF)
+# The check also holds every signal pin at its frozen position and the global route to no overflow; a
+# copy of the route's log with overflow in its final report must fail too.
+TOP_GRT_LOG := $(TOP_LOGS)/5_1_grt.log
 TOP_CHECK := python3 scripts/check_floorplan.py top --def $(TOP_DEF) --config $(TOP_CONFIG) \
-	--lef $(FLOORPLAN_LEFS) --tile-def $(TILE_BUILD)/sdm_tile.place.def
+	--lef $(FLOORPLAN_LEFS) --tile-def $(TILE_BUILD)/sdm_tile.place.def --frozen-pins flow/sdm_top/pin_positions.tcl
 
 .PHONY: check-floorplan-top
 check-floorplan-top: $(TILE_BUILD)/sdm_tile.place.def
-	$(TOP_CHECK)
-	@$(TOP_CHECK) --inject rotate-macro > $(TOP_BUILD)/check_fault.log; status=$$?; \
+	$(TOP_CHECK) --grt-log $(TOP_GRT_LOG)
+	@$(TOP_CHECK) --grt-log $(TOP_GRT_LOG) --inject rotate-macro > $(TOP_BUILD)/check_fault.log; status=$$?; \
 		grep -E '^(NOTE|FAIL)' $(TOP_BUILD)/check_fault.log; \
 		test $$status -eq 1 && grep -q '^FAIL blocks/srams' $(TOP_BUILD)/check_fault.log
+	sed -E '/Final congestion report/,$$ s/^(Total .*\/ +)0$$/\17238/' $(TOP_GRT_LOG) > $(TOP_BUILD)/grt_overflow.log
+	@$(TOP_CHECK) --grt-log $(TOP_BUILD)/grt_overflow.log > $(TOP_BUILD)/check_overflow.log; status=$$?; \
+		grep -E '^FAIL' $(TOP_BUILD)/check_overflow.log; \
+		test $$status -eq 1 && grep -q '^FAIL routing/overflow' $(TOP_BUILD)/check_overflow.log
 
 .PHONY: check-floorplan-tile
 check-floorplan-tile: $(TILE_BUILD)/sdm_tile.place.def
@@ -177,6 +185,12 @@ congestion-top:
 	python3 scripts/congestion_map.py --report $(TOP_REPORTS)/congestion.rpt --def $(TOP_DEF) \
 		--lef $(SRAM_LEFS) $(TOP_TILE_LEF) --image $(TOP_BUILD)/sdm_top_congestion.png \
 		--title "global route of $(TOP_RESULTS)/5_1_grt.odb"
+
+# The placed top's cells coloured by RTL unit over the block outlines.
+.PHONY: placement-map-top
+placement-map-top:
+	python3 scripts/placement_map.py --def $(TOP_DEF) --lef $(SRAM_LEFS) $(TOP_TILE_LEF) --cell-lef $(STD_LEF) \
+		--image $(TOP_BUILD)/sdm_top_placement.png
 
 # Nets through the overflowing gcell edges of the top's global route, by group and region.
 # The -bad target feeds it a cut report, which must fail.

@@ -375,7 +375,9 @@ def center(box):
 # ---------------------------------------------------------------- checks
 
 class Checker:
-    def __init__(self, level, design, lef, config, tile_design=None):
+    def __init__(self, level, design, lef, config, tile_design=None, grt_log=None, frozen_pins=None):
+        self.grt_log = grt_log
+        self.frozen_pins = frozen_pins
         self.level = level
         self.plan = PLAN[level]
         self.design = design
@@ -406,7 +408,47 @@ class Checker:
         self.check_layers()
         self.check_supply()
         self.check_scan()
+        if self.frozen_pins:
+            self.check_frozen_pins()
+        if self.grt_log:
+            self.check_overflow()
         return not self.failures
+
+    # pins against their frozen positions (place_pin lines)
+    def check_frozen_pins(self):
+        frozen = {}
+        for line in open(self.frozen_pins):
+            match = re.match(r"place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\}", line)
+            if match:
+                frozen[match.group(1)] = (match.group(2), float(match.group(3)), float(match.group(4)))
+            elif line.strip() and not line.startswith("#"):
+                raise CheckError(f"{self.frozen_pins}: unparsed line {line.strip()[:60]}")
+        if not frozen:
+            raise CheckError(f"{self.frozen_pins} holds no pin")
+        moved = []
+        for name, pin in self.design.pins.items():
+            if pin["use"] in ("POWER", "GROUND"):
+                continue
+            want = frozen.pop(name, None)
+            if want is None:
+                moved.append(f"{name} has no frozen position")
+            elif pin["x"] is None or abs(pin["x"] - want[1]) > 0.005 or abs(pin["y"] - want[2]) > 0.005:
+                moved.append(f"{name} at ({pin['x']}, {pin['y']}), frozen at ({want[1]}, {want[2]})")
+        moved += [f"{name} frozen but not in the layout" for name in frozen]
+        self.report("pins/frozen", not moved, "every signal pin at its frozen position" if not moved
+                    else "; ".join(moved[:5]) + (f" ({len(moved)} in all)" if len(moved) > 5 else ""))
+
+    # the global router's overflow, from its final congestion table
+    def check_overflow(self):
+        text = open(self.grt_log).read()
+        tables = text.split("Final congestion report:")
+        if len(tables) < 2:
+            raise CheckError(f"{self.grt_log} has no final congestion report")
+        match = re.search(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)\s*$", tables[-1], re.M)
+        if not match:
+            raise CheckError(f"{self.grt_log}: no Total line in the final congestion report")
+        overflow = int(match.group(1))
+        self.report("routing/overflow", overflow == 0, f"{overflow} tracks of overflow at global route")
 
     # settings
     def check_settings(self):
@@ -881,11 +923,14 @@ def main():
     parser.add_argument("--config", required=True, help="the level's flow config.mk")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell, SRAM and tile LEFs")
     parser.add_argument("--tile-def", help="placed tile DEF, for top chains that pass through a tile")
+    parser.add_argument("--grt-log", help="the global route's log, whose final congestion report must show no overflow")
+    parser.add_argument("--frozen-pins", help="place_pin lines that every signal pin must match")
     parser.add_argument("--inject", choices=["rotate-macro", "swap-pin-side", "drop-halo"],
                         help="apply one deliberate fault first; the check must then fail")
     args = parser.parse_args()
     try:
-        for path in [args.def_file, args.config] + args.lef + ([args.tile_def] if args.tile_def else []):
+        extra = [path for path in (args.tile_def, args.grt_log, args.frozen_pins) if path]
+        for path in [args.def_file, args.config] + args.lef + extra:
             if not os.path.isfile(path):
                 raise CheckError(f"missing input {path}")
         lef = Lef()
@@ -897,7 +942,7 @@ def main():
         if args.inject:
             inject(design, args.inject)
         tile = Design(args.tile_def) if args.tile_def else None
-        checker = Checker(args.level, design, lef, read_config(args.config), tile)
+        checker = Checker(args.level, design, lef, read_config(args.config), tile, args.grt_log, args.frozen_pins)
         ok = checker.run()
     except (CheckError, OSError, ValueError, IndexError, KeyError, StopIteration) as error:
         print(f"FAIL check_floorplan: {type(error).__name__}: {error}")

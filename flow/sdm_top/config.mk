@@ -51,8 +51,8 @@ export DIE_AREA = 0 0 4732.56 1183.14
 export CORE_AREA = 15.36 15.12 4716.96 1168.02
 
 # floorplan
-# Tracks on the cells' grid, as in the tile.
-export MAKE_TRACKS = $(SDM_ROOT)/flow/scripts/make_tracks.tcl
+# Tracks on the cells' grid, as in the tile, and TopMetal1 at its wires' pitch.
+export MAKE_TRACKS = $(SDM_ROOT)/flow/sdm_top/make_tracks.tcl
 export FASTROUTE_TCL = $(SDM_ROOT)/flow/sdm_top/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(SDM_ROOT)/flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(SDM_ROOT)/flow/sdm_top/macro_place.tcl
