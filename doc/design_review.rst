@@ -193,6 +193,119 @@ check has not run yet.
        ``test=errors`` (weight writes during a commit refused as busy, shadows
        read back), ``test=reset_ring`` (commits cut by a ring reset)
 
+Review of the Release 1.3 floorplan and power grid
+--------------------------------------------------
+
+Release 1.3 lays the top out again with a thinner TopMetal1 mesh (core straps
+120 um apart, the rotated buffers' own straps 60 um apart), TopMetal1 tracks at
+3.28 um, the SRAM tie cells merged in runs of up to eight pins, and every
+signal pin frozen where Release 1.2 has it (commit d7f35d8). This review worked
+cases on that commit's build up to global routing, and rebuilt the Release 1.2
+grid on the same floorplan for comparison. The static drop and the supply
+currents come from the router's grid analysis of ``5_1_grt.odb``, with sources
+on the TopMetal2 straps alone, 10.66 mW in each tile, 2 mW in each SRAM and
+40 mW of top logic spread over the cells by area. A second run gave the 1,254
+clock buffers their own power from the timer (6.3 mW) and the other cells
+34 mW. Sign-off's ir check, which uses the workload's activity, has not run on
+this grid. Rows F1 and F2 are the faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 26 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The shared SRAM ties do not reach the layout. ``share_ties.tcl`` merges
+       2,512 ties into 375 after global placement, and the placement repair
+       then adds 2,512 back ("Tie cells held too many pins or too much wire:
+       added 2512" in ``3_4_place_resized.log``). ``3_place.odb`` and
+       ``5_1_grt.odb`` have a tie of its own on each of the 2,887 constant SRAM
+       pins and 3,969 ties in all, against 3,980 in Release 1.2.
+     - low
+     - Dropped. Run after the placement repair, the merge was undone by the
+       clock-tree stage's repair (the same 2,512 ties added back in
+       ``4_1_cts.log``), so the router keeps one tie for each constant SRAM
+       pin and the merge was taken out of the flow. The SRAM ties stay as in
+       Release 1.2 (run record O02).
+     - the tie cells of the final DEF counted by load (run record O02)
+   * - F2
+     - The top's floorplan check fails on this commit's build. Every item
+       passes except ``routing/overflow``, which reads 230 tracks at global
+       route (Metal2 47, Metal3 74, Metal4 52, Metal5 57). Of these, 75 lie in
+       the west south channel, 26 on the strip between ``u_tile1`` and the south
+       edge, 62 under and between the two-port buffers, 31 in the east south
+       channel and 36 elsewhere.
+     - medium
+     - Open.
+     - ``make check-floorplan-top``
+
+These cases met their limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 62 18
+
+   * - case
+     - worst figure
+     - limit
+   * - static drop in the top's cells
+     - VDD 0.30% and VSS 0.42% with the power spread by area. With the clock
+       buffers at their own power, VDD 0.87% (9.4 mV) at ``clkbuf_leaf_17_clk``
+       (1825, 660 um) in the west gap, on a rail that runs 71 um past its last
+       VDD via stack, and VSS 0.66%. Metal1 rails run up to 120 um between
+       stacks and up to 92.2 um past the last one (VSS rails of the east gap).
+       The core straps still take a stack down to every rail they cross (3,867
+       stacks, against 9,681 in Release 1.2).
+     - 1.5% (16.2 mV)
+   * - static drop at the block pins
+     - Tiles 0.16 mV, sector macros 0.25 mV, two-port buffers 0.02 mV. Each
+       tile's nine Metal5 pins of a net are crossed by 13 straps, which gives
+       117 arrays of three TopVia1 cuts (28 uA a cut at 9.87 mA). Each sector
+       macro's Metal5 straps take 54 to 63 VDD and 60 to 70 VSS TopVia1 arrays
+       (171 to 200 before), and each rotated buffer 160 stacks for each net (440 before),
+       with one strap on every short VDD! pin.
+     - 1.5%
+   * - DC current, share of the technology LEF's limit per cut, as
+       ``scripts/check_current_density.py`` reads it
+     - Via1 0.111 mA on an array of 8 cuts, 0.035 (0.96 if the limit is read
+       per um2 of cut). It lies at (2100, 431 um), at the foot of a VSS strap
+       that the grid generator added in the symbol buffers' channel, next to
+       the clock buffer ``clkbuf_0__02431_``. TopVia1 0.097 mA on 3 cuts,
+       0.023. TopVia2 0.474 mA on 3 cuts, 0.016. TopMetal1 0.33 mA, 0.007.
+       Metal1 0.013 mA, 0.029.
+     - 1
+   * - tracks free of supply shapes, Release 1.2 grid and this one
+     - In each side gap (242 um wide), 411 and 473 of 505 tracks are free on
+       Metal2 and on Metal4, and 64 of 74 on TopMetal1. In each channel mouth
+       (98 um, over 60 um across the end's edge), 165 and 204 of 234 are free
+       on Metal3, and 119 and 184 of 234 on Metal5. The buffer channels keep
+       109 of 125 on Metal2 and Metal4.
+     - no fewer than before
+   * - TopMetal1 wires beside straps
+     - The strap centres (25.36 + 60k um in the core) do not line up with the
+       tracks (1.64 + 3.28k um), so a strap takes 2 tracks (58 straps) or 3
+       (64 straps). At 8 straps the next track clears the strap by 1.54 or
+       1.62 um and cannot carry a wire. The global router's TopMetal1
+       capacity (197,786) is below a count that leaves such tracks out
+       (199,295), so it does not count on them.
+     - TM1.b, 1.64 um
+   * - shared ties, as merged in ``3_3_place_gp.odb``
+     - 375 ties drive 2,887 SRAM pins, 8 pins in 349 runs. The longest run
+       spans 377 um in half-perimeter (``u_symbuf1``, A_BM, A_DLY, B_BM and
+       B_DLY), about 96 fF with its pins. A_DLY and B_DLY are always in a
+       tiehi run, as the datasheet asks, and no other SRAM pin forbids a
+       shared tie. Tie cells have no timing arc, so no slew is computed on
+       these nets.
+     - fanout 8, 300 fF
+   * - frozen pins
+     - All 183 lie on their layer's tracks (Metal2 0.48 um, Metal3 0.42 um).
+       The nearest supply shape on a pin's layer is 14.2 um away.
+     - none
+
 Known weaknesses
 ----------------
 

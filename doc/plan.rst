@@ -558,11 +558,13 @@ densities stay within the technology LEF's DC limits.
 TopMetal1 is the only upright layer over the tiles and the end macros, so the
 mesh is kept thin there. Its core straps (3.2 um) stand 120 um apart and the
 rotated buffers' own straps 60 um apart. Until Release 1.2 they stood 40 and
-20 um apart, and each core strap also took a stack of vias down to every
-Metal1 rail it crossed, which blocked Metal2 to Metal5 as well. The thinner
-mesh gives the global router about three times the TopMetal1 capacity and
-about 12% more on Metal2 and Metal4 (run record O02), and the static drop
-stays far below its share. The kit's LEF gives TopMetal1 a pitch of 2.28 um
+20 um apart. Each core strap takes a stack of vias down to every Metal1 rail
+it crosses, which blocks Metal2 to Metal5 around it, so the thinner mesh has
+3,867 such stacks instead of 9,681. It gives the global router about three
+times the TopMetal1 capacity and about 12% more on Metal2 and Metal4 (run
+record O02), and the static drop stays far below its share. The supply metal
+now covers about 6% of TopMetal1, so the chip's fill has to bring that layer
+to the kit's density minimum. The kit's LEF gives TopMetal1 a pitch of 2.28 um
 for wires that need 1.64 um of width and of spacing, so the top's TopMetal1
 tracks are laid at 3.28 um instead.
 

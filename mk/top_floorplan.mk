@@ -60,8 +60,7 @@ TOP_STAGE_INPUTS_2_3_floorplan_tapcell := flow/sdm_top/rows.tcl
 TOP_STAGE_INPUTS_2_4_floorplan_pdn := flow/sdm_top/pdn.tcl flow/sdm_top/post_pdn.tcl flow/sdm_top/pdn_check.tcl
 TOP_STAGE_INPUTS_3_2_place_iop := flow/sdm_top/pins.tcl flow/sdm_top/pin_positions.tcl
 TOP_STAGE_INPUTS_3_3_place_gp := flow/sdm_top/global_place_report.tcl flow/sdm_top/post_global_place.tcl \
-	flow/sdm_top/scan_stitch.tcl flow/sdm_top/spare_cells.tcl flow/sdm_top/share_ties.tcl \
-	$(wildcard flow/sdm_top/place_guides.tcl)
+	flow/sdm_top/scan_stitch.tcl flow/sdm_top/spare_cells.tcl $(wildcard flow/sdm_top/place_guides.tcl)
 TOP_STAGE_INPUTS_4_1_cts := flow/sdm_top/post_cts.tcl
 TOP_STAGE_INPUTS_5_1_grt := flow/sdm_top/tile_antennas.tcl
 TOP_STAGE_INPUTS_5_3_fillcell := $(TOP_ROUTER_HOOK_FILES) flow/scripts/signoff_parasitics.tcl
