@@ -1,12 +1,8 @@
-# sdm_top post-route repair stage, on the routed database before fill cells, with the router's own
-# post-route repair (sizing and buffering at the driver, incremental detailed routing of the changed
-# nets, extraction again, bad rounds undone), with every net extracted exactly. It times on the parasitics that sign-off reads
-# (flow/scripts/signoff_parasitics.tcl): the LEF's cut resistances, and the nominal rules with every
-# capacitance times 1.12 for setup and slew at the slow corner, in a run-time copy of the rules in the
-# results folder. Where the fast corner's own reading (capacitance times 0.88) still shows a hold or
-# slew miss, a second round repairs on that copy of the rules with setup left alone. What each round
-# changed, and the readings before and after, go to the reports folder (5_3_route_repair.rpt). The flow
-# sources this file inside a procedure, so what the procedure below shares is global.
+# sdm_top post-route repair on sign-off's parasitics
+
+# Timing uses the LEF's cut resistances and the kit's rules with capacitance scaled as sign-off
+# scales each corner (run-time copies in the results folder). The flow sources this file inside a
+# procedure, so what the procedure below shares is global.
 source $::env(SDM_ROOT)/flow/scripts/signoff_parasitics.tcl
 sdm_parasitics::cut_resistances $::env(TECH_LEF)
 foreach corner {slow fast} {
