@@ -148,12 +148,12 @@ TILE_STAGE_INPUTS_2_1_floorplan := flow/scripts/make_tracks.tcl flow/scripts/fas
 TILE_STAGE_INPUTS_2_4_floorplan_pdn := flow/scripts/sdm_tile_pdn.tcl
 TILE_STAGE_INPUTS_3_3_place_gp := flow/scripts/sdm_tile_post_place.tcl flow/scripts/scan_stitch.tcl \
 	flow/scripts/spare_cells.tcl
-TILE_STAGE_INPUTS_4_1_cts := flow/scripts/post_cts.tcl
+TILE_STAGE_INPUTS_4_1_cts := flow/scripts/post_cts.tcl flow/scripts/scan_gates.tcl
 
 # The settings of each stage from placement on, by name; every other setting belongs to the floorplan.
 # A stage restarts only when one of its own lines in the configuration changed.
 TILE_SETTINGS_3_3_place_gp := GPL_TIMING_DRIVEN PLACE_DENSITY_LB_ADDON POST_GLOBAL_PLACE_TCL SCAN_CHAINS SPARE_SHARE
-TILE_SETTINGS_4_1_cts := CTS_CLUSTER_SIZE SKIP_CTS_REPAIR_TIMING POST_CTS_TCL HOLD_SLACK_MARGIN
+TILE_SETTINGS_4_1_cts := CTS_CLUSTER_SIZE CTS_BUF_LIST SKIP_CTS_REPAIR_TIMING POST_CTS_TCL HOLD_SLACK_MARGIN SCAN_GATES
 TILE_SETTINGS_5_1_grt := MAX_REPAIR_ANTENNAS_ITER_GRT
 TILE_SETTINGS_5_2_route := MAX_REPAIR_ANTENNAS_ITER_DRT
 TILE_SETTINGS_5_3_fillcell := FILL_CELLS
