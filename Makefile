@@ -51,12 +51,17 @@ SIGNOFF_RECORD ?=
 # Own checks that the sign-off command does not make; each has a variant that must fail. Every check
 # runs and prints its result, and the target fails at the end if any of them failed. The first group
 # reads only the build; the second reads what sign-off left in build/signoff.
-OWN_CHECKS_BUILD := xcheck xcheck-bad latency latency-bad scan-shift-tile scan-shift-top scan-shift-bad \
+OWN_CHECKS_BUILD := xcheck xcheck-bad latency latency-bad scan-shift-tile scan-shift-tile-final scan-shift-top scan-shift-bad \
 	check-floorplan-tile check-floorplan-top eqcheck-tile-final eqcheck-top eqcheck-tile-final-bad eqcheck-top-bad
 OWN_CHECKS_SIGNOFF := check-current flat-timing clock-report bus-record correlation-top \
 	check-current-bad flat-timing-bad clock-report-bad bus-record-bad correlation-top-bad
 OWN_CHECKS := $(OWN_CHECKS_BUILD) $(OWN_CHECKS_SIGNOFF)
 CHECK_RESULTS := build/check_results.txt
+
+# The routed tile's chains, which pass through the scan data gates of its clock-tree stage.
+.PHONY: scan-shift-tile-final
+scan-shift-tile-final:
+	$(MAKE) --no-print-directory scan-shift-tile SCAN_TILE_NETLIST=$(TILE_RESULTS)/6_final.v SCAN_BUILD=build/scan_final
 
 .PHONY: own-checks
 own-checks:

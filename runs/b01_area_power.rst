@@ -210,6 +210,25 @@ total                    10.661  100%
 The flops' figure is 5.151 mW internal power (mostly clocking) and 0.427 mW
 switching.
 
+The tile on the locked bench
+----------------------------
+
+The bench of Release 1.2 is the locked bench from Release 1.3 on, so the tile
+of Release 1.2 was signed off again with it: its layout unchanged (S04's
+build), ``signoff run signoff/sdm_tile.toml`` from a checkout with the new
+``tb/``. All checks passed but ``record``, whose figures are the old bench's.
+
+================ ========== ========== ========== ========== ==============
+bench            power (mW) internal   switching  clock      sequential
+================ ========== ========== ========== ========== ==============
+Release 1.1's    10.661     6.978      3.679      1.899      5.579
+Release 1.2's    12.092     7.904      4.185      2.137      6.325
+================ ========== ========== ========== ========== ==============
+
+The 13% rise is the busier run (48.8% of the cycles with a symbol against
+42.6%). The tile's goal for Release 1.3 is 5% below 12.092 mW, at most
+11.487 mW, and the top counts each tile at the tile's own figure.
+
 Largest groups and what could reduce them
 -----------------------------------------
 

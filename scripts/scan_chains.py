@@ -540,11 +540,22 @@ class Chains:
             elif kind == "latch" and pin == "Q":
                 lockups.append(path)
                 net = self.net_of(index, "D")
+            elif re.match(r"sg13g2_and2_", cell) and pin == "X" and self.gated_by_scan_enable(index):
+                net = self.gated_by_scan_enable(index)
             elif cell.startswith("sg13g2_tie"):
                 raise NetlistError(f"chain {out_index} is tied off by {path} ({cell})")
             else:
                 raise NetlistError(f"chain {out_index} passes through {self.describe(driver)}, "
                                    f"which cannot be followed")
+
+    def gated_by_scan_enable(self, index):
+        """For an AND that holds a scan input low outside shift, the net of its data input."""
+        first, second = self.net_of(index, "A"), self.net_of(index, "B")
+        for enable, data in ((second, first), (first, second)):
+            driver, inverted = self.through_buffers(enable)
+            if driver is not None and driver[0] == "port" and driver[1] == self.scan_enable and not inverted:
+                return data
+        return None
 
     def scan_enable_ok(self, index):
         driver, inverted = self.through_buffers(self.net_of(index, "SCE"))

@@ -38,8 +38,14 @@ export SPARE_SHARE = 0.005
 # clock tree
 # The kit's fanout limit of 8 holds on the clock tree too.
 export CTS_CLUSTER_SIZE = 8
+# Only the two smallest buffers, because buf_4 to buf_16 cost about 0.5 mW of clock power that setup
+# does not need.
+export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
+# Each scan data gate (9 um2) saves about 0.4 uW. 220 of them fill most of the cell area that the
+# smaller clock buffers and the power recovery free.
+export SCAN_GATES = 220
 # Hold is repaired to 0.1 ns at the fast corner, because sign-off extracts the routed tile with 12% less
 # capacitance there and the top adds its own skew to the tile's port paths.
 export HOLD_SLACK_MARGIN = 0.1
