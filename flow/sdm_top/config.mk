@@ -64,15 +64,16 @@ export POST_PDN_TCL = $(SDM_ROOT)/flow/sdm_top/post_pdn.tcl
 
 # Sign-off extracts the slow corner with 12 % more capacitance than the
 # flow's nominal rules, and the tiles' diodes load their long nets, so the
-# repairs keep a reserve on slew and load.
-export SLEW_MARGIN = 30
+# repairs keep a reserve on load. Slews read at sign-off stay under half
+# their limits (run S04), so the slew reserve is small.
+export SLEW_MARGIN = 10
 export CAP_MARGIN = 20
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(SDM_ROOT)/flow/sdm_top/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(SDM_ROOT)/flow/sdm_top/place_guides.tcl
 export POST_GLOBAL_PLACE_TCL = $(SDM_ROOT)/flow/sdm_top/post_global_place.tcl
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # 16 chains on clk, each ending in one tile chain, and one on ring_clk
@@ -84,10 +85,18 @@ export SPARE_SHARE = 0.005
 # The kit's fanout limit of 8 holds on the clock tree too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# Named in full, because the tree builder otherwise keeps to the smallest
+# buffer's family here, which added about 0.9 ns of insertion delay and broke
+# the port skew of the symbol buffers' capture registers.
+export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SDM_ROOT)/flow/sdm_top/post_cts.tcl
-# Hold into the SRAMs' inputs needs 0.1 ns in hand at the fast corner.
-export HOLD_SLACK_MARGIN = 0.1
+# The flow reads setup 61 to 181 ps worse than sign-off and hold within 17 ps
+# (run record C01), so the repair after the tree stops short of zero setup
+# and keeps 0.06 ns of hold; the post-route repair closes both on sign-off's
+# parasitics.
+export SETUP_SLACK_MARGIN = -0.05
+export HOLD_SLACK_MARGIN = 0.06
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

@@ -54,7 +54,7 @@ proc sdm_place {inst x y orient} {
 set back_gap 10.0
 set channel [expr {floor(($top - $bottom - 2 * $tile_h - 2 * $sram_h - $back_gap) / 2)}]
 set row_gap 20.0
-set buffer_channel 60.0
+set buffer_channel 70.0
 set north_strip 40.0
 
 # Each end is as wide as its tile or its two SRAMs side by side, whichever

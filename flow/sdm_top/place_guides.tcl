@@ -59,36 +59,88 @@ dict for {owner flops} $captures {
   puts "place_guides: [llength $flops] capture registers beside [$macro getName]"
 }
 
-# Channel mouths. Where a channel between a tile and its SRAM row opens into
-# the middle, the channel's buses turn and cross the tile's minima bus. A
-# partial blockage there keeps the cells thin, so that the wires keep their
-# tracks.
-set mouth_depth 150.0
-set mouth_reach 60.0
-set channels {}
-foreach {tile row} {u_tile0 u_sectab1 u_tile1 u_sectab3 u_tile2 u_sectab6 u_tile3 u_sectab8} {
-  set tile_box [sdm_box "^${tile}\$"]
-  set row_box [sdm_box $row]
-  if {[$tile_box yMin] > [$row_box yMin]} {
-    set channel_low [$row_box yMax]
-    set channel_high [$tile_box yMin]
-  } else {
-    set channel_low [$tile_box yMax]
-    set channel_high [$row_box yMin]
+# Fences for whole units. Synthesis leaves most gates unnamed, so a fence
+# takes the unit's named cells and every unnamed gate in the logic cones that
+# feed them.
+proc sdm_unit_cells {prefix} {
+  set block [ord::get_db_block]
+  set unit {}
+  set work {}
+  foreach inst [$block getInsts] {
+    if {[string match "${prefix}.*" [$inst getName]]} {
+      dict set unit $inst 1
+      lappend work $inst
+    }
   }
-  if {[$tile_box xMin] < [[$block getDieArea] xMax] / 2} {
-    set edge [$tile_box xMax]
-    set left [expr {$edge - round($mouth_depth * $dbu)}]
-    set right [expr {$edge + round($mouth_reach * $dbu)}]
-  } else {
-    set edge [$tile_box xMin]
-    set left [expr {$edge - round($mouth_reach * $dbu)}]
-    set right [expr {$edge + round($mouth_depth * $dbu)}]
+  while {[llength $work]} {
+    set inst [lindex $work end]
+    set work [lrange $work 0 end-1]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK RESET_B SCE SCD}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set driver [$other getInst]
+        if {![$other isOutputSignal] || [dict exists $unit $driver] || ![string match {_*} [$driver getName]]} {
+          continue
+        }
+        if {[[$driver getMaster] isBlock] || [$driver findITerm CLK] ne "NULL"} {
+          continue
+        }
+        dict set unit $driver 1
+        lappend work $driver
+      }
+    }
   }
-  set blockage [odb::dbBlockage_create $block $left $channel_low $right $channel_high]
-  $blockage setMaxDensity 30
-  puts "place_guides: mouth of the $tile channel held to 30 % of cells"
+  return [dict keys $unit]
 }
+
+proc sdm_fence {name cells box} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  set area 0
+  foreach inst $cells {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  }
+  lassign $box x0 y0 x1 y1
+  puts [format "place_guides: %d cells of %s (%.0f um2) fenced in %.0f x %.0f um" [llength $cells] $name $area \
+    [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]]
+  return $area
+}
+
+# Kappa. Its divider pipeline feeds the broadcast bundle of all four tiles,
+# and left to itself the placer spreads it along the west end's south channel,
+# whose mouth it then crowds. It is fenced in the logic band above the shared
+# macro's capture strip, at the die's centre, wide enough for half of the rows.
+set kappa [sdm_unit_cells u_kappa]
+set kappa_area 0
+foreach inst $kappa {
+  set master [$inst getMaster]
+  set kappa_area [expr {$kappa_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+set shared_box [sdm_box {u_sectab4}]
+set band_low [expr {[$shared_box yMax] + round(45 * $dbu)}]
+set band_high {}
+set buffer_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {u_(symbuf|llrbuf)\d} [$inst getName]]} {
+    lappend band_high [expr {[[$inst getBBox] yMin] - round(10 * $dbu)}]
+    lappend buffer_edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+  }
+}
+set band_high [tcl::mathfunc::min {*}$band_high]
+set width [expr {round(2.0 * $kappa_area / (($band_high - $band_low) / double($dbu)) * $dbu)}]
+set centre [expr {([$shared_box xMin] + [$shared_box xMax]) / 2}]
+sdm_fence kappa $kappa [list [expr {$centre - $width / 2}] $band_low [expr {$centre + $width / 2}] $band_high]
 
 # Write-word copies. Each row of sector macros at the ends has its own copy
 # of the table write word, held in a strip just beyond its macros' capture

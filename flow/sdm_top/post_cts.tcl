@@ -5,5 +5,9 @@ read_sdc $::env(SDM_FLOW_SDC)
 report_clock_skew -digits 3
 report_worst_slack -max
 report_worst_slack -min
+
+# Cells off the critical paths are sized down before the repair, which then
+# takes back what the paths that miss need.
+repair_timing -recover_power 100 -match_cell_footprint -verbose
 repair_timing_helper
 detailed_placement
