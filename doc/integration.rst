@@ -4,9 +4,9 @@ Integration notes
 ``sdm_top`` sits between the equalizer and phase tracker to the north and the LDPC
 decoder to the south. Symbols and block estimates come in on the north edge, LLR
 words and credits cross the south edge, and the register ring and the scan ports
-use the west edge. The outline derived in the design plan (section Floorplan) is
-the one to be frozen at RTL freeze, which has not been declared yet, and it does
-not grow after that. The rules below are what the surrounding design and its
+use the west edge. The outline derived in the design plan (section Floorplan)
+was frozen at RTL freeze (design plan, section RTL freeze) and every signal pin
+stays where Release 1.2 put it. The rules below are what the surrounding design and its
 software must keep. Port timing and the ring map are in the interface
 specification, the reset sequence in the design plan (section Resets).
 
@@ -194,7 +194,7 @@ Credits
 -------
 
 The decoder's input buffer holds at least ``LLR_CREDITS`` words: 32 in Releases
-1.0 and 1.1, 24 in Release 1.2. A project
+1.0 and 1.1, 24 in Releases 1.2 and 1.3 (section Releases). A project
 that changes ``LLR_CREDITS`` keeps it at 63 or less, because the credit counter
 and its field in the status word are 6 bits wide. The decoder drives
 ``llr_credit`` high for one cycle per word it frees and can hold it high in
@@ -273,10 +273,6 @@ SDC                         constraints of both levels by mode (``func``,
                             ``shift``)
 =========================== ================================================
 
-The top of Release 1.2 has its own GDS, netlists, SPEF and SDC in
-``build/handoff/sdm_top_eco/`` (files ``sdm_top_eco.*``, module ``sdm_top``); its
-abstract is Release 1.1's ``sdm_top.lef`` (section Releases).
-
 The ring map is in the interface specification (section Register map) and the
 bus record in its own document; neither is built by ``make handoff``. The
 manifest marks as estimates the slow and fast SPEF and Liberty of the tile,
@@ -317,47 +313,67 @@ layers of the GDS stay as they are. A change inside the tile changes the one
 tile master and therefore all four tiles, and the tile's views are rebuilt
 before the top takes them.
 
-Release 1.2 used eight of the top's 280 spares, all near the credit counter in
-the middle band: ``spare_33``, ``spare_34``, ``spare_51``, ``spare_52``,
-``spare_88``, ``spare_89``, ``spare_90`` and ``spare_124`` (run record E01).
-Their tie cells stay in place with no load. The other 272 and all the tiles'
-spares are free.
+Release 1.2 used eight of the top's 280 spares for its change (run record
+E01). Release 1.3 is a new layout with its own 280 spares in the top and 107 in
+each tile, all of them free.
 
 Releases
 --------
 
-Each release is one GDS of ``sdm_top`` with the same tiles, SRAMs, pins,
-outline, clock tree and base layers. Release 1.2 differs from Release 1.1 in
-metal only (sign-off's frozen check on Release 1.1's final database: no cell
-added, removed, moved or resized, 24 nets routed again), so its LEF abstract,
-pin placement and supply connections are those of Release 1.1.
+Releases 1.0 to 1.2 share one layout of ``sdm_top``: Release 1.2 differs from
+Release 1.1 in metal only (sign-off's frozen check on Release 1.1's final
+database: no cell added, removed, moved or resized, 24 nets routed again).
+Release 1.3 is laid out again from RTL that carries the credit depth of 24: its
+cells, placement, clock tree, scan chains and routing are new, while its
+outline, its pins, their order and their positions, its supply pins and the
+tile's outline and pins equal Release 1.2's (run record S05 compares the
+abstracts).
 
 ========= =============== ==================================== =============================
 release   ``LLR_CREDITS`` latest credit sample for full rate   hand-off views
 ========= =============== ==================================== =============================
-1.0, 1.1  32              28th edge after the ``llr_valid``    ``build/handoff/sdm_top``
+1.0, 1.1  32              28th edge after the ``llr_valid``    ``make handoff`` at the
+                          edge                                 release's commit (README,
+                                                               section Releases)
+1.2       24              20th edge after the ``llr_valid``    ``make handoff`` at commit
+                          edge                                 102af79, ``sdm_top_eco``
+1.3       24              20th edge after the ``llr_valid``    ``build/handoff/sdm_top``
                           edge
-1.2       24              20th edge after the ``llr_valid``    ``build/handoff/sdm_top_eco``
-                          edge                                 and the LEF of ``sdm_top``
 ========= =============== ==================================== =============================
 
-The decoder of Release 1.2 must hold 24 words and may count on no more than 24
-credits: the counter starts at 24 after ``rst_n``, and a 25th credit is
+The decoder of Releases 1.2 and 1.3 must hold 24 words and may count on no more
+than 24 credits: the counter starts at 24 after ``rst_n``, and a 25th credit is
 dropped and sets the credit overflow bit. The status word's count field reads
 the true count in every release.
+
+Scan patterns are not shared between releases. The credit counter
+``u_llr_buffer.credits[5:0]`` is stored in its flops differently: Releases 1.0
+and 1.1 hold bit 5 inverted and bits 0 to 4 as they are; Release 1.2's change
+put an inverter on each side of the flops of bits 3 to 5, so that only Release
+1.2 holds ``credits[3]`` to ``[5]`` inverted against Release 1.1; Release 1.3's
+synthesis of the new reset value gives the same storage as Release 1.2 (bits 3
+and 4 inverted, bit 5 as it is), read from its routed netlist. Shifted-out
+values of those three flops therefore differ between Release 1.1 and Releases
+1.2 and 1.3. Beyond that, Release 1.3's chains are stitched again on its own
+placement, so their order, and with it every pattern, is Release 1.3's own:
+patterns are generated from each release's routed netlist.
 
 Open items
 ----------
 
-Both levels and the top of Release 1.2 are signed off in run S04 (the README
-gives the verdicts). One
-item stays open in ``signoff/pending``, as the project's own row, because no
-sign-off check judges it:
+In Release 1.3 (run S05) the tile is signed off; the top passes every check of
+the specification's limits but is not signed off, because three items stay
+open in ``signoff/pending``:
 
 ========================= ======================================================= =====
 item                      figure                                                  run
 ========================= ======================================================= =====
-top global route          7,017 tracks of overflow when detailed routing starts,  R01,
-                          in the side gaps and the south channel mouths; detailed O01
-                          routing closes with no violation
+top global route          54 tracks of overflow when detailed routing starts, at  O02,
+                          the south channels' mouths into the side gaps;          S05
+                          detailed routing closes with no violation
+top cell area (own goal)  843,997 um2 against 790,000                             S05
+top power (own goal)      108.88 mW against 102.0 on the locked bench             S05
 ========================= ======================================================= =====
+
+Release 1.2 (commit 102af79, run S04) is the last release whose top is signed
+off.

@@ -43,6 +43,9 @@ S04   sdm_tile sign-off       +0.624    0.00      +0.073     0         0     287
 S04   sdm_top  sign-off       +0.109    0.00      +0.088     7,017     0     831,559      s04_release
 S04   eco      sign-off       +0.108    0.00      +0.088     --        0     831,559      s04_release
 B01   sdm_top  analysis       --        --        --         --        --    831,559      b01_area_power
+O02   sdm_top  global route   --        --        --         54        --    --           o02_floorplan_r13
+S05   sdm_tile sign-off       +0.208    0.00      +0.058     0         0     286,866      s05_release
+S05   sdm_top  sign-off       +0.345    0.00      +0.073     54        0     843,997      s05_release
 ===== ======== ============== ========= ========= ========== ========= ===== ============ ===============
 
 Area is the standard-cell area of the level's own logic (macros and tiles
