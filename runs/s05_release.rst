@@ -93,7 +93,15 @@ releases were not compared line by line for the top.
 Not run
 -------
 
-``signoff run --release`` was started on both levels after ``make handoff``
-(which wrote every view of both levels into ``build/handoff/``); the top's
-cannot pass while its goals are open. Mutation runs on the RTL with 24
-credits are not part of this run.
+In the same checkout ``make handoff`` wrote every view of both levels into
+``build/handoff/``, and ``signoff run --release`` gave for the tile::
+
+    SIGNOFF PASS sdm_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+with the record of this run's figures passing. The top's release run was
+started at the same time as the tile's and is not valid: its ``lvs`` check
+read the tile's sign-off folder while the tile's release run had emptied it
+(``ERROR lvs ... error inside/sdm_tile: nothing shows that this macro is
+clean``), and with its goals open the top cannot pass the release bars in any
+case. It was not run again. Mutation runs on the RTL with 24 credits are not
+part of this run.
