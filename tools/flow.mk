@@ -265,8 +265,8 @@ image-tile: $(TILE_BUILD)/sdm_tile.place.def
 TILE_EQ := $(TILE_BUILD)/eqcheck
 TILE_EQ_BUDGET ?= 1800
 
-.PHONY: eqcheck-tile
-eqcheck-tile: $(TILE_BUILD)/sdm_tile.place.def
+.PHONY: equiv-tile
+equiv-tile: $(TILE_BUILD)/sdm_tile.place.def
 	rm -rf $(TILE_EQ)
 	mkdir -p $(TILE_EQ)/in
 	$(GATESYN) ref --top sdm_tile --lib $(STD_SLOW_LIB) -I rtl --remove-port scan_out \
@@ -280,7 +280,7 @@ eqcheck-tile: $(TILE_BUILD)/sdm_tile.place.def
 		status=$$?; tail -n 5 run.log; echo "equivalence check exit $$status"; test $$status -eq 0
 
 # The routed netlist, checked as the top's is. The router writes it without fill and tap cells, so only
-# scan_out needs changing. Note that eqcheck-tile clears the whole folder, these results included.
+# scan_out needs changing. Note that equiv-tile clears the whole folder, these results included.
 TILE_EQ_MODULE := sdm_tile
 TILE_EQ_NETLIST := $(TILE_RESULTS)/6_final.v
 TILE_EQ_LIBS := $(STD_SLOW_LIB)
@@ -290,12 +290,12 @@ TILE_EQ_STAGES := $(TILE_BUILD)/synth/stages
 TILE_EQ_SCAN_IN := cat
 TILE_EQ_JOB := tools/eqcheck_job.yaml
 
-.PHONY: eqcheck-tile-final
-eqcheck-tile-final:
+.PHONY: equiv-tile-final
+equiv-tile-final:
 	$(call eqcheck_final,TILE,$(TILE_EQ)/final,cat); test $$status -eq 0
 
-.PHONY: eqcheck-tile-final-bad
-eqcheck-tile-final-bad:
+.PHONY: equiv-tile-final-bad
+equiv-tile-final-bad:
 	$(call eqcheck_fault,TILE,$(TILE_EQ)/bad)
 
 # ---------------------------------------------------------------- top
@@ -330,18 +330,18 @@ TOP_EQ_JOB := tools/eqcheck_job_top.yaml
 TOP_EQ_BUDGET ?= 2400
 
 # The chains also run through the tiles, whose scan_in pins the RTL ties to 0. The copy ties them
-# the same way: with scan_en at 0 the tile never reads them, as eqcheck-tile shows.
+# the same way: with scan_en at 0 the tile never reads them, as equiv-tile shows.
 TOP_EQ_SCAN_IN := awk '/^ *\.scan_in\(/ { tie = 1; text = "" } \
 	tie { text = text $$0; if (text ~ /\}\)/) { body = text; sub(/^.*\(\{/, "", body); sub(/\}\).*$$/, "", body); \
 	rest = text; sub(/^.*\}\)/, "", rest); print "    .scan_in(" split(body, bits, ",") "'"'"'b0)" rest; tie = 0 } next } \
 	{ print }'
 
-.PHONY: eqcheck-top
-eqcheck-top:
+.PHONY: equiv-top
+equiv-top:
 	$(call eqcheck_final,TOP,$(TOP_EQ)/final,cat); test $$status -eq 0
 
-.PHONY: eqcheck-top-bad
-eqcheck-top-bad:
+.PHONY: equiv-top-bad
+equiv-top-bad:
 	$(call eqcheck_fault,TOP,$(TOP_EQ)/bad)
 
 # ---------------------------------------------------------------- CI and early sign-off
@@ -350,7 +350,7 @@ eqcheck-top-bad:
 ci-flow: synth-tile
 	$(FLOW_MAKE) place-tile
 	$(FLOW_MAKE) check-tile
-	$(FLOW_MAKE) eqcheck-tile
+	$(FLOW_MAKE) equiv-tile
 
 # Constraints and taps of each level before routing: the tile on its placed DEF, the top on its netlist.
 .PHONY: early
