@@ -83,7 +83,7 @@ synthesis restructured the multipliers (the tile's angular products, the
 top's kappa and CORDIC products). Our own equivalence runs close the gap: the
 routed netlist of each level is proved equal to the RTL with every compare
 point decided, with the synthesis stages given as hints (`make
-eqcheck-tile-final`, `make eqcheck-top`, both in `make own-checks`, each with
+equiv-tile-final`, `make equiv-top`, both in `make own-checks`, each with
 a fault copy that must fail). Two limits apply to them. The top's run holds
 `scan_en` and `test_mode` at 0 and ties the tiles' `scan_in` pins to 0 as the
 RTL does, and, with two clocks, it does not look for glitches or clock
@@ -154,5 +154,5 @@ own check passes; at this release it fails on the three open items above. The
 own checks add, after layout, the scan shift through the routed tile, the
 current density, flat timing, clock report, bus record, the correlation of the
 flow's timing with sign-off's (`make correlation-top`) and the equivalence of
-both routed netlists with the RTL (`make eqcheck-tile-final`, `make
-eqcheck-top`).
+both routed netlists with the RTL (`make equiv-tile-final`, `make
+equiv-top`).
