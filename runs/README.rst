@@ -46,6 +46,8 @@ B01   sdm_top  analysis       --        --        --         --        --    831
 O02   sdm_top  global route   --        --        --         54        --    --           o02_floorplan_r13
 S05   sdm_tile sign-off       +0.208    0.00      +0.058     0         0     286,866      s05_release
 S05   sdm_top  sign-off       +0.345    0.00      +0.073     54        0     843,997      s05_release
+BL1   sdm_tile sign-off       +0.208    0.00      +0.058     0         0     286,866      bl1_window_baseline
+BL1   sdm_top  sign-off       +0.345    0.00      +0.073     54        0     843,997      bl1_window_baseline
 ===== ======== ============== ========= ========= ========== ========= ===== ============ ===============
 
 Area is the standard-cell area of the level's own logic (macros and tiles

@@ -64,12 +64,12 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the top's synchronized reset is synchronized again by the tile's own two-stage reset synchronizer"
 
-# Own goals of Release 1.3, besides the specification's limits: Release 1.2's tile draws 12.092 mW on
-# the locked bench (its layout signed off again with that bench, run record B01), and the goal is 5 %
-# below; its cell area was 287,586 um2
+# Own goals of Release 1.4. Power is measured over the workload run's sustained window, where
+# Release 1.3's tile draws 23.157 mW (run BL1), and must not rise. The cell area is Release 1.2's tile's
+# 287,586 um2.
 [[goal]]
 figure = "power_mw"
-max = 11.487
+max = 23.157
 
 [[goal]]
 figure = "cell_area_um2"

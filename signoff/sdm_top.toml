@@ -98,12 +98,13 @@ output_ns = [0.0, 2.0]
 driver = "sg13g2_buf_2"
 load_ff = 15
 
-# Own goals of Release 1.3, besides the specification's limits: Release 1.2's top had 831,559 um2 of
-# cells and 105.63 mW on its bench (run S04)
+# Own goals of Release 1.4, besides the specification's limits. Power is measured over the workload
+# run's sustained window. Release 1.3's layout draws 260.91 mW there (run BL1), and the goal is 2 %
+# below it. The cell area goal is Release 1.3's own (Release 1.2 had 831,559 um2, run S04).
 [[goal]]
 figure = "cell_area_um2"
 max = 790000
 
 [[goal]]
 figure = "power_mw"
-max = 102.0
+max = 255.69
