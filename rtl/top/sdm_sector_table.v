@@ -299,16 +299,33 @@ module sdm_sector_table (
     endgenerate
 
     // ring read result
-    reg  [63:0] selected_capture;
-    wire        result_clk;
-    integer     source;
+    // The capture words are selected at their own row of macros first, so
+    // that each row sends one 64-bit word towards the result register, not
+    // one for each of its macros. The row words are kept as nets, so that
+    // synthesis cannot merge the selection across rows and the gates stay
+    // beside the captures that feed them.
+    (* keep *) wire [63:0] row_read0;
+    (* keep *) wire [63:0] row_read1;
+    (* keep *) wire [63:0] row_read3;
+    (* keep *) wire [63:0] row_read4;
 
-    always @* begin
-        selected_capture = 64'd0;
-        for (source = 0; source < 9; source = source + 1) begin
-            selected_capture = selected_capture | (capture[64*source +: 64] & {64{ring_select[source]}});
-        end
-    end
+    wire [63:0] selected_capture;
+    wire        result_clk;
+
+    assign row_read0 = (capture[63:0]    & {64{ring_select[0]}}) | (capture[127:64]  & {64{ring_select[1]}});
+    assign row_read1 = (capture[191:128] & {64{ring_select[2]}}) | (capture[255:192] & {64{ring_select[3]}});
+    assign row_read3 = (capture[383:320] & {64{ring_select[5]}}) | (capture[447:384] & {64{ring_select[6]}});
+    assign row_read4 = (capture[511:448] & {64{ring_select[7]}}) | (capture[575:512] & {64{ring_select[8]}});
+
+    // Each end then joins its two rows, so that one word crosses the die from
+    // the east end.
+    (* keep *) wire [63:0] end_read_west;
+    (* keep *) wire [63:0] end_read_east;
+
+    assign end_read_west = row_read0 | row_read1;
+    assign end_read_east = row_read3 | row_read4;
+
+    assign selected_capture = end_read_west | (capture[319:256] & {64{ring_select[4]}}) | end_read_east;
 
     sdm_clock_gate u_result_gate (
         .clk        (clk),

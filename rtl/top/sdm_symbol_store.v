@@ -254,14 +254,33 @@ module sdm_symbol_store (
                 end
             end
 
-            always @(posedge clk) begin
-                if (push) begin
-                    entry_end[push_pointer[2:0]] <= push_end;
-                end
-                if (estimate_here && !stray) begin
-                    entry_phase_var[estimate_pointer[2:0]] <= estimate_phase_var;
-                    entry_noise_var[estimate_pointer[2:0]] <= estimate_noise_var;
-                end
+            // The entries take a clock edge only when one of them is written:
+            // the ends on a block's push, the variances on an estimate's
+            // arrival. Both writes are rare against the clock.
+            wire end_clk;
+            wire estimate_entry_clk;
+
+            sdm_clock_gate u_end_gate (
+                .clk        (clk),
+                .enable     (push),
+                .test_enable(scan_en),
+                .gated_clk  (end_clk)
+            );
+
+            always @(posedge end_clk) begin
+                entry_end[push_pointer[2:0]] <= push_end;
+            end
+
+            sdm_clock_gate u_entry_estimate_gate (
+                .clk        (clk),
+                .enable     (estimate_here & ~stray),
+                .test_enable(scan_en),
+                .gated_clk  (estimate_entry_clk)
+            );
+
+            always @(posedge estimate_entry_clk) begin
+                entry_phase_var[estimate_pointer[2:0]] <= estimate_phase_var;
+                entry_noise_var[estimate_pointer[2:0]] <= estimate_noise_var;
             end
 
             // read side

@@ -333,6 +333,7 @@ module sdm_top #(
         .clk                 (clk),
         .rst_n               (reset_n),
         .sram_clear          (sram_clear),
+        .scan_en             (scan_en),
         .commit_request      (commit_request),
         .shadow_radial_weight(shadow_radial_weight),
         .shadow_llr_scale    (shadow_llr_scale),

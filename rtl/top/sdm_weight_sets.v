@@ -9,6 +9,7 @@ module sdm_weight_sets (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        sram_clear,
+    input  wire        scan_en,
 
     input  wire        commit_request,
     input  wire [15:0] shadow_radial_weight,
@@ -97,14 +98,35 @@ module sdm_weight_sets (
     always @(posedge clk) begin
         if (commit) begin
             newest_set <= target;
-            if (target) begin
-                radial_weight1 <= shadow_radial_weight;
-                llr_scale1 <= shadow_llr_scale;
-            end else begin
-                radial_weight0 <= shadow_radial_weight;
-                llr_scale0 <= shadow_llr_scale;
-            end
         end
+    end
+
+    // Each set takes a clock edge only on its own commit.
+    wire set0_clk;
+    wire set1_clk;
+
+    sdm_clock_gate u_set0_gate (
+        .clk        (clk),
+        .enable     (commit & ~target),
+        .test_enable(scan_en),
+        .gated_clk  (set0_clk)
+    );
+
+    always @(posedge set0_clk) begin
+        radial_weight0 <= shadow_radial_weight;
+        llr_scale0 <= shadow_llr_scale;
+    end
+
+    sdm_clock_gate u_set1_gate (
+        .clk        (clk),
+        .enable     (commit & target),
+        .test_enable(scan_en),
+        .gated_clk  (set1_clk)
+    );
+
+    always @(posedge set1_clk) begin
+        radial_weight1 <= shadow_radial_weight;
+        llr_scale1 <= shadow_llr_scale;
     end
 
     assign newest = newest_set;
