@@ -25,17 +25,51 @@ proc reading {label corner} {
     return [list [lindex $hold end] $misses]
 }
 
+# Cells by the name that the repair gives them (rebuffer, hold, load_slew, max_cap, fanout, split and
+# the like), so that the record can count what each round added, by reason.
+proc cell_origins {} {
+    set counts [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[regexp {^([a-z_]+?)_?[0-9]+$} $name - prefix]} {
+            dict incr counts $prefix
+        }
+    }
+    return $counts
+}
+
+proc record_added {label before after} {
+    set added {}
+    dict for {prefix count} $after {
+        set was [expr {[dict exists $before $prefix] ? [dict get $before $prefix] : 0}]
+        if {$count != $was} {
+            lappend added "$prefix [expr {$count - $was}]"
+        }
+    }
+    puts $::sdm_record "$label, cells added by name: [join $added {, }]"
+    flush $::sdm_record
+}
+
 # The port budgets count from a register that the constraints choose by its clock arrival. Read again
 # on the routed clock wires, they choose as sign-off does.
 reading "before repair" slow
 set ::clock_tree_built 1
 read_sdc $::env(SDM_FLOW_SDC)
 reading "constraints read again" slow
-repair_routed_timing -rounds 6 -all_gains \
+set origins_before [cell_origins]
+repair_routed_timing -rounds 6 -all_gains -recover \
   -setup_margin $::env(SDM_ROUTE_SETUP_MARGIN) -hold_margin $::env(SDM_ROUTE_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::sdm_rules(slow) -exact] \
   -design_args [list -slew_margin 20 -cap_margin 20]
-reading "after the slow round" slow
+lassign [reading "after the slow round" slow] - slow_misses
+if {$slow_misses > 0} {
+    puts $::sdm_record "slow round again: $slow_misses slew and load misses at the slow reading"
+    repair_routed_timing -setup_margin $::env(SDM_ROUTE_SETUP_MARGIN) -hold_margin $::env(SDM_ROUTE_HOLD_MARGIN) \
+      -extract_args [list -ext_model_file $::sdm_rules(slow) -exact] \
+      -design_args [list -slew_margin 20 -cap_margin 20]
+    reading "after the second slow round" slow
+}
+record_added "slow round" $origins_before [cell_origins]
 lassign [reading "after the slow round" fast] hold misses
 if {$hold < $::env(SDM_ROUTE_HOLD_MARGIN) || $misses > 0} {
     puts $::sdm_record "fast round: hold [format %.4f $hold] ns, $misses slew and load misses at the fast reading"
@@ -44,6 +78,7 @@ if {$hold < $::env(SDM_ROUTE_HOLD_MARGIN) || $misses > 0} {
       -design_args [list -slew_margin 20 -cap_margin 20]
     reading "after the fast round" slow
     reading "after the fast round" fast
+    record_added "both rounds" $origins_before [cell_origins]
 } else {
     puts $::sdm_record "fast round: not needed"
 }
