@@ -102,6 +102,10 @@ export HOLD_SLACK_MARGIN = 0.06
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal2
 export PRE_GLOBAL_ROUTE_TCL = $(SDM_ROOT)/flow/sdm_top/tile_antennas.tcl
+# No repair on the global route's estimates. The post-route repair reads
+# sign-off's parasitics and repaired the same paths again (Release 1.3 spent
+# 15,212 um2 at global route and 16,571 after it), so it alone closes timing.
+export SKIP_INCREMENTAL_REPAIR = 1
 # The south-west channel mouth keeps a residue of overflow that the router
 # reports and hands on to detailed routing instead of stopping.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -allow_congestion -verbose
@@ -111,7 +115,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # finishing
 # Decap cells break the Metal1 rules of the kit.
 # Post-route repair on sign-off's slow-corner parasitics: what it keeps in hand is the residual between
-# the flow's correlated timing and sign-off's (run record C01).
-export SDM_ROUTE_SETUP_MARGIN = 0.01
+# the flow's correlated timing and sign-off's (run record C01). Setup keeps 0.03 ns, because a macro's
+# read data into its capture register read 24 ps optimistic in a trial of Release 1.4.
+export SDM_ROUTE_SETUP_MARGIN = 0.03
 export SDM_ROUTE_HOLD_MARGIN = 0.03
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -10,4 +10,5 @@ report_worst_slack -min
 # takes back what the paths that miss need.
 repair_timing -recover_power 100 -match_cell_footprint -verbose
 repair_timing_helper
+source $::env(SDM_ROOT)/flow/sdm_top/share_ties.tcl
 detailed_placement
