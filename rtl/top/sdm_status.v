@@ -53,27 +53,55 @@ module sdm_status (
     // A clear wins over an event in the same cycle.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stray_count0 <= 8'd0;
-            stray_count1 <= 8'd0;
             credit_overflow_seen <= 1'b0;
             symbol_overflow_seen <= 2'b00;
             list_overflow_seen <= 2'b00;
         end else if (clear) begin
-            stray_count0 <= 8'd0;
-            stray_count1 <= 8'd0;
             credit_overflow_seen <= 1'b0;
             symbol_overflow_seen <= 2'b00;
             list_overflow_seen <= 2'b00;
         end else begin
-            if (stray_estimate[0] && stray_count0 != 8'hff) begin
-                stray_count0 <= stray_count0 + 8'd1;
-            end
-            if (stray_estimate[1] && stray_count1 != 8'hff) begin
-                stray_count1 <= stray_count1 + 8'd1;
-            end
             credit_overflow_seen <= credit_overflow_seen | credit_overflow;
             symbol_overflow_seen <= symbol_overflow_seen | symbol_overflow;
             list_overflow_seen <= list_overflow_seen | list_overflow;
+        end
+    end
+
+    // The stray counts take a clock only on a stray estimate or a clear.
+    wire count0_clk;
+    wire count1_clk;
+
+    sdm_clock_gate u_count0_gate (
+        .clk        (clk),
+        .enable     (clear | stray_estimate[0]),
+        .test_enable(scan_en),
+        .gated_clk  (count0_clk)
+    );
+
+    always @(posedge count0_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stray_count0 <= 8'd0;
+        end else if (clear) begin
+            stray_count0 <= 8'd0;
+        end else if (stray_count0 != 8'hff) begin
+            stray_count0 <= stray_count0 + 8'd1;
+        end
+    end
+
+    sdm_clock_gate u_count1_gate (
+        .clk        (clk),
+        .enable     (clear | stray_estimate[1]),
+        .test_enable(scan_en),
+        .gated_clk  (count1_clk)
+    );
+
+    always @(posedge count1_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stray_count1 <= 8'd0;
+        end else if (clear) begin
+            stray_count1 <= 8'd0;
+        end else if (stray_count1 != 8'hff) begin
+            stray_count1 <= stray_count1 + 8'd1;
         end
     end
 

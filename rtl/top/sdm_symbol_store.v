@@ -240,20 +240,6 @@ module sdm_symbol_store (
             assign estimate_here = estimate_valid & (estimate_stream == stream);
             assign stray = estimate_here & (estimate_pointer == push_pointer) & ~push;
 
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    push_pointer <= 4'd0;
-                    estimate_pointer <= 4'd0;
-                end else begin
-                    if (push) begin
-                        push_pointer <= push_pointer + 4'd1;
-                    end
-                    if (estimate_here && !stray) begin
-                        estimate_pointer <= estimate_pointer + 4'd1;
-                    end
-                end
-            end
-
             // The entries take a clock edge only when one of them is written:
             // the ends on a block's push, the variances on an estimate's
             // arrival. Both writes are rare against the clock.
@@ -281,6 +267,23 @@ module sdm_symbol_store (
             always @(posedge estimate_entry_clk) begin
                 entry_phase_var[estimate_pointer[2:0]] <= estimate_phase_var;
                 entry_noise_var[estimate_pointer[2:0]] <= estimate_noise_var;
+            end
+
+            // the list pointers move on the same writes
+            always @(posedge end_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    push_pointer <= 4'd0;
+                end else begin
+                    push_pointer <= push_pointer + 4'd1;
+                end
+            end
+
+            always @(posedge estimate_entry_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    estimate_pointer <= 4'd0;
+                end else begin
+                    estimate_pointer <= estimate_pointer + 4'd1;
+                end
             end
 
             // read side
