@@ -37,3 +37,17 @@ area-power-top:
 		--tile-synth $(AREA_POWER_BUILD)/sdm_tile/synth/sdm_tile.v > $(AREA_POWER_OUT)/top.txt.part
 	mv $(AREA_POWER_OUT)/top.txt.part $(AREA_POWER_OUT)/top.txt
 	@echo "area-power-top: $(AREA_POWER_OUT)/top.txt"
+
+# Register banks of each level by the share of clock edges that reach them and the share of cycles on
+# which their outputs change, over sign-off's power window (run record W01).
+.PHONY: register-activity
+register-activity:
+	@mkdir -p $(AREA_POWER_OUT)
+	@for level in sdm_top sdm_tile; do \
+		$(AREA_POWER_PYTHON) scripts/register_activity.py \
+			--netlist $(AREA_POWER_BUILD)/$$level/orfs/results/ihp-sg13g2/$$level/base/6_final.v \
+			--activity $(AREA_POWER_SIGNOFF)/$$level/activity/activity.tcl \
+			--instances $(AREA_POWER_SIGNOFF)/$$level/power/instances.tsv --min-flops 1 --top 10000 \
+			> $(AREA_POWER_OUT)/registers_$$level.txt || exit 1; \
+		echo "register-activity: $(AREA_POWER_OUT)/registers_$$level.txt"; \
+	done
