@@ -306,6 +306,79 @@ These cases met their limits.
        The nearest supply shape on a pin's layer is 14.2 um away.
      - none
 
+Review of the Release 1.4 table read-back
+-----------------------------------------
+
+Release 1.4 selects the ring's table read-back at each row of sector macros
+(kept nets ``row_read0`` to ``row_read4``) instead of in one flat OR of nine
+capture words. A reviewer with no part in the change was given the
+requirements, the plan's ring and floorplan sections, the interface
+specification and the change (commit fc016ce), and worked the cases below on
+the RTL and on the layout of run BL1. Only a fault with a failing case was to
+be reported. The reviewer proved the changed module equal to the old one with
+Yosys's equivalence commands (the macro wrappers and clock gates as black
+boxes, 3,850 of 3,850 points proved; a copy that selects ``row_read3`` with
+the wrong select bit left 64 unproved) and ran both modules side by side in
+the simulator with the kit's SRAM models (seven seeds of about 59,000 cycles,
+1,277 ring accesses a seed, no mismatch on ``table_complete``,
+``table_read_data`` or the four candidate buses).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - id
+     - case
+     - verdict
+     - finding
+     - covered by
+   * - B1
+     - a read-back in the first ring cycle after ``rst_n``, after
+       ``ring_rst_n`` and after ``sram_clear``
+     - no fault
+     - Old and new launch in the first cycle with ``sram_clear`` low, raise
+       ``table_complete`` at the same edge and return the same word; a
+       request withdrawn by a ring reset behaves the same.
+     - the reviewer's co-simulation; the locked bench (``test=reset_ring``,
+       ``test=reset_clk``) passes on the new RTL
+   * - B2
+     - a read-back that meets a table write to the same macro
+     - no fault
+     - A write and a read are never in flight together, because
+       ``access_busy`` holds the next launch; both versions return the new
+       word.
+     - the reviewer's co-simulation, 18 reads a seed against a table mirror
+   * - B3
+     - a read-back during traffic
+     - no fault
+     - Launches wait for ``slot_free`` in both; at full issue rate no access
+       launches in either, as the interface specification gives it.
+       ``cand0`` to ``cand3`` match on every cycle.
+     - the reviewer's co-simulation at issue rates of 50 to 100 %; sign-off's
+       bench check (``test=workload``)
+   * - B4
+     - tracks through the west south mouth
+     - gain
+     - Before, two words (128 bits) of the west south row crossed the mouth
+       to the result register in the west side gap; after, one (64 bits).
+     - run S06: the west south mouth has no overflow (26 tracks in run BL1)
+   * - B5
+     - tracks through the east south mouth
+     - fault, medium
+     - The row selection alone cannot clear the east corner: Release 1.3's
+       synthesis already joined macros 7 and 8 there, so 64 bits crossed
+       before and after.
+     - Fixed in the same release: each end's two row words are joined at the
+       end (kept nets ``end_read_west`` and ``end_read_east``), so one word
+       leaves the east end; the joined version was proved equal to the old
+       module the same way (3,850 of 3,850 points). Run S06: the east south
+       mouth has no overflow (21 tracks in run BL1).
+
+The shared SRAM ties of row F1 return in Release 1.4: they are merged after
+the clock-tree stage, the last one that splits them, and held do-not-touch,
+so that the post-route repair leaves them (375 ties for 2,887 pins in run
+S06). Sign-off's electrical check passes on their nets.
+
 Known weaknesses
 ----------------
 
@@ -334,9 +407,11 @@ These were found in the layout and its checks, not in the RTL.
   restructured multipliers to random simulation. Our own proofs of both
   routed netlists are complete, but the top's proof ties the tiles' scan
   inputs to 0 and does not look at glitches or clock crossings.
-* The top's global route keeps 7,017 tracks of overflow in the side gaps and
-  the south channel mouths (run record O01). Detailed routing closes with no
-  violation, but a change to the top that adds wires there may not.
+* The top's global route keeps 18 tracks of overflow, single tracks on 17
+  gcell edges (Release 1.4, run S06; 7,017 in Release 1.2, 54 in Release
+  1.3). Their places moved with every netlist change of the release.
+  Detailed routing closes with no violation, but a change to the top that
+  adds wires near them may not.
 * The tiles' synchronized reset reaches them through a chain of about 25
   buffers, 5.9 ns long, which meets recovery with about 1.9 ns to spare.
 * Release 1.2's change in metal (run record E01) puts a spare inverter on D

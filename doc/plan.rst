@@ -512,6 +512,22 @@ from Release 1.3 on (interface specification, section Credit link). Release 1.2
 made the same change in metal on the routed top of Release 1.1 (run record
 E01); Release 1.3 carries it in the RTL and is laid out again from it.
 
+Release 1.4 makes three more changes, each from a report. From Release 1.4 on,
+sign-off measures power over the sustained window of the workload run, and
+there run record W01 found register banks whose clocks toggle on every edge
+while their outputs never change. The symbol store's 672 block-list entry
+registers (3.3 mW in the window) now take a clock only when written, behind
+one gate for the ends (opened by a block's push) and one for the variances
+(opened by an estimate's write) in each stream, and the list's push and
+estimate pointers share those gated clocks. The weight sets' two sets (64
+registers) take a clock only on their own commit, and the status word's two
+stray counts only on a stray estimate or a clear. The ring's table read-back
+selects each row's capture word beside the row and joins the two rows of
+each end there, so that one 64-bit word leaves each end for the result
+register instead of up to four. Run records O02 and BL1 put Release 1.3's
+remaining overflow at the two south channel mouths that those words crossed.
+The behavior at every port is unchanged, and the locked bench passes.
+
 The top's first estimate of 15,000 cells assumed about 1,500 registers and
 small arithmetic. The RTL has about 5,100 registers, because every stage of
 the 22-cycle pipeline carries the symbol's side band, and the LLR format holds
