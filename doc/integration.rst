@@ -66,21 +66,20 @@ north channel to them.
 The port budgets of the interface specification count from the mean arrival of
 each clock at the block's registers. The chip's clock tree must therefore treat
 each clock pin as a sink with the block's insertion delay behind it. That
-delay is given per corner below, from the clock report of run S03 (late
-arrival at each sink, in ns; a tile's figure is at its ``clk`` pin, and its own
-tree adds 1.24 to 1.34 ns at the slow corner and 0.51 to 0.56 ns at the fast
-one, runs S02 and S03). Release 1.2 keeps the clock tree (sign-off's frozen
-check), and its clock report in run S04 differs from Release 1.1's by 2 ps
-at most (the single-port SRAMs' clock pins and the ring registers' mean).
+delay is given per corner below, from the clock report of run S06, Release
+1.4 (late arrival at each sink, in ns; a tile's figure is at its ``clk`` pin,
+and its own tree adds 1.42 to 1.62 ns at the slow corner and 0.56 to 0.63 ns
+at the fast one). The tree is new in each release that is laid out again,
+so the figures belong to Release 1.4 alone.
 
 ======== ===================== ================== ================== ==============
 clock    corner                top registers      SRAM clock pins    tile clk pins
                                min / mean / max   min to max         min to max
 ======== ===================== ================== ================== ==============
-clk      slow, 1.08 V, 125 C   2.56 / 2.90 / 3.36 1.52 to 2.35       1.50 to 1.67
-clk      fast, 1.32 V, -40 C   1.09 / 1.20 / 1.35 0.65 to 1.00       0.63 to 0.69
-ring_clk slow, 1.08 V, 125 C   0.98 / 1.00 / 1.04 --                 --
-ring_clk fast, 1.32 V, -40 C   0.48 / 0.49 / 0.52 --                 --
+clk      slow, 1.08 V, 125 C   3.39 / 3.70 / 4.10 2.37 to 2.93       1.83 to 1.91
+clk      fast, 1.32 V, -40 C   1.37 / 1.48 / 1.62 0.98 to 1.16       0.73 to 0.76
+ring_clk slow, 1.08 V, 125 C   1.31 / 1.33 / 1.36 --                 --
+ring_clk fast, 1.32 V, -40 C   0.56 / 0.58 / 0.60 --                 --
 ======== ===================== ================== ================== ==============
 
 Supply
@@ -110,10 +109,11 @@ west and east edges among the supply pin shapes. The grid declares only the
 TopMetal2 straps as pins, and the hookup is planned on them alone.
 
 Inside, the TopMetal2 straps feed TopMetal1 straps (3.2 um wide, north to south,
-40 um pitch for each net), which feed the Metal1 rails (0.44 um) of the rows.
+120 um apart for each net from Release 1.3 on, 40 um before), which feed the
+Metal1 rails (0.44 um) of the rows.
 The upright SRAMs take their supply through Metal5 straps (2.0 um, 20 um pitch)
 across their Metal4 pins, and the rotated buffers through their own TopMetal1
-straps (3.2 um, 20 um pitch). The core's TopMetal1 straps drop onto the tiles'
+straps (3.2 um, 60 um apart from Release 1.3 on, 20 um before). The core's TopMetal1 straps drop onto the tiles'
 Metal5 supply pins.
 
 The static IR-drop limit of each rail is shared between the two levels as
@@ -122,15 +122,39 @@ follows.
 ===== ===== =============================================== ==================
 level share measured between                                 worst static drop
 ===== ===== =============================================== ==================
-tile  1.5%  the tile's Metal5 supply pins and its cells     VDD 0.024%, VSS
-                                                            0.032% (run S01)
-top   1.5%  the TopMetal2 straps and the top's cells, SRAM  VDD 0.084%, VSS
-            supply pins and tile supply pins                0.089% (run S03)
+tile  1.5%  the tile's Metal5 supply pins and its cells     0.047% (run S06)
+top   1.5%  the TopMetal2 straps and the top's cells, SRAM  0.368% (run S06)
+            supply pins and tile supply pins
 ===== ===== =============================================== ==================
 
 The drops are sign-off's static analysis with ideal supplies on the pins of
-each level, so a chip adds the drop of its own grid up to the block's
-TopMetal2 straps on top of them.
+each level, at the power of the sustained window below, so a chip adds the
+drop of its own grid up to the block's TopMetal2 straps on top of them. The
+DC current of every supply shape and via stays within the technology LEF's
+limits (worst share 0.365, on a VDD Metal1 rail in the top, and 0.059 in the
+tile; ``make check-current`` on run S06).
+
+Power
+-----
+
+Power is given at the rated throughput, one symbol per cycle at 117.5 MHz,
+from the activity of the workload run's sustained window (the bench's
+``test=workload`` run from 39,193 to 56,213 ns, 2,000 cycles at one symbol
+a cycle on both streams, after the tables and weights are loaded) at the typical corner (1.20 V, 25 C), as sign-off measures it.
+
+=========== ========== ==============================================
+level       power      run
+=========== ========== ==============================================
+sdm_tile    23.157 mW  S06 (Release 1.4; the tile is Release 1.3's)
+sdm_top     255.00 mW  S06, the four tiles included (92.63 mW)
+=========== ========== ==============================================
+
+Of the top's own 162.37 mW, the nine sector macros take 73.0 mW, the four
+two-port buffers 23.5 mW, the clock tree 12.9 mW and the logic and repair
+buffers the rest (run record S06). Releases before 1.4 were measured over the
+whole workload run, about half of which is reset and table loading, and read
+about half as much (Release 1.3: 11.448 and 108.88 mW on the whole run,
+23.157 and 260.91 mW in the window, run record BL1).
 
 Blockages and keep-outs
 -----------------------
@@ -314,8 +338,8 @@ tile master and therefore all four tiles, and the tile's views are rebuilt
 before the top takes them.
 
 Release 1.2 used eight of the top's 280 spares for its change (run record
-E01). Release 1.3 is a new layout with its own 280 spares in the top and 107 in
-each tile, all of them free.
+E01). Releases 1.3 and 1.4 are new layouts with their own spares (277 in the
+top of Release 1.4, 107 in each tile), all of them free.
 
 Releases
 --------
@@ -337,11 +361,13 @@ release   ``LLR_CREDITS`` latest credit sample for full rate   hand-off views
                                                                section Releases)
 1.2       24              20th edge after the ``llr_valid``    ``make handoff`` at commit
                           edge                                 102af79, ``sdm_top_eco``
-1.3       24              20th edge after the ``llr_valid``    ``build/handoff/sdm_top``
+1.3       24              20th edge after the ``llr_valid``    ``make handoff`` at commit
+                          edge                                 63d80d9
+1.4       24              20th edge after the ``llr_valid``    ``build/handoff/sdm_top``
                           edge
 ========= =============== ==================================== =============================
 
-The decoder of Releases 1.2 and 1.3 must hold 24 words and may count on no more
+The decoder of Releases 1.2 to 1.4 must hold 24 words and may count on no more
 than 24 credits: the counter starts at 24 after ``rst_n``, and a 25th credit is
 dropped and sets the credit overflow bit. The status word's count field reads
 the true count in every release.
@@ -354,25 +380,28 @@ put an inverter on each side of the flops of bits 3 to 5, so that only Release
 synthesis of the new reset value gives the same storage as Release 1.2 (bits 3
 and 4 inverted, bit 5 as it is), read from its routed netlist. Shifted-out
 values of those three flops therefore differ between Release 1.1 and Releases
-1.2 and 1.3. Beyond that, Release 1.3's chains are stitched again on its own
-placement, so their order, and with it every pattern, is Release 1.3's own:
-patterns are generated from each release's routed netlist.
+1.2 and 1.3. Release 1.4's routed netlist stores them as Release 1.3's does.
+Beyond that, the chains of Releases 1.3 and 1.4 are stitched again on each
+release's own placement, so their order, and with it every pattern, is the
+release's own: patterns are generated from each release's routed netlist.
+
+Release 1.4 keeps Release 1.3's outline, pins and supply pins. Its LEF
+abstract was compared with Release 1.2's in run record S06.
 
 Open items
 ----------
 
-In Release 1.3 (run S05) the tile is signed off; the top passes every check of
-the specification's limits but is not signed off, because three items stay
-open in ``signoff/pending``:
+In Release 1.4 (run S06) the tile is signed off. The top passes every check of
+the specification's limits and its power goal, but is not signed off, because
+two items stay open in ``signoff/pending``:
 
 ========================= ======================================================= =====
 item                      figure                                                  run
 ========================= ======================================================= =====
-top global route          54 tracks of overflow when detailed routing starts, at  O02,
-                          the south channels' mouths into the side gaps;          S05
-                          detailed routing closes with no violation
-top cell area (own goal)  843,997 um2 against 790,000                             S05
-top power (own goal)      108.88 mW against 102.0 on the locked bench             S05
+top global route          18 tracks of overflow when detailed routing starts,     S06
+                          single tracks on 17 gcell edges; detailed routing
+                          closes with no violation
+top cell area (own goal)  813,836 um2 against 790,000                             S06
 ========================= ======================================================= =====
 
 Release 1.2 (commit 102af79, run S04) is the last release whose top is signed

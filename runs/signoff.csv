@@ -11,7 +11,7 @@ sdm_tile,exceptions,5
 sdm_tile,hold_slack_ns,0.058436
 sdm_tile,max_delays_ns,4.25
 sdm_tile,period_ns,8.51
-sdm_tile,power_mw,11.4483
+sdm_tile,power_mw,23.1567
 sdm_tile,setup_slack_ns,0.207816
 sdm_tile,synth_cells,18265
 sdm_tile,timed_endpoints,9675
@@ -20,16 +20,16 @@ sdm_top,bench_cycles,9058
 sdm_top,bench_symbols_per_cycle,1
 sdm_top,bench_workload_end_ns,56213
 sdm_top,bench_workload_start_ns,39193
-sdm_top,cell_area_um2,843997
+sdm_top,cell_area_um2,813836
 sdm_top,core_area_um2,5.42047e+06
 sdm_top,die_area_um2,5.59928e+06
-sdm_top,excepted_endpoints,13726
+sdm_top,excepted_endpoints,13750
 sdm_top,exceptions,19
-sdm_top,hold_slack_ns,0.073342
+sdm_top,hold_slack_ns,0.051592
 sdm_top,max_delays_ns,28.51
 sdm_top,period_ns,8.51
-sdm_top,power_mw,108.882
-sdm_top,setup_slack_ns,0.345155
-sdm_top,synth_cells,41228
-sdm_top,timed_endpoints,30998
-sdm_top,wire_length_um,6.39503e+06
+sdm_top,power_mw,255.002
+sdm_top,setup_slack_ns,0.159173
+sdm_top,synth_cells,41341
+sdm_top,timed_endpoints,31022
+sdm_top,wire_length_um,5.87554e+06
