@@ -57,14 +57,18 @@ set ::clock_tree_built 1
 read_sdc $::env(SDM_FLOW_SDC)
 reading "constraints read again" slow
 set origins_before [cell_origins]
-repair_routed_timing -rounds 6 -all_gains -recover \
+# Setup and limits at the slow reading. Hold is repaired only in the fast round: with the slow corner's
+# parasitics the fast corner's hold reads about 0.05 ns worse than sign-off reads it, and Release 1.4's
+# first layout took 1,537 hold buffers from that reading. Six rounds left setup 0.02 ns short on that
+# layout (the sixth was undone), so the round has ten.
+repair_routed_timing -rounds 10 -all_gains -recover -skip_hold \
   -setup_margin $::env(SDM_ROUTE_SETUP_MARGIN) -hold_margin $::env(SDM_ROUTE_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::sdm_rules(slow) -exact] \
   -design_args [list -slew_margin 20 -cap_margin 20]
 lassign [reading "after the slow round" slow] - slow_misses
 if {$slow_misses > 0} {
     puts $::sdm_record "slow round again: $slow_misses slew and load misses at the slow reading"
-    repair_routed_timing -setup_margin $::env(SDM_ROUTE_SETUP_MARGIN) -hold_margin $::env(SDM_ROUTE_HOLD_MARGIN) \
+    repair_routed_timing -skip_hold -setup_margin $::env(SDM_ROUTE_SETUP_MARGIN) -hold_margin $::env(SDM_ROUTE_HOLD_MARGIN) \
       -extract_args [list -ext_model_file $::sdm_rules(slow) -exact] \
       -design_args [list -slew_margin 20 -cap_margin 20]
     reading "after the second slow round" slow
@@ -73,7 +77,9 @@ record_added "slow round" $origins_before [cell_origins]
 lassign [reading "after the slow round" fast] hold misses
 if {$hold < $::env(SDM_ROUTE_HOLD_MARGIN) || $misses > 0} {
     puts $::sdm_record "fast round: hold [format %.4f $hold] ns, $misses slew and load misses at the fast reading"
-    repair_routed_timing -setup_margin -10 -hold_margin $::env(SDM_ROUTE_HOLD_MARGIN) \
+    # Only the ends that miss the margin are repaired: by default the repair also pads ends that meet
+    # it narrowly, which took 1,338 hold buffers for six missing ends.
+    repair_routed_timing -setup_margin -10 -hold_margin $::env(SDM_ROUTE_HOLD_MARGIN) -hold_args [list -hold_missed_only] \
       -extract_args [list -ext_model_file $::sdm_rules(fast) -exact] \
       -design_args [list -slew_margin 20 -cap_margin 20]
     reading "after the fast round" slow
