@@ -167,3 +167,18 @@ exceptions-top:
 			> $(LAYOUT_CHECKS)/exceptions_$$mode.log 2>&1 || { tail -n 5 $(LAYOUT_CHECKS)/exceptions_$$mode.log; exit 1; }; \
 		grep '^exception_endpoints' $(LAYOUT_CHECKS)/exceptions_$$mode.log; \
 	done
+
+# ---------------------------------------------------------------- planned buffer trees
+
+# The kappa bundle's slack into each tile and each tile's reset arrival, flat, at each corner.
+.PHONY: planned-trees
+planned-trees:
+	@mkdir -p $(LAYOUT_CHECKS); \
+	status=0; \
+	for corner in $(CHECK_CORNERS); do \
+		FLAT_TOP=build/signoff/sdm_top FLAT_TILE=build/signoff/sdm_tile FLAT_CORNER=$$corner \
+			timeout 3600 $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/planned_trees.tcl \
+			> $(LAYOUT_CHECKS)/planned_trees_$$corner.log 2>&1 || status=1; \
+		grep '^planned_trees' $(LAYOUT_CHECKS)/planned_trees_$$corner.log; \
+	done; \
+	exit $$status
