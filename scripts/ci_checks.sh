@@ -35,6 +35,8 @@ step xcheck make xcheck
 step xcheck-bad make xcheck-bad
 step latency make latency
 step latency-bad make latency-bad
+step status-unit make status-unit
+step status-unit-bad make status-unit-bad
 
 # tile through global placement, layout checks, equivalence with the RTL
 step flow-tile make ci-flow
