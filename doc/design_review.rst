@@ -408,12 +408,18 @@ These were found in the layout and its checks, not in the RTL.
   routed netlists are complete, but the top's proof ties the tiles' scan
   inputs to 0 and does not look at glitches or clock crossings.
 * The top's global route keeps 18 tracks of overflow, single tracks on 17
-  gcell edges (Release 1.4, run S06; 7,017 in Release 1.2, 54 in Release
-  1.3). Their places moved with every netlist change of the release.
+  gcell edges (Release 1.4, runs S06 and S07, which share their global
+  route; 7,017 in Release 1.2, 54 in Release 1.3). Their places moved with
+  every netlist or flow change of the release.
   Detailed routing closes with no violation, but a change to the top that
   adds wires near them may not.
-* The tiles' synchronized reset reaches them through a chain of about 25
-  buffers, 5.9 ns long, which meets recovery with about 1.9 ns to spare.
+* The tiles' synchronized reset reaches their synchronizers 4.8 to 8.6 ns
+  after the clock at the slow corner (Release 1.4, run S07, ``make
+  planned-trees``), which meets recovery with 2.3 ns or more to spare.
+* Release 1.4's post-route repair mends hold only where the fast corner
+  misses its margin, so the top's hold ends at +0.036 ns (typical corner,
+  run S07) against +0.052 ns in its first layout; the fast corner's own
+  reading is +0.037 ns.
 * Release 1.2's change in metal (run record E01) puts a spare inverter on D
   and on Q of ``credits[3]``, ``[4]`` and ``[5]``, up to 180 um from the
   counter. The worst setup path through the counter, which runs to the send

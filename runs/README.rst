@@ -48,6 +48,19 @@ S05   sdm_tile sign-off       +0.208    0.00      +0.058     0         0     286
 S05   sdm_top  sign-off       +0.345    0.00      +0.073     54        0     843,997      s05_release
 BL1   sdm_tile sign-off       +0.208    0.00      +0.058     0         0     286,866      bl1_window_baseline
 BL1   sdm_top  sign-off       +0.345    0.00      +0.073     54        0     843,997      bl1_window_baseline
+W01   both     analysis       --        --        --         --        --    --           w01_register_activity
+S06   sdm_tile sign-off       +0.208    0.00      +0.058     0         0     286,866      s07_release
+S06   sdm_top  sign-off       +0.159    0.00      +0.052     18        0     813,836      s07_release
+H1    sdm_top  detailed route -0.020    -0.03     +0.047     18        --    810,266      s07_release
+H2    sdm_top  detailed route -0.020    -0.03     +0.034     18        --    796,309      s07_release
+H3    sdm_top  detailed route +0.035    0.00      +0.034     18        --    796,393      s07_release
+I     sdm_top  detailed route +0.054    0.00      +0.032     16        --    808,780      s07_release
+J     sdm_top  detailed route +0.067    0.00      +0.031     37        --    806,417      s07_release
+K     sdm_top  detailed route +0.087    0.00      +0.032     81        --    801,061      s07_release
+L     sdm_top  detailed route +0.033    0.00      +0.032     29        --    795,903      s07_release
+M     sdm_top  detailed route +0.038    0.00      +0.031     42        --    803,745      s07_release
+S07   sdm_tile sign-off       +0.208    0.00      +0.058     0         0     286,866      s07_release
+S07   sdm_top  sign-off       +0.148    0.00      +0.036     18        0     796,393      s07_release
 ===== ======== ============== ========= ========= ========== ========= ===== ============ ===============
 
 Area is the standard-cell area of the level's own logic (macros and tiles
@@ -59,3 +72,7 @@ electrical checks only; E stopped in detailed routing with 50,797 violations.
 with the credit-depth change in metal, which has no global route of its own
 (its 24 nets are routed incrementally); E01 failed only sign-off's record
 check, before the configuration had a row in runs/signoff.csv.
+H1 to M are trial layouts of Release 1.4's top (run record S07), judged at the
+flow's own readings after the post-route repair (setup at the slow corner,
+hold at the fast one, each on sign-off's parasitics as the flow scales them);
+H3 is the layout of S07.
