@@ -46,4 +46,6 @@ on each stage adds about 600 um2 to a tile that is 720 um2 below its area
 goal. They save about 1.0 mW over the four tiles and are left for a release
 that lays out the tile again.
 
-Release 1.4's own layout (run S06) measures what the gates gained.
+Release 1.4's own layouts (runs S06 and S07) measure what the gates gained:
+the symbol store draws 2.44 mW in the window against 5.44 mW in run BL1, and
+the weight sets 0.085 mW (run record S07).

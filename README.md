@@ -21,10 +21,10 @@ activity of the workload run's sustained window (2,000 cycles at one symbol
 per cycle, after reset and table loading). From that window it gates the
 register banks that were clocked on every edge but hardly changed (run record
 W01), selects the table read-back word beside each macro row (design plan,
-section RTL freeze; design review of the read-back change), and lays the top
-out again with a leaner repair: SRAM tie cells shared after the clock tree, no
-repair at global route, and hold repaired after routing only where the fast
-corner misses. `make signoff SIGNOFF_RECORD=--record` on a clean checkout of
+section RTL freeze; design review, section Review of the Release 1.4 table
+read-back), and lays the top out again with a leaner repair: SRAM tie cells
+shared after the clock tree, no repair at global route, and hold repaired
+after routing only where the fast corner misses. `make signoff SIGNOFF_RECORD=--record` on a clean checkout of
 commit db62a9f (run S07) rebuilt both levels to GDS, ran the whole sign-off of
 each and every own check, and ended with:
 
@@ -42,7 +42,9 @@ tracks of global-route overflow (54 in Release 1.3), single tracks scattered
 over 17 gcell edges, listed in `signoff/pending`; detailed routing closes with
 no violation. Release 1.2 (commit 102af79, run S04) stays the last signed-off
 top. Release 1.4 is released as the best layout of this spin with these two
-items open (run record S07).
+items open (run record S07). In the same checkout, `make handoff` and
+`signoff run --release` for each level, one after the other, gave SIGNOFF PASS
+for the tile and, for the top, SIGNOFF FAIL on the open area goal alone.
 
 ## Targets and results
 
