@@ -528,6 +528,26 @@ register instead of up to four. Run records O02 and BL1 put Release 1.3's
 remaining overflow at the two south channel mouths that those words crossed.
 The behavior at every port is unchanged, and the locked bench passes.
 
+Release 1.4 makes one more change, from a synthesis report. Synthesis keeps
+every register of the RTL, so that sign-off's rtl check can pair them; run
+without that policy, it drops 207 registers of the top that are constant or
+equal to another from reset on (run record A01). 112 of them hold bits that
+are always 0, and the RTL no longer has them: the status word's undefined
+bits (37 in the status unit's snapshot and 37 in the control node's copy,
+which now hold only bits 20 to 0 and 37 to 32), the unused bits 31 to 25 of
+each symbol buffer word and 63 and 62 of the LLR buffer word (the macros' data
+pins get 0 directly), and the kappa divider's remainder and dividend bits that
+its first stages can never set (remainder bits 20 to 12 after the first stage
+and 20 to 16 after the second; the dividend's low bits once they are shifted
+out). The other 95 stay. 76 are copies by design: the sector table's address
+copy for each macro (72), and each tile's reset register with the input
+enable's first stage (4). 13 are pipeline valid bits that equal the valid bit
+of another pipeline beside them (the side-band delay lines and the kappa
+divider's stages), each kept with its own pipeline. Six are CORDIC bits that
+the input range and the arctangent constants fix; the CORDIC stage is one
+module for all three stages, and six registers did not justify a mask on it. The status word reads as the interface specification gives it (section
+Status word); its undefined bits were already 0 after every snapshot.
+
 The top's first estimate of 15,000 cells assumed about 1,500 registers and
 small arithmetic. The RTL has about 5,100 registers, because every stage of
 the 22-cycle pipeline carries the symbol's side band, and the LLR format holds

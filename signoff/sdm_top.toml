@@ -80,7 +80,7 @@ reason = "ring registers held still while their node's request is high; the clk 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_sector_table.table_read_data", "u_status.status_word"]
+from = ["u_sector_table.table_read_data", "u_status.status_flags", "u_status.status_credit"]
 reason = "clk results held still while the acknowledge is high; the ring side copies them only on the synchronized acknowledge"
 
 # The top has far more than 10,000 cells, so its decks run the main rules as a release does; the

@@ -140,7 +140,7 @@ module sdm_kappa (
     wire        saturate_6;
     wire        zero_6;
 
-    sdm_kappa_divide_stage #(.STEPS(2)) u_divide0 (
+    sdm_kappa_divide_stage #(.STEPS(2), .REMAINDER_BITS(12), .DIVIDEND_ZEROS(4)) u_divide0 (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
@@ -160,7 +160,7 @@ module sdm_kappa (
         .out_zero     (zero_3)
     );
 
-    sdm_kappa_divide_stage #(.STEPS(4)) u_divide1 (
+    sdm_kappa_divide_stage #(.STEPS(4), .REMAINDER_BITS(16), .DIVIDEND_ZEROS(8)) u_divide1 (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
@@ -180,7 +180,7 @@ module sdm_kappa (
         .out_zero     (zero_4)
     );
 
-    sdm_kappa_divide_stage #(.STEPS(4)) u_divide2 (
+    sdm_kappa_divide_stage #(.STEPS(4), .DIVIDEND_ZEROS(12)) u_divide2 (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
@@ -200,7 +200,7 @@ module sdm_kappa (
         .out_zero     (zero_5)
     );
 
-    sdm_kappa_divide_stage #(.STEPS(3)) u_divide3 (
+    sdm_kappa_divide_stage #(.STEPS(3), .DIVIDEND_ZEROS(15)) u_divide3 (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),

@@ -1,6 +1,11 @@
 // Restoring division steps for the kappa quotient, one pipeline stage
 module sdm_kappa_divide_stage #(
-    parameter STEPS = 4
+    parameter STEPS = 4,
+    // low bits of out_remainder that can be nonzero, and low bits of
+    // out_dividend that are always zero, from the stage's place in the divider;
+    // only the others are registers
+    parameter REMAINDER_BITS = 21,
+    parameter DIVIDEND_ZEROS = STEPS
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -15,9 +20,9 @@ module sdm_kappa_divide_stage #(
     input  wire        in_saturate,
     input  wire        in_zero,
     output reg         out_valid,
-    output reg  [20:0] out_remainder,
+    output wire [20:0] out_remainder,
     output reg  [20:0] out_divisor,
-    output reg  [15:0] out_dividend,
+    output wire [15:0] out_dividend,
     output reg  [15:0] out_quotient,
     output reg         out_saturate,
     output reg         out_zero
@@ -25,8 +30,10 @@ module sdm_kappa_divide_stage #(
 
     wire gated_clk;
 
+    /* verilator lint_off UNUSEDSIGNAL */
     reg [20:0]      remainder;
     reg [15:0]      dividend;
+    /* verilator lint_on UNUSEDSIGNAL */
     reg [STEPS-1:0] bits;
     reg [21:0]      shifted;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -75,13 +82,26 @@ module sdm_kappa_divide_stage #(
         .gated_clk  (gated_clk)
     );
 
+    reg [REMAINDER_BITS-1:0] held_remainder;
+    reg [15:DIVIDEND_ZEROS]  held_dividend;
+
     always @(posedge gated_clk) begin
-        out_remainder <= remainder;
+        held_remainder <= remainder[REMAINDER_BITS-1:0];
         out_divisor <= in_divisor;
-        out_dividend <= dividend;
+        held_dividend <= dividend[15:DIVIDEND_ZEROS];
         out_quotient <= {in_quotient[15-STEPS:0], new_bits};
         out_saturate <= in_saturate;
         out_zero <= in_zero;
     end
+
+    assign out_remainder[REMAINDER_BITS-1:0] = held_remainder;
+    assign out_dividend[15:DIVIDEND_ZEROS] = held_dividend;
+    assign out_dividend[DIVIDEND_ZEROS-1:0] = {DIVIDEND_ZEROS{1'b0}};
+
+    generate
+        if (REMAINDER_BITS < 21) begin : g_remainder_zero
+            assign out_remainder[20:REMAINDER_BITS] = {(21 - REMAINDER_BITS){1'b0}};
+        end
+    endgenerate
 
 endmodule

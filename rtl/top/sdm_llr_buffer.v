@@ -37,7 +37,8 @@ module sdm_llr_buffer #(
     // e21 write registers
     reg        write_enable;
     reg [8:0]  write_address;
-    reg [63:0] write_data;
+    // the macro word's bits 63:62 are unused and written as 0
+    reg [61:0] write_data;
 
     wire write_clk;
 
@@ -66,7 +67,7 @@ module sdm_llr_buffer #(
 
     always @(posedge write_clk) begin
         write_address <= write_pointer[8:0];
-        write_data <= {2'b00, in_last, in_stream, in_llr};
+        write_data <= {in_last, in_stream, in_llr};
     end
 
     assign occupancy = write_pointer - read_pointer;
@@ -168,7 +169,7 @@ module sdm_llr_buffer #(
         .clk          (clk),
         .write_enable (write_enable),
         .write_address(write_address),
-        .write_data   (write_data[63:32]),
+        .write_data   ({2'b00, write_data[61:32]}),
         .read_enable  (read_enable),
         .read_address (read_address),
         .read_data    (read_data[63:32])

@@ -16,7 +16,9 @@ module sdm_ring_control_node (
     output wire        status_request,
     output reg         status_clear,
     input  wire        status_complete,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [63:0] status_word
+    /* verilator lint_on UNUSEDSIGNAL */
 );
 
     localparam [1:0] NODE = 2'd0;
@@ -34,7 +36,10 @@ module sdm_ring_control_node (
 
     reg        accepted;
     reg        done;
-    reg [63:0] snapshot;
+    // the status word's defined bits (20:0 and 37:32); the others read 0
+    reg [20:0] snapshot_flags;
+    reg [5:0]  snapshot_credit;
+    wire [63:0] snapshot = {26'd0, snapshot_credit, 11'd0, snapshot_flags};
 
     sdm_ring_packet_tracker u_tracker (
         .ring_clk       (ring_clk),
@@ -114,7 +119,8 @@ module sdm_ring_control_node (
     // request, so it is stable whenever the synchronized acknowledge is seen.
     always @(posedge ring_clk) begin
         if (ring_done && !status_clear) begin
-            snapshot <= status_word;
+            snapshot_flags <= status_word[20:0];
+            snapshot_credit <= status_word[37:32];
         end
     end
 

@@ -18,7 +18,7 @@ module sdm_status (
     input  wire        status_request,
     input  wire        status_clear,
     output reg         status_complete,
-    output reg  [63:0] status_word
+    output wire [63:0] status_word
 );
 
     reg [7:0] stray_count0;
@@ -30,7 +30,6 @@ module sdm_status (
 
     wire        start;
     wire        clear;
-    wire [63:0] current_word;
 
     assign start = status_request & ~request_done;
     assign clear = start & status_clear;
@@ -105,12 +104,10 @@ module sdm_status (
         end
     end
 
-    assign current_word = {26'd0, credit_count, 11'd0,
-                           list_overflow_seen, symbol_overflow_seen, credit_overflow_seen,
-                           stray_count1, stray_count0};
-
-    // snapshot
+    // snapshot: only the word's defined bits are held, the others read 0
     wire snapshot_clk;
+    reg [20:0] status_flags;
+    reg [5:0]  status_credit;
 
     sdm_clock_gate u_snapshot_gate (
         .clk        (clk),
@@ -120,7 +117,11 @@ module sdm_status (
     );
 
     always @(posedge snapshot_clk) begin
-        status_word <= current_word;
+        status_flags <= {list_overflow_seen, symbol_overflow_seen, credit_overflow_seen,
+                         stray_count1, stray_count0};
+        status_credit <= credit_count;
     end
+
+    assign status_word = {26'd0, status_credit, 11'd0, status_flags};
 
 endmodule

@@ -138,7 +138,8 @@ module sdm_symbol_store (
 
             reg       write_enable;
             reg [8:0] write_address;
-            reg [31:0] write_data;
+            // the macro word's bits 31:25 are unused and written as 0
+            reg [24:0] write_data;
             reg       read_enable;
             reg [8:0] read_address;
 
@@ -233,7 +234,7 @@ module sdm_symbol_store (
 
             always @(posedge write_clk) begin
                 write_address <= write_pointer[8:0];
-                write_data <= {7'd0, symbol_last, symbol_q, symbol_i};
+                write_data <= {symbol_last, symbol_q, symbol_i};
             end
 
             // block list
@@ -339,7 +340,7 @@ module sdm_symbol_store (
 
             assign buffer_write_enable[stream] = write_enable;
             assign buffer_write_address[9*stream +: 9] = write_address;
-            assign buffer_write_data[32*stream +: 32] = write_data;
+            assign buffer_write_data[32*stream +: 32] = {7'd0, write_data};
             assign buffer_read_enable[stream] = read_enable;
             assign buffer_read_address[9*stream +: 9] = read_address;
 
