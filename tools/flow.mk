@@ -29,10 +29,11 @@ SRAM_LEFS := $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef)
 # Scan flops are left to the layout, which swaps them in after the floorplan.
 SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
 
-# synthesis: $(call synthesize,top,folder,sources,sdc,include folders,black boxes,more libraries,more LEFs)
+# synthesis: $(call synthesize,top,folder,sources,sdc,include folders,black boxes,more libraries,more LEFs[,0])
+# A ninth argument of 0 lets synthesis drop registers that are constant or equal (make registers-top only).
 define synthesize
 	mkdir -p $(2)
-	SYNTH_TOP=$(1) SYNTH_DIR=$(2) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	SYNTH_KEEP_REGISTERS=$(if $(9),$(9),1) SYNTH_TOP=$(1) SYNTH_DIR=$(2) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	SYNTH_INCLUDES="$(5)" SYNTH_BLACKBOXES="$(6)" SYNTH_LIBS="$(STD_SLOW_LIB) $(7)" \
 	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(STD_LEF) $(8)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1 \
@@ -313,9 +314,23 @@ $(TOP_NETLIST): $(TOP_RTL) rtl/sdm_params.vh $(TOP_SDC) tools/synth.tcl $(TILE_A
 .PHONY: synth-top
 synth-top: $(TOP_NETLIST)
 
-# The top's router hooks that use commands of the router's own, handed to the flow by mk/top_floorplan.mk:
+# The top's registers that synthesis drops when it need not keep them all (constant or equal to another
+# from reset on): the top synthesized again without the register-keeping policy, and the registers of
+# the netlist of record that it lacks, by name, in build/sdm_top/registers/dropped.txt.
+TOP_REGISTERS := $(TOP_BUILD)/registers
+
+.PHONY: registers-top
+registers-top: $(TOP_NETLIST)
+	mkdir -p $(TOP_REGISTERS)
+	$(call synthesize,sdm_top,$(TOP_REGISTERS)/synth,$(TOP_RTL),$(TOP_SDC),rtl,sdm_tile,$(SRAM_SLOW_LIBS) $(TILE_ABSTRACT_LIB),$(SRAM_LEFS),0)
+	python3 scripts/dropped_registers.py --kept $(TOP_NETLIST) --free $(TOP_REGISTERS)/synth/sdm_top.v \
+		--out $(TOP_REGISTERS)/dropped.txt
+
+# The top's router hooks that use commands or options of the router's own, handed to the flow by
+# mk/top_floorplan.mk: the global route kept to the real tracks (around the project's own hook), and
 # repair on extracted wires after detailed routing, before the fill cells.
-TOP_ROUTER_HOOKS := PRE_FILLCELL_TCL=$(abspath tools/route_repair.tcl)
+TOP_ROUTER_HOOKS := PRE_GLOBAL_ROUTE_TCL=$(abspath tools/global_route.tcl) PRE_FILLCELL_TCL=$(abspath tools/route_repair.tcl)
+TOP_ROUTER_GRT_FILES := tools/global_route.tcl
 TOP_ROUTER_HOOK_FILES := tools/route_repair.tcl
 
 # Equivalence of the routed netlist with the RTL, the tile and the SRAMs compared at their pins.

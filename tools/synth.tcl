@@ -23,8 +23,12 @@ foreach lef [words SYNTH_LEFS] {
 }
 
 # Registers keep their names, count and polarity, so that sign-off and the equivalence checker pair them with the RTL.
-set_register_policy keep
-set_keep_registers
+# SYNTH_KEEP_REGISTERS=0 (make registers-top only) lets synthesis drop the registers that are constant or
+# equal to another from reset on, to list them.
+if {$::env(SYNTH_KEEP_REGISTERS) ne "0"} {
+    set_register_policy keep
+    set_keep_registers
+}
 set_design_rules -same_polarity
 
 # sources
