@@ -101,7 +101,9 @@ export HOLD_SLACK_MARGIN = 0.06
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal2
-export PRE_GLOBAL_ROUTE_TCL = $(SDM_ROOT)/flow/sdm_top/tile_antennas.tcl
+# The tiles' diodes and the global route's own reserve; the make include of the tools
+# runs this hook from one of its own, which also keeps the route to the real tracks.
+export PRE_GLOBAL_ROUTE_TCL = $(SDM_ROOT)/flow/sdm_top/global_route.tcl
 # No repair on the global route's estimates. The post-route repair reads
 # sign-off's parasitics and repaired the same paths again (Release 1.3 spent
 # 15,212 um2 at global route and 16,571 after it), so it alone closes timing.

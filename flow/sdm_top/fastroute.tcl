@@ -2,6 +2,8 @@
 
 # Metal2 and Metal3 carry the cells' pin access, so they keep the largest
 # reserve. The TopMetal1 and TopMetal2 tracks are at their wires' own pitch.
+# Placement reads these; the global route keeps less on Metal3 and Metal5
+# (flow/sdm_top/global_route.tcl).
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.15
