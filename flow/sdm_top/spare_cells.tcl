@@ -1,8 +1,9 @@
 # sdm_top spare gates for metal-only changes, after global placement: SPARE_SHARE of the top's own
 # cells, on a grid over the core, each grid point that falls on a tile or SRAM (with a 12 um margin)
-# left out, so that the spares spread over the middle band and the channels. Each gate has its inputs
-# on a tie-low cell of its own and is kept from optimisation. Flops are left out, because a spare flop
-# would be an unclocked register.
+# left out, so that the spares spread over the middle band and the channels. The gates stand in
+# clusters, one cluster on a grid point, and each cluster ties its inputs to one tie-low cell, up to the
+# kit's fanout limit of 8 inputs; a gate and its tie are kept from optimisation. Flops are left out,
+# because a spare flop would be an unclocked register.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -20,6 +21,33 @@ foreach inst [$block getInsts] {
 }
 set count [expr {int(ceil($cells * $::env(SPARE_SHARE)))}]
 set margin [expr {round(12.0 * $dbu)}]
+set max_loads 8
+
+# the clusters: consecutive gates of the kinds' cycle while their inputs fit on one tie
+proc sdm_spare_inputs {master} {
+  set inputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+      incr inputs
+    }
+  }
+  return $inputs
+}
+set clusters {}
+set cluster {}
+set loads 0
+for {set index 0} {$index < $count} {incr index} {
+  set master [$db findMaster [lindex $kinds [expr {$index % [llength $kinds]}]]]
+  set inputs [sdm_spare_inputs $master]
+  if {$loads + $inputs > $max_loads} {
+    lappend clusters $cluster
+    set cluster {}
+    set loads 0
+  }
+  lappend cluster $master
+  incr loads $inputs
+}
+lappend clusters $cluster
 
 proc sdm_spare_free {x y blocks margin} {
   foreach box $blocks {
@@ -31,7 +59,7 @@ proc sdm_spare_free {x y blocks margin} {
   return 1
 }
 
-# Refine the grid until it holds enough free points, then take every point in turn.
+# Refine the grid until it holds a point for each cluster, then take every point in turn.
 set core [$block getCoreArea]
 set step [expr {round(200.0 * $dbu)}]
 while {1} {
@@ -43,30 +71,37 @@ while {1} {
       }
     }
   }
-  if {[llength $points] >= $count} {
+  if {[llength $points] >= [llength $clusters]} {
     break
   }
   set step [expr {$step * 3 / 4}]
 }
-set stride [expr {double([llength $points]) / $count}]
+set stride [expr {double([llength $points]) / [llength $clusters]}]
 
-for {set index 0} {$index < $count} {incr index} {
-  lassign [lindex $points [expr {int($index * $stride)}]] x y
-  set master [$db findMaster [lindex $kinds [expr {$index % [llength $kinds]}]]]
-  set spare [odb::dbInst_create $block $master "spare_$index"]
-  set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] "spare_tie_$index"]
-  set low [odb::dbNet_create $block "spare_low_$index"]
+set index 0
+set cluster_index 0
+foreach cluster $clusters {
+  lassign [lindex $points [expr {int($cluster_index * $stride)}]] x y
+  set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] "spare_tie_$cluster_index"]
+  set low [odb::dbNet_create $block "spare_low_$cluster_index"]
   [$tie findITerm L_LO] connect $low
-  foreach iterm [$spare getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-      $iterm connect $low
+  set placed [list $tie]
+  foreach master $cluster {
+    set spare [odb::dbInst_create $block $master "spare_$index"]
+    foreach iterm [$spare getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        $iterm connect $low
+      }
     }
+    lappend placed $spare
+    incr index
   }
-  foreach inst [list $spare $tie] {
+  foreach inst $placed {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     $inst setDoNotTouch 1
   }
   $low setDoNotTouch 1
+  incr cluster_index
 }
-puts "spare_cells: $count spare gates on [llength $points] free grid points (step [expr {$step / double($dbu)}] um)"
+puts "spare_cells: $count spare gates in [llength $clusters] clusters on [llength $points] free grid points (step [expr {$step / double($dbu)}] um)"
