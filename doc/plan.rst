@@ -545,7 +545,10 @@ enable's first stage (4). 13 are pipeline valid bits that equal the valid bit
 of another pipeline beside them (the side-band delay lines and the kappa
 divider's stages), each kept with its own pipeline. Six are CORDIC bits that
 the input range and the arctangent constants fix; the CORDIC stage is one
-module for all three stages, and six registers did not justify a mask on it. The status word reads as the interface specification gives it (section
+module for all three stages, and six registers did not justify a mask on it.
+With the 112 gone, ``make registers-top`` lists these 95 and one more, bit 20
+of the kappa divider's remainder after its third stage, which can be set only
+by a remainder that the second stage never passes on; it stays, one register. The status word reads as the interface specification gives it (section
 Status word); its undefined bits were already 0 after every snapshot.
 
 The top's first estimate of 15,000 cells assumed about 1,500 registers and
