@@ -325,10 +325,15 @@ In the tile the spares sit on an even grid over the core. In the top they sit
 on a grid over the core that leaves out every point within 12 um of a tile or
 SRAM, so they spread over the middle band and the channels.
 
-Spare n is the instance ``spare_<n>``. Its signal inputs are tied low through
-its own tie cell ``spare_tie_<n>`` on the net ``spare_low_<n>``, and its output
-is left open. The gate, its tie cell and the net are kept from optimisation, so no
-repair step removes, resizes or reconnects them.
+Spare n is the instance ``spare_<n>``, and its output is left open. In the
+tile, its signal inputs are tied low through its own tie cell
+``spare_tie_<n>`` on the net ``spare_low_<n>``. In the top from Release 1.4
+on, the spares stand in clusters, one cluster a grid point, and the inputs of
+a cluster's gates share one tie cell ``spare_tie_<c>`` on the net
+``spare_low_<c>``, at most eight inputs a tie (the kit's fanout limit); the
+top of Release 1.4 has 276 spares in 86 clusters. The gates, their tie cells
+and the nets are kept from optimisation, so no repair step removes, resizes or
+reconnects them.
 
 An ECO reaches a spare in metal alone. The change takes the spares nearest the
 logic it alters, moves the inputs it needs off their tie net onto the new
