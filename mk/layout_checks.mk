@@ -93,7 +93,8 @@ flat-timing:
 	done; \
 	exit $$status
 
-# A stand-in hierarchy clocked at 0.8 ns must fail on setup, and again once its tile SPEF is gone.
+# A stand-in hierarchy clocked at 0.8 ns must fail on setup, and again once its tile SPEF is gone; the
+# top's own constraints on it must fail where sign-off's constraints (the port reference registers) are missing.
 flat-timing-bad:
 	@case=$(LAYOUT_CHECKS)/flat_bad; \
 	rm -rf $$case; \
@@ -104,6 +105,8 @@ flat-timing-bad:
 	rm $$case/sdm_tile/parasitics/slow_1p08V_125C.spef; \
 	FLAT_SDC=$$case/sdm_top.sdc $(call FLAT_RUN,slow_1p08V_125C,$$case) > $$case/spef.log 2>&1; \
 	test $$? -eq 1 && grep 'tile SPEF not found' $$case/spef.log || { echo 'flat-timing-bad: missing SPEF passed'; exit 1; }; \
+	$(call FLAT_RUN,slow_1p08V_125C,$$case) > $$case/reference.log 2>&1; \
+	test $$? -eq 1 && grep "sign-off's constraints of the corner not found" $$case/reference.log || { echo 'flat-timing-bad: port reference without sign-off constraints passed'; exit 1; }; \
 	echo 'flat-timing-bad: failed as expected'
 
 # ---------------------------------------------------------------- clock insertion delay

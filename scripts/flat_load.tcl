@@ -31,6 +31,44 @@ set tile_run [setting FLAT_TILE build/signoff/sdm_tile]
 set tiles [setting FLAT_TILES "u_tile0 u_tile1 u_tile2 u_tile3"]
 set sdc [setting FLAT_SDC flow/constraints/sdm_top.func.sdc]
 
+# The port budgets count from the register nearest the mean clock arrival at the top's own registers
+# (integration notes, section Clocks). Chosen in this flat view, that register would be picked among the
+# tiles' registers as well and on a clock tree without its parasitics, which are read after the
+# constraints. So each call of at_mean_arrival in the constraints takes the register that sign-off's
+# constraints of the same corner chose on the top's routed view, and a copy of the constraints with
+# that register named is read. Constraints without at_mean_arrival are read as they are.
+proc port_reference_sdc {path} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    set clocks [lsort -unique [regexp -all -inline -- {at_mean_arrival\s+[A-Za-z_][A-Za-z0-9_]*} $text]]
+    if {![llength $clocks]} {
+        return $path
+    }
+    set effective [existing $::top_run/timing/func/$::corner/effective.sdc "sign-off's constraints of the corner"]
+    set handle [open $effective]
+    set chosen [read $handle]
+    close $handle
+    foreach call $clocks {
+        set clock [lindex $call 1]
+        set found [regexp -all -inline -line -- "-clock \\\[get_clocks \\{$clock\\}\\\].*-reference_pin \\\[get_pins \\{(\[^\}\]+)\\}\\\]" $chosen]
+        set names [lsort -unique [lmap {- name} $found { set name }]]
+        if {[llength $names] != 1} {
+            fail "expected one reference register of $clock in $effective, found [llength $names]"
+        }
+        set pin [lindex $names 0]
+        puts "port reference of $clock at $::corner: $pin (sign-off's constraints)"
+        set text [string map [list "\[$call\]" "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $text]
+    }
+    if {[string match *at_mean_arrival* $text]} {
+        fail "at_mean_arrival left in the copy of $path"
+    }
+    set handle [file tempfile copy flat_constraints.sdc]
+    puts -nonewline $handle "# Written by scripts/flat_load.tcl from $path, with sign-off's port reference registers\n$text"
+    close $handle
+    return $copy
+}
+
 # Libraries of the corner. The SRAM views are named by their own temperature (fast is -55 C beside the
 # cells' -40 C), so they are found by the corner's first word.
 set role [lindex [split $corner _] 0]
@@ -58,7 +96,11 @@ foreach tile $tiles {
 
 # constraints, then parasitics (a load set after the SPEF is timed wrongly until it is read again)
 set ::clock_tree_built 1
-read_sdc [existing $sdc "SDC"]
+set constraints [port_reference_sdc [existing $sdc "SDC"]]
+read_sdc $constraints
+if {$constraints ne $sdc} {
+    file delete $constraints
+}
 set_propagated_clock [all_clocks]
 read_spef [existing $top_run/parasitics/$corner.spef "top SPEF"]
 set tile_spef [existing $tile_run/parasitics/$corner.spef "tile SPEF"]
