@@ -20,16 +20,16 @@ sdm_top,bench_cycles,9058
 sdm_top,bench_symbols_per_cycle,1
 sdm_top,bench_workload_end_ns,56213
 sdm_top,bench_workload_start_ns,39193
-sdm_top,cell_area_um2,796393
+sdm_top,cell_area_um2,782827
 sdm_top,core_area_um2,5.42047e+06
 sdm_top,die_area_um2,5.59928e+06
-sdm_top,excepted_endpoints,13750
+sdm_top,excepted_endpoints,13378
 sdm_top,exceptions,19
-sdm_top,hold_slack_ns,0.036288
+sdm_top,hold_slack_ns,0.027019
 sdm_top,max_delays_ns,28.51
 sdm_top,period_ns,8.51
-sdm_top,power_mw,254.262
-sdm_top,setup_slack_ns,0.148256
-sdm_top,synth_cells,41341
-sdm_top,timed_endpoints,31022
-sdm_top,wire_length_um,5.84963e+06
+sdm_top,power_mw,251.758
+sdm_top,setup_slack_ns,0.079588
+sdm_top,synth_cells,40904
+sdm_top,timed_endpoints,30556
+sdm_top,wire_length_um,5.66682e+06
