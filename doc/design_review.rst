@@ -407,19 +407,28 @@ These were found in the layout and its checks, not in the RTL.
   restructured multipliers to random simulation. Our own proofs of both
   routed netlists are complete, but the top's proof ties the tiles' scan
   inputs to 0 and does not look at glitches or clock crossings.
-* The top's global route keeps 18 tracks of overflow, single tracks on 17
-  gcell edges (Release 1.4, runs S06 and S07, which share their global
-  route; 7,017 in Release 1.2, 54 in Release 1.3). Their places moved with
-  every netlist or flow change of the release.
-  Detailed routing closes with no violation, but a change to the top that
-  adds wires near them may not.
-* The tiles' synchronized reset reaches their synchronizers 4.8 to 8.6 ns
-  after the clock at the slow corner (Release 1.4, run S07, ``make
-  planned-trees``), which meets recovery with 2.3 ns or more to spare.
+* The top's global route ends with no overflow in Release 1.4 (run S08),
+  kept to the real tracks of every layer with less reserve on Metal3 and
+  Metal5 (run record A01; 7,017 tracks in Release 1.2, 54 in Release 1.3,
+  18 in run S07). Its tightest window is still at 133 % of what detailed
+  routing can fill, and 3.7 % of the die is above 100 %. Before that change
+  the overflow moved with every netlist or flow change (16 to 223 tracks),
+  so a change to the top that adds wires in the channels may bring some back.
+* The tiles' synchronized reset reaches their synchronizers 4.9 to 8.2 ns
+  after the clock at the slow corner (Release 1.4, run S08, ``make
+  planned-trees``), which meets recovery with 3.1 ns or more to spare.
 * Release 1.4's post-route repair mends hold only where the fast corner
-  misses its margin, so the top's hold ends at +0.036 ns (typical corner,
-  run S07) against +0.052 ns in its first layout; the fast corner's own
-  reading is +0.037 ns.
+  misses its margin, so the top's hold ends at +0.027 ns (slow corner, run
+  S08) and +0.029 ns at the fast corner, against +0.052 ns in its first
+  layout. The narrowest fast-corner hold is at the estimate ports: their
+  registers in the symbol store sit behind the entry clock gate, whose own
+  branch adds about 0.3 ns of clock, while the port budget counts from a
+  register near the mean arrival. An own check that took another register
+  as that reference read -0.015 ns there (run record S08).
+* The top's clock tree of Release 1.4 reaches its registers later than
+  Release 1.4's earlier layout did (mean 4.02 ns at the slow corner in run
+  S08, 3.71 ns in run S07); the chip's clock tree must balance the block's
+  clock pin against the figures of the integration notes.
 * Release 1.2's change in metal (run record E01) puts a spare inverter on D
   and on Q of ``credits[3]``, ``[4]`` and ``[5]``, up to 180 um from the
   counter. The worst setup path through the counter, which runs to the send

@@ -66,7 +66,7 @@ north channel to them.
 The port budgets of the interface specification count from the mean arrival of
 each clock at the block's registers. The chip's clock tree must therefore treat
 each clock pin as a sink with the block's insertion delay behind it. That
-delay is given per corner below, from the clock report of run S07, Release
+delay is given per corner below, from the clock report of run S08, Release
 1.4 (late arrival at each sink, in ns; a tile's figure is at its ``clk`` pin,
 and its own tree adds 1.42 to 1.62 ns at the slow corner and 0.56 to 0.63 ns
 at the fast one). The tree is new in each release that is laid out again,
@@ -76,10 +76,10 @@ so the figures belong to Release 1.4 alone.
 clock    corner                top registers      SRAM clock pins    tile clk pins
                                min / mean / max   min to max         min to max
 ======== ===================== ================== ================== ==============
-clk      slow, 1.08 V, 125 C   3.41 / 3.71 / 4.10 2.36 to 2.93       1.83 to 1.93
-clk      fast, 1.32 V, -40 C   1.36 / 1.49 / 1.62 0.98 to 1.16       0.73 to 0.77
-ring_clk slow, 1.08 V, 125 C   1.31 / 1.33 / 1.36 --                 --
-ring_clk fast, 1.32 V, -40 C   0.56 / 0.58 / 0.60 --                 --
+clk      slow, 1.08 V, 125 C   3.64 / 4.02 / 4.37 2.68 to 3.37       2.22 to 2.30
+clk      fast, 1.32 V, -40 C   1.42 / 1.58 / 1.71 1.04 to 1.34       0.85 to 0.90
+ring_clk slow, 1.08 V, 125 C   1.37 / 1.38 / 1.40 --                 --
+ring_clk fast, 1.32 V, -40 C   0.58 / 0.59 / 0.60 --                 --
 ======== ===================== ================== ================== ==============
 
 Supply
@@ -122,8 +122,8 @@ follows.
 ===== ===== =============================================== ==================
 level share measured between                                 worst static drop
 ===== ===== =============================================== ==================
-tile  1.5%  the tile's Metal5 supply pins and its cells     0.047% (run S07)
-top   1.5%  the TopMetal2 straps and the top's cells, SRAM  0.368% (run S07)
+tile  1.5%  the tile's Metal5 supply pins and its cells     0.047% (run S08)
+top   1.5%  the TopMetal2 straps and the top's cells, SRAM  0.367% (run S08)
             supply pins and tile supply pins
 ===== ===== =============================================== ==================
 
@@ -131,8 +131,8 @@ The drops are sign-off's static analysis with ideal supplies on the pins of
 each level, at the power of the sustained window below, so a chip adds the
 drop of its own grid up to the block's TopMetal2 straps on top of them. The
 DC current of every supply shape and via stays within the technology LEF's
-limits (worst share 0.365, on a VDD Metal1 rail in the top, and 0.059 in the
-tile; ``make check-current`` on run S07).
+limits (worst share 0.345, on a VSS Metal1 rail in the top, and 0.059 in the
+tile; ``make check-current`` on run S08).
 
 Power
 -----
@@ -145,13 +145,13 @@ a cycle on both streams, after the tables and weights are loaded) at the typical
 =========== ========== ==============================================
 level       power      run
 =========== ========== ==============================================
-sdm_tile    23.157 mW  S07 (Release 1.4; the tile is Release 1.3's)
-sdm_top     254.26 mW  S07, the four tiles included (92.63 mW)
+sdm_tile    23.157 mW  S08 (Release 1.4; the tile is Release 1.3's)
+sdm_top     251.76 mW  S08, the four tiles included (92.63 mW)
 =========== ========== ==============================================
 
-Of the top's own 161.63 mW, the nine sector macros take 73.0 mW, the four
-two-port buffers 23.5 mW, the clock tree 12.9 mW and the logic and repair
-buffers the rest (run record S07). Releases before 1.4 were measured over the
+Of the top's own 159.13 mW, the nine sector macros take 73.0 mW, the four
+two-port buffers 23.5 mW, the clock tree 11.6 mW and the logic and repair
+buffers the rest (run record S08). Releases before 1.4 were measured over the
 whole workload run, about half of which is reset and table loading, and read
 about half as much (Release 1.3: 11.448 and 108.88 mW on the whole run,
 23.157 and 260.91 mW in the window, run record BL1).
@@ -343,7 +343,7 @@ tile master and therefore all four tiles, and the tile's views are rebuilt
 before the top takes them.
 
 Release 1.2 used eight of the top's 280 spares for its change (run record
-E01). Releases 1.3 and 1.4 are new layouts with their own spares (277 in the
+E01). Releases 1.3 and 1.4 are new layouts with their own spares (276 in the
 top of Release 1.4, 107 in each tile), all of them free.
 
 Releases
@@ -393,23 +393,14 @@ release's own: patterns are generated from each release's routed netlist.
 Release 1.4 keeps Release 1.3's outline, pins and supply pins. Its LEF
 abstract has Release 1.2's outline, pins, pin order, directions and signal
 pin shapes; only the TopMetal1 shapes of VDD and VSS differ, from Release
-1.3's thinner TopMetal1 grid (``scripts/compare_lef.py``, run record S07).
+1.3's thinner TopMetal1 grid (``scripts/compare_lef.py``, run records S07 and S08).
 
 Open items
 ----------
 
-In Release 1.4 (run S07) the tile is signed off. The top passes every check of
-the specification's limits and its power goal, but is not signed off, because
-two items stay open in ``signoff/pending``:
-
-========================= ======================================================= =====
-item                      figure                                                  run
-========================= ======================================================= =====
-top global route          18 tracks of overflow when detailed routing starts,     S07
-                          single tracks on 17 gcell edges; detailed routing
-                          closes with no violation
-top cell area (own goal)  796,393 um2 against 790,000                             S07
-========================= ======================================================= =====
-
-Release 1.2 (commit 102af79, run S04) is the last release whose top is signed
-off.
+None. In Release 1.4 (run S08) both levels are signed off, every own check
+passes, and ``signoff/pending`` is empty. The top's global route ends with no
+overflow, and its own goals for cell area and power are met. Release 1.4 is
+the first release since Release 1.2 (commit 102af79, run S04) whose top is
+signed off. The weaknesses that remain are listed in the design review,
+sections Known weaknesses and Implementation weaknesses.

@@ -61,6 +61,11 @@ L     sdm_top  detailed route +0.033    0.00      +0.032     29        --    795
 M     sdm_top  detailed route +0.038    0.00      +0.031     42        --    803,745      s07_release
 S07   sdm_tile sign-off       +0.208    0.00      +0.058     0         0     286,866      s07_release
 S07   sdm_top  sign-off       +0.148    0.00      +0.036     18        0     796,393      s07_release
+A01a  sdm_top  detailed route +0.148    --        +0.003     34        --    782,710      a01_area_route
+G7    sdm_top  global route   --        --        --         0         --    --           a01_area_route
+A01b  sdm_top  detailed route +0.080    --        +0.027     0         0     782,830      a01_area_route
+S08   sdm_tile sign-off       +0.208    0.00      +0.058     0         0     286,866      s08_release
+S08   sdm_top  sign-off       +0.080    0.00      +0.027     0         0     782,827      s08_release
 ===== ======== ============== ========= ========= ========== ========= ===== ============ ===============
 
 Area is the standard-cell area of the level's own logic (macros and tiles
@@ -76,3 +81,8 @@ H1 to M are trial layouts of Release 1.4's top (run record S07), judged at the
 flow's own readings after the post-route repair (setup at the slow corner,
 hold at the fast one, each on sign-off's parasitics as the flow scales them);
 H3 is the layout of S07.
+A01a and A01b are trials A and B of run record A01, judged by sign-off's
+placement, slack, electrical and corners checks; G7 is the one of A01's nine
+global routes on trial A's clock tree that the flow took. S08 was made twice
+on this machine, on commits 39bf462 and 96a4167, with the same layout and
+figures (run record S08).

@@ -8,11 +8,9 @@ hardened tile, `sdm_tile`, with thirteen SRAM macros.
 
 ![sdm_top after routing](doc/images/sdm_top.png)
 
-The picture is the routed top of Release 1.4 (run S07): the four tiles at the
+The picture is the routed top of Release 1.4 (run S08): the four tiles at the
 corners, each facing two sector-table macros across a channel; the symbol and
 LLR buffers rotated in the middle; the shared sector macro on the south edge.
-Its global route is drawn in
-[doc/images/sdm_top_congestion.png](doc/images/sdm_top_congestion.png).
 
 ## Status
 
@@ -22,63 +20,58 @@ per cycle, after reset and table loading). From that window it gates the
 register banks that were clocked on every edge but hardly changed (run record
 W01), selects the table read-back word beside each macro row (design plan,
 section RTL freeze; design review, section Review of the Release 1.4 table
-read-back), and lays the top out again with a leaner repair: SRAM tie cells
-shared after the clock tree, no repair at global route, and hold repaired
-after routing only where the fast corner misses. `make signoff SIGNOFF_RECORD=--record` on a clean checkout of
-commit db62a9f (run S07) rebuilt both levels to GDS, ran the whole sign-off of
-each and every own check, and ended with:
+read-back), takes out 112 top registers that always hold 0, and lays the top
+out again with a leaner repair and a global route kept to the real tracks
+(run records S07 and A01). `make signoff SIGNOFF_RECORD=--record` on a clean
+checkout of commit 96a4167 (run S08) rebuilt both levels to GDS, ran the
+whole sign-off of each and every own check, and ended with:
 
-- `sdm_tile`: **SIGNOFF PASS** (23.157 mW at the rated throughput, its goal;
-  286,866 um2). The tile is Release 1.3's layout.
-- `sdm_top`: **not signed off**. Every check of the specification's limits
-  passed (29), and so did its power goal (254.26 mW against 255.69, 2.5 %
-  below Release 1.3's 260.91 in the same window); the check `goals` failed on
-  the own goal for cell area (796,393 um2 against 790,000; Release 1.3
-  843,997). It is listed in `signoff/pending`, under which sign-off reads
-  SIGNOFF OPEN, not PASS.
+- `sdm_tile`: **SIGNOFF PASS** (23.157 mW at the rated throughput; 286,866
+  um2). The tile is Release 1.3's layout.
+- `sdm_top`: **SIGNOFF PASS** (251.76 mW with its four tiles, against its
+  goal of 255.69 mW, Release 1.3's 260.91 in the same window less 2 %;
+  782,827 um2 of cells against its goal of 790,000, Release 1.3 843,997).
 
-Every own check passed but one: the floorplan check of the top fails on 18
-tracks of global-route overflow (54 in Release 1.3), single tracks scattered
-over 17 gcell edges, listed in `signoff/pending`; detailed routing closes with
-no violation. Release 1.2 (commit 102af79, run S04) stays the last signed-off
-top. Release 1.4 is released as the best layout of this spin with these two
-items open (run record S07). In the same checkout, `make handoff` and
-`signoff run --release` for each level, one after the other, gave SIGNOFF PASS
-for the tile and, for the top, SIGNOFF FAIL on the open area goal alone.
+All 26 own checks passed, the top's floorplan check among them: the global
+route ends with no overflow (54 tracks in Release 1.3, 18 in run S07).
+`signoff/pending` is empty. In the same checkout, `make handoff` and `signoff
+run --release` for each level, one after the other, gave SIGNOFF PASS for
+both (run record S08). Release 1.4 is the first signed-off top since Release
+1.2.
 
 ## Targets and results
 
-Figures are from run S07, `make signoff` on a clean checkout of commit
-db62a9f, unless the run column names another. Power is over the sustained
+Figures are from run S08, `make signoff` on a clean checkout of commit
+96a4167, unless the run column names another. Power is over the sustained
 window at the typical corner.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| compute clock, setup | 8.51 ns at slow 1.08 V 125 C, 5% OCV | tile +0.208 ns, top +0.148 ns | S07 |
-| hold | met at every corner | tile +0.058 ns, top +0.036 ns | S07 |
-| scan shift mode | 20 ns, timed | met at both levels; 17 chains shift intact, the routed tile's 4 chains too | S07 |
-| ring clock | 25 MHz, asynchronous | timed, crossings bounded and checked | S07 |
-| port budgets | in 3.8 ns, out 3.4 ns, ring 20 ns | sign-off's sdc and constrained checks pass | S07 |
-| throughput | one symbol per cycle | 1.000 symbols per cycle | S07 |
-| latency | at most 27 cycles | 22 cycles | latency probe, S07 |
-| tile size | about 17,000 cells | 18,265 cells (4 candidates) | S07 |
-| top's own size | 41,000 cells, a corrected estimate (design plan, section RTL freeze) | 41,341 cells | S07 |
-| outline | 4:1, frozen at RTL freeze | tile 1526.655 x 281.36 um, top 4732.56 x 1183.14 um; the top's LEF has Release 1.2's outline, pins, pin order and signal pin shapes | S07 |
-| routing layers | tile Metal1-Metal5, top to TopMetal2 | as planned | S07 |
-| power at the rated throughput | -- | tile 23.157 mW, top 254.26 mW with its four tiles | S07 |
-| static IR drop | 1.5% per level (3% per rail) | tile 0.047%, top 0.368% | S07 |
-| DC current density | technology LEF limits | both levels pass (worst share 0.365 in the top, 0.059 in the tile) | S07 |
-| DRC and LVS | clean | clean at both levels | S07 |
-| slew, capacitance, fanout | Liberty and SDC limits | both levels pass | S07 |
-| global route | no overflow before detailed routing | top 18 tracks left (open) | S07 |
-| flat timing | met at both corners | slow setup +0.148 ns, hold +0.037 ns; fast setup +3.871 ns, hold +0.037 ns | S07 |
-| equivalence with the RTL | proved | both routed netlists proved equal, every point decided (own runs); see Equivalence | S07 |
-| flow's timing against sign-off | -- | no figure more optimistic than the repair's margins; largest residual slow setup 152 ps (the flow reads worse) | S07 |
-| credit depth | 24 words from Release 1.2 on | `LLR_CREDITS` = 24 in the RTL; the locked bench passes | S07 |
-| top cell area (own goal) | at most 790,000 um2 | 796,393 um2 (open; Release 1.3 843,997) | S07 |
-| top power (own goal) | at most 255.69 mW in the window (Release 1.3's 260.91 less 2%) | 254.26 mW | S07 |
-| tile power (own goal) | at most 23.157 mW in the window (Release 1.3's) | 23.157 mW | S07 |
-| tile cell area (own goal) | at most 287,586 um2 | 286,866 um2 | S07 |
+| compute clock, setup | 8.51 ns at slow 1.08 V 125 C, 5% OCV | tile +0.208 ns, top +0.080 ns | S08 |
+| hold | met at every corner | tile +0.058 ns, top +0.027 ns | S08 |
+| scan shift mode | 20 ns, timed | met at both levels; 17 chains shift intact, the routed tile's 4 chains too | S08 |
+| ring clock | 25 MHz, asynchronous | timed, crossings bounded and checked | S08 |
+| port budgets | in 3.8 ns, out 3.4 ns, ring 20 ns | sign-off's sdc and constrained checks pass | S08 |
+| throughput | one symbol per cycle | 1.000 symbols per cycle | S08 |
+| latency | at most 27 cycles | 22 cycles | latency probe, S08 |
+| tile size | about 17,000 cells | 18,265 cells (4 candidates) | S08 |
+| top's own size | 41,000 cells, a corrected estimate (design plan, section RTL freeze) | 40,904 cells | S08 |
+| outline | 4:1, frozen at RTL freeze | tile 1526.655 x 281.36 um, top 4732.56 x 1183.14 um; the top's LEF has Release 1.2's outline, pins, pin order and signal pin shapes | S08 |
+| routing layers | tile Metal1-Metal5, top to TopMetal2 | as planned | S08 |
+| power at the rated throughput | -- | tile 23.157 mW, top 251.76 mW with its four tiles | S08 |
+| static IR drop | 1.5% per level (3% per rail) | tile 0.047%, top 0.367% | S08 |
+| DC current density | technology LEF limits | both levels pass (worst share 0.345 in the top, 0.059 in the tile) | S08 |
+| DRC and LVS | clean | clean at both levels | S08 |
+| slew, capacitance, fanout | Liberty and SDC limits | both levels pass | S08 |
+| global route | no overflow before detailed routing | no overflow at either level | S08 |
+| flat timing | met at both corners | slow setup +0.080 ns, hold +0.027 ns; fast setup +3.456 ns, hold +0.029 ns | S08 |
+| equivalence with the RTL | proved | both routed netlists proved equal, every point decided (own runs); see Equivalence | S08 |
+| flow's timing against sign-off | -- | no figure more optimistic than the repair's margins; largest residual slow setup 158 ps (the flow reads worse) | S08 |
+| credit depth | 24 words from Release 1.2 on | `LLR_CREDITS` = 24 in the RTL; the locked bench passes | S08 |
+| top cell area (own goal) | at most 790,000 um2 | 782,827 um2 (Release 1.3 843,997) | S08 |
+| top power (own goal) | at most 255.69 mW in the window (Release 1.3's 260.91 less 2%) | 251.76 mW | S08 |
+| tile power (own goal) | at most 23.157 mW in the window (Release 1.3's) | 23.157 mW | S08 |
+| tile cell area (own goal) | at most 287,586 um2 | 286,866 um2 | S08 |
 
 The record of the two long buses (track use and slack at both corners) is
 [doc/bus_record.rst](doc/bus_record.rst), regenerated on this layout. The
@@ -89,7 +82,7 @@ runs and their records are in [runs/README.rst](runs/README.rst).
 Sign-off proves each level's final netlist equal to its synthesized netlist
 in full (its `equiv` check). Its comparison of the final netlist with the RTL
 (`rtl`) is not a full proof at either level: in the tile 160 of 5,797 compare
-points, in the top 561 of 20,768, rest on 20,000 random cycles (run S07). That is where
+points, in the top 492 of 20,432, rest on 20,000 random cycles (run S08). That is where
 synthesis restructured the multipliers (the tile's angular products, the
 top's kappa and CORDIC products). Our own equivalence runs close the gap: the
 routed netlist of each level is proved equal to the RTL with every compare
@@ -111,7 +104,7 @@ whose last lines give the verdicts; `make handoff` then writes its views.
 | 1.1 | 9c5dce1 | 32 | 1.0's floorplan, closed | S03 | PASS at both levels |
 | 1.2 | 102af79 | 24 | 1.1 changed in metal (`sdm_top_eco`) | S04 | PASS at both levels and for the change |
 | 1.3 | 63d80d9 | 24, in the RTL | laid out again | S05 | tile PASS; top not signed off (goals and overflow open) |
-| 1.4 | the commit that records run S07 | 24, in the RTL | top laid out again, the tile of 1.3 | S07 | tile PASS; top not signed off (area goal and overflow open) |
+| 1.4 | the commit that records run S08 | 24, in the RTL | top laid out again, the tile of 1.3 | S08 | PASS at both levels |
 
 Releases before 1.4 measured power over the whole workload run, about half of
 which is reset and table loading; from Release 1.4 on, power is measured over
@@ -168,14 +161,12 @@ from a clean checkout to GDS and runs the whole sign-off of each and the own
 checks (`make signoff SIGNOFF_RECORD=--record` also writes the figures to
 `runs/signoff.csv`). Sign-off and every own check run and report before it
 fails, and it passes only when both give `SIGNOFF PASS` and every own check
-passes; at this release it fails on the two open items above. The own checks
-add, after layout, the scan shift through the routed tile, the current
-density, flat timing, clock report, bus record, the correlation of the flow's
-timing with sign-off's (`make correlation-top`) and the equivalence of both
-routed netlists with the RTL (`make equiv-tile-final`, `make equiv-top`). The
-status unit's bench (`make status-unit`, with the unit less its request guard
-as the bad input `make status-unit-bad`) joined the own checks after run S07,
-which ran the other 24; it passes on the same RTL. `make planned-trees` reads
-the kappa bundle's slack and each tile's reset arrival flat from a finished
-sign-off, and `scripts/compare_lef.py` compares two LEF abstracts of the top
-(run record S07).
+passes, as it did in run S08. The own checks add, after layout, the scan
+shift through the routed tile, the current density, flat timing (at the port
+references that sign-off's constraints chose), clock report, bus record, the
+correlation of the flow's timing with sign-off's (`make correlation-top`) and
+the equivalence of both routed netlists with the RTL (`make
+equiv-tile-final`, `make equiv-top`), 26 with their bad inputs. `make
+planned-trees` reads the kappa bundle's slack and each tile's reset arrival
+flat from a finished sign-off, and `scripts/compare_lef.py` compares two LEF
+abstracts of the top (run record S08).
