@@ -368,8 +368,8 @@ release   ``LLR_CREDITS`` latest credit sample for full rate   hand-off views
                           edge                                 102af79, ``sdm_top_eco``
 1.3       24              20th edge after the ``llr_valid``    ``make handoff`` at commit
                           edge                                 63d80d9
-1.4       24              20th edge after the ``llr_valid``    ``build/handoff/sdm_top``
-                          edge
+1.4       24              20th edge after the ``llr_valid``    ``make handoff`` at commit
+                          edge                                 2087c41
 ========= =============== ==================================== =============================
 
 The decoder of Releases 1.2 to 1.4 must hold 24 words and may count on no more

@@ -104,7 +104,7 @@ whose last lines give the verdicts; `make handoff` then writes its views.
 | 1.1 | 9c5dce1 | 32 | 1.0's floorplan, closed | S03 | PASS at both levels |
 | 1.2 | 102af79 | 24 | 1.1 changed in metal (`sdm_top_eco`) | S04 | PASS at both levels and for the change |
 | 1.3 | 63d80d9 | 24, in the RTL | laid out again | S05 | tile PASS; top not signed off (goals and overflow open) |
-| 1.4 | the commit that records run S08 | 24, in the RTL | top laid out again, the tile of 1.3 | S08 | PASS at both levels |
+| 1.4 | 2087c41 | 24, in the RTL | top laid out again, the tile of 1.3 | S08 | PASS at both levels |
 
 Releases before 1.4 measured power over the whole workload run, about half of
 which is reset and table loading; from Release 1.4 on, power is measured over
