@@ -14,8 +14,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.51,
-      "target_ns": 8.51
+      "period_ns": 8.0,
+      "target_ns": 8.0
     }
   ],
   "reset": {

@@ -20,7 +20,7 @@ sdc = ["flow/constraints/sdm_tile.sdc"]
 
 # the SRAMs of the top are simulated from the kit's models when the top's bench tests this tile
 # Tile port budgets: every tile port is registered at the pin and the hop to the top's register is a
-# plain wire, so the outside takes 5.5 ns of the 8.51 ns period (derived in the plan, Tile ports)
+# plain wire, so the outside takes 5.5 ns of the 8.0 ns period (derived in the plan, Tile ports)
 [[timing.port]]
 name = ["bc_*", "cand*", "min_*", "rst_n"]
 input_ns = [0.0, 5.5]

@@ -10,7 +10,7 @@ set in_flow [expr {![info exists ::env(SIGNOFF_MODE)]}]
 if {$mode eq "shift"} {
     set period 20.0
 } else {
-    set period 8.51
+    set period 8.0
 }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.26 [get_clocks clk]
@@ -45,7 +45,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Every tile port is registered at the pin and the hop to the top's register is a plain wire, so the
-# top keeps 5.5 ns of the 8.51 ns period for its own flop, the channel and the pin buffers, and leaves the
+# top keeps 5.5 ns of the 8.0 ns period for its own flop, the channel and the pin buffers, and leaves the
 # tile about 3 ns for its pin buffer, the wire to the pin register and setup.
 set budget 5.5
 

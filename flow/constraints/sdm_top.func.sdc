@@ -1,7 +1,7 @@
 # sdm_top, functional mode
 
 # clk: compute clock
-create_clock -name clk -period 8.51 [get_ports clk]
+create_clock -name clk -period 8.0 [get_ports clk]
 set_clock_uncertainty -setup 0.26 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -88,13 +88,13 @@ set_input_delay {*}$ring_outside 0.0 [get_ports ring_rst_n]
 
 # rst_n is asynchronous and only reaches the reset synchronizers, whose first
 # stage may go metastable. Bound its spread to one clk period.
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer settles the release, so rst_n has no hold check.
 set_false_path -hold -from [get_ports rst_n]
 
 # ring_rst_n is asynchronous and only reaches the ring reset synchronizers.
 # Bound it to one clk period, the faster clock.
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports ring_rst_n]
 # The synchronizer settles the release, so ring_rst_n has no hold check.
 set_false_path -hold -from [get_ports ring_rst_n]
 
@@ -102,9 +102,9 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # acknowledge into a two-stage synchronizer, or data held stable while the
 # request is high, so it needs no cycle relation. Bound each crossing to one
 # clk period to keep its skew below a synchronizer cycle.
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The same bound from ring_clk into clk.
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Hold has no meaning between asynchronous clocks, because the synchronizers
 # take whatever edge comes first.
