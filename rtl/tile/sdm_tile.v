@@ -59,6 +59,9 @@ module sdm_tile (
     wire difference_clk;
     wire lookup_clk;
     wire output_clk;
+    wire input_weight_clk;
+    wire difference_weight_clk;
+    wire lookup_weight_clk;
 
     sdm_clock_gate u_input_gate (
         .clk         (clk),
@@ -96,11 +99,14 @@ module sdm_tile (
     reg [36*CANDS-1:0] input_candidates;
 
     always @(posedge input_clk) begin
-        input_radius        <= bc_radius;
-        input_angle         <= bc_angle;
-        input_kappa         <= bc_kappa;
+        input_radius     <= bc_radius;
+        input_angle      <= bc_angle;
+        input_kappa      <= bc_kappa;
+        input_candidates <= cand;
+    end
+
+    always @(posedge input_weight_clk) begin
         input_radial_weight <= bc_radial_weight;
-        input_candidates    <= cand;
     end
 
     // Kappa and the radial weight are delayed once for all scorers, which use them at the product stage.
@@ -110,14 +116,43 @@ module sdm_tile (
     reg [15:0] lookup_radial_weight;
 
     always @(posedge difference_clk) begin
-        difference_kappa         <= input_kappa;
+        difference_kappa <= input_kappa;
+    end
+
+    always @(posedge difference_weight_clk) begin
         difference_radial_weight <= input_radial_weight;
     end
 
     always @(posedge lookup_clk) begin
-        lookup_kappa         <= difference_kappa;
+        lookup_kappa <= difference_kappa;
+    end
+
+    always @(posedge lookup_weight_clk) begin
         lookup_radial_weight <= difference_radial_weight;
     end
+
+    // The radial weight changes only when the top commits a new weight set, so each of its stages
+    // takes a clock edge only on a valid cycle whose new value differs from the one it holds.
+    sdm_clock_gate u_input_weight_gate (
+        .clk         (clk),
+        .enable      (bc_valid && bc_radial_weight != input_radial_weight),
+        .test_enable (scan_en),
+        .gated_clk   (input_weight_clk)
+    );
+
+    sdm_clock_gate u_difference_weight_gate (
+        .clk         (clk),
+        .enable      (input_valid && input_radial_weight != difference_radial_weight),
+        .test_enable (scan_en),
+        .gated_clk   (difference_weight_clk)
+    );
+
+    sdm_clock_gate u_lookup_weight_gate (
+        .clk         (clk),
+        .enable      (difference_valid && difference_radial_weight != lookup_radial_weight),
+        .test_enable (scan_en),
+        .gated_clk   (lookup_weight_clk)
+    );
 
     // candidate scorers
     wire [CANDS-1:0]    scorer_valid;
