@@ -12,6 +12,7 @@ include mk/handoff.mk
 include mk/tile_view_check.mk
 include mk/correlation.mk
 include mk/area_power.mk
+include mk/slack_classes.mk
 
 SIGNOFF ?= signoff
 LEVELS := sdm_tile sdm_top

@@ -66,6 +66,8 @@ G7    sdm_top  global route   --        --        --         0         --    -- 
 A01b  sdm_top  detailed route +0.080    --        +0.027     0         0     782,830      a01_area_route
 S08   sdm_tile sign-off       +0.208    0.00      +0.058     0         0     286,866      s08_release
 S08   sdm_top  sign-off       +0.080    0.00      +0.027     0         0     782,827      s08_release
+B20   sdm_tile sign-off       -0.302    -2.429    +0.058     0         --    286,866      b20_baseline
+B20   sdm_top  sign-off       -0.430    -39.22    +0.027     0         --    782,827      b20_baseline
 ===== ======== ============== ========= ========= ========== ========= ===== ============ ===============
 
 Area is the standard-cell area of the level's own logic (macros and tiles
@@ -86,3 +88,6 @@ placement, slack, electrical and corners checks; G7 is the one of A01's nine
 global routes on trial A's clock tree that the flow took. S08 was made twice
 on this machine, on commits 39bf462 and 96a4167, with the same layout and
 figures (run record S08).
+B20 is Release 1.4's layouts of run S08 timed at 8.0 ns, the 125 MHz
+grade's period, by sign-off's placement, slack, clocks and power checks;
+all rows above it are at 8.51 ns.
