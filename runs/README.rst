@@ -88,6 +88,7 @@ placement, slack, electrical and corners checks; G7 is the one of A01's nine
 global routes on trial A's clock tree that the flow took. S08 was made twice
 on this machine, on commits 39bf462 and 96a4167, with the same layout and
 figures (run record S08).
+
 B20 is Release 1.4's layouts of run S08 timed at 8.0 ns, the 125 MHz
 grade's period, by sign-off's placement, slack, clocks and power checks;
 all rows above it are at 8.51 ns.
