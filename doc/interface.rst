@@ -11,7 +11,7 @@ Ports of sdm_top
 =================== ==== ===== ====== ==================================================
 port                dir  width edge   use
 =================== ==== ===== ====== ==================================================
-clk                 in   1     north  compute clock, 117.5 MHz
+clk                 in   1     north  compute clock, 125 MHz
 rst_n               in   1     north  reset of ``clk``, active low, asynchronous assert
 sym_valid           in   1     north  a symbol this cycle
 sym_stream          in   1     north  its stream
@@ -79,9 +79,9 @@ period less the external delay and the 0.26 ns setup uncertainty.
 ========================================== ===== ======== ============== ========
 ports                                      mode  period   external delay inside
 ========================================== ===== ======== ============== ========
-sym_*, est_*                               func  8.51 ns  3.8 ns in      4.45 ns
-llr_credit                                 func  8.51 ns  3.4 ns in      4.85 ns
-llr_valid, llr_stream, llr_last, llr_data  func  8.51 ns  3.4 ns out     4.85 ns
+sym_*, est_*                               func  8.0 ns   3.8 ns in      3.94 ns
+llr_credit                                 func  8.0 ns   3.4 ns in      4.34 ns
+llr_valid, llr_stream, llr_last, llr_data  func  8.0 ns   3.4 ns out     4.34 ns
 ring_in_*, ring_out_*                      func  40 ns    20 ns in, out  19.74 ns
 scan_en, scan_in, scan_out                 shift 20 ns    8 ns in, out   11.74 ns
 ========================================== ===== ======== ============== ========
@@ -218,11 +218,13 @@ status meaning
 0x00   unknown register or op for the addressed node
 ====== ===========================================================================
 
-With ``clk`` at 8.51 ns and ``ring_clk`` at 40 ns, the node sets done 3 ring cycles
-after it takes byte 11 of a status snapshot, a clear or a commit, and 5 cycles
-after that of a table access, when the ``clk`` side need not wait (simulated with
-the RTL, and the phase of the two clocks can add a cycle). A table access also
-waits for a free scheduler slot, and a commit for its set.
+With ``clk`` at 8.51 ns (the 117.5 MHz grade) and ``ring_clk`` at 40 ns, the node
+sets done 3 ring cycles after it takes byte 11 of a status snapshot, a clear or
+a commit, and 5 cycles after that of a table access, when the ``clk`` side need
+not wait (simulated with the RTL, and the phase of the two clocks can add a
+cycle). The handshake's ``clk`` side takes a fixed number of ``clk`` cycles, so
+at 8.0 ns it takes no more ring cycles. A table access also waits for a free
+scheduler slot, and a commit for its set.
 
 Register map
 ~~~~~~~~~~~~

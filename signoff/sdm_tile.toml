@@ -64,13 +64,13 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the top's synchronized reset is synchronized again by the tile's own two-stage reset synchronizer"
 
-# Own goals of Release 1.4. Power is measured over the workload run's sustained window, where
-# Release 1.3's tile draws 23.157 mW (run BL1), and must not rise. The cell area is Release 1.2's tile's
-# 287,586 um2.
+# Own goals of Release 2.0, the 125 MHz grade. Energy per symbol must not rise against Release 1.4,
+# whose tile drew 23.157 mW in the workload window at 8.51 ns (run S08): 23.157 x 8.51 / 8.0. The cell
+# area may grow by 2 % over Release 1.4's 286,866 um2 (run S08).
 [[goal]]
 figure = "power_mw"
-max = 23.157
+max = 24.63
 
 [[goal]]
 figure = "cell_area_um2"
-max = 287586
+max = 292600

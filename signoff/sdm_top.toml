@@ -98,13 +98,14 @@ output_ns = [0.0, 2.0]
 driver = "sg13g2_buf_2"
 load_ff = 15
 
-# Own goals of Release 1.4, besides the specification's limits. Power is measured over the workload
-# run's sustained window. Release 1.3's layout draws 260.91 mW there (run BL1), and the goal is 2 %
-# below it. The cell area goal is Release 1.3's own (Release 1.2 had 831,559 um2, run S04).
+# Own goals of Release 2.0, the 125 MHz grade, besides the specification's limits. Energy per symbol
+# must not rise against Release 1.4, whose top drew 251.76 mW with its tiles in the workload window at
+# 8.51 ns (run S08): 251.76 x 8.51 / 8.0. The cell area may grow by 2 % over Release 1.4's
+# 782,827 um2 (run S08).
 [[goal]]
 figure = "cell_area_um2"
-max = 790000
+max = 798480
 
 [[goal]]
 figure = "power_mw"
-max = 255.69
+max = 267.80
