@@ -84,11 +84,17 @@ export SPARE_SHARE = 0.005
 # clock tree
 # The kit's fanout limit of 8 holds on the clock tree too.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
 # Named in full, because the tree builder otherwise keeps to the smallest
 # buffer's family here, which added about 0.9 ns of insertion delay and broke
 # the port skew of the symbol buffers' capture registers.
 export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# No distance between buffers is set: a buffer at least every 100 um gave up
+# to 21 levels and 3.83 ns of insertion, whose variation cost up to 0.42 ns
+# between neighbours at 8.0 ns (run record B20). Only the root level gets the
+# double-spaced rule, which frees tracks at the channel mouths. CTS_ARGS
+# replaces the flow's own arguments, so the cluster size and buffers are
+# given again, on one line so that the stage's settings hold all of it.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) -buf_list "$(CTS_BUF_LIST)" -apply_ndr root_only
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SDM_ROOT)/flow/sdm_top/post_cts.tcl
 # The flow reads setup 61 to 181 ps worse than sign-off and hold within 17 ps
@@ -118,7 +124,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Decap cells break the Metal1 rules of the kit.
 # Post-route repair on sign-off's slow-corner parasitics: what it keeps in hand is the residual between
 # the flow's correlated timing and sign-off's (run record C01). Setup keeps 0.03 ns, because a macro's
-# read data into its capture register read 24 ps optimistic in a trial of Release 1.4.
+# read data into its capture register read 24 ps optimistic in a trial of Release 1.4. Hold keeps
+# 0.05 ns: with 0.03 sign-off read +0.011 ns at the weight sets' registers into the bc bundle, where
+# the flow read +0.032 (a trial of Release 2.0).
 export SDM_ROUTE_SETUP_MARGIN = 0.03
-export SDM_ROUTE_HOLD_MARGIN = 0.03
+export SDM_ROUTE_HOLD_MARGIN = 0.05
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
