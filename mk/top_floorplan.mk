@@ -178,13 +178,20 @@ image-top-routed:
 readme-image: image-top-routed
 	convert $(TOP_BUILD)/sdm_top.route.png -resize 1200x -colors 256 doc/images/sdm_top.png
 
-# The global router's congestion report of the top drawn over the block outlines; the committed
-# picture doc/images/sdm_top_congestion.png is made by this target.
+# Track use of every gcell of the top's global route, drawn from its route guides over the block
+# outlines; the committed picture doc/images/sdm_top_congestion.png is made by this target. The pitches
+# are those of flow/sdm_top/make_tracks.tcl, and the reserves are read from the route's hooks.
+TOP_ROUTE_LAYERS := Metal2:V:0.48 Metal3:H:0.42 Metal4:V:0.48 Metal5:H:0.42 TopMetal1:V:3.28 TopMetal2:H:4.0
+TOP_GCELL := 7.2
+
 .PHONY: congestion-top
 congestion-top:
-	python3 scripts/congestion_map.py --report $(TOP_REPORTS)/congestion.rpt --def $(TOP_DEF) \
-		--lef $(SRAM_LEFS) $(TOP_TILE_LEF) --image $(TOP_BUILD)/sdm_top_congestion.png \
-		--title "global route of $(TOP_RESULTS)/5_1_grt.odb"
+	python3 scripts/route_use_map.py --guides $(TOP_RESULTS)/route.guide --def $(TOP_FINAL_DEF) \
+		--lef $(SRAM_LEFS) $(TOP_TILE_LEF) --layer $(TOP_ROUTE_LAYERS) --gcell $(TOP_GCELL) \
+		--reserves flow/sdm_top/fastroute.tcl flow/sdm_top/global_route.tcl \
+		--image $(TOP_BUILD)/sdm_top_congestion.png --title "global route of $(TOP_RESULTS)/5_1_grt.odb" \
+		| tee $(TOP_BUILD)/sdm_top_congestion.txt
+	convert $(TOP_BUILD)/sdm_top_congestion.png -colors 256 doc/images/sdm_top_congestion.png
 
 # The placed top's cells coloured by RTL unit over the block outlines.
 .PHONY: placement-map-top
