@@ -62,7 +62,7 @@ TOP_STAGE_INPUTS_3_2_place_iop := flow/sdm_top/pins.tcl flow/sdm_top/pin_positio
 TOP_STAGE_INPUTS_3_3_place_gp := flow/sdm_top/global_place_report.tcl flow/sdm_top/post_global_place.tcl \
 	flow/sdm_top/scan_stitch.tcl flow/sdm_top/spare_cells.tcl flow/sdm_top/planned_buffers.tcl \
 	$(wildcard flow/sdm_top/place_guides.tcl)
-TOP_STAGE_INPUTS_4_1_cts := flow/sdm_top/post_cts.tcl
+TOP_STAGE_INPUTS_4_1_cts := flow/sdm_top/pre_cts.tcl flow/sdm_top/post_cts.tcl
 TOP_STAGE_INPUTS_5_1_grt := flow/sdm_top/tile_antennas.tcl flow/sdm_top/global_route.tcl $(TOP_ROUTER_GRT_FILES)
 TOP_STAGE_INPUTS_5_3_fillcell := $(TOP_ROUTER_HOOK_FILES) flow/scripts/signoff_parasitics.tcl
 
@@ -70,7 +70,7 @@ TOP_STAGE_INPUTS_5_3_fillcell := $(TOP_ROUTER_HOOK_FILES) flow/scripts/signoff_p
 # A stage restarts only when one of its own lines in the configuration changed.
 TOP_SETTINGS_3_3_place_gp := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN PRE_GLOBAL_PLACE_TCL \
 	POST_GLOBAL_PLACE_TCL SDM_CLK_CHAINS SPARE_SHARE
-TOP_SETTINGS_4_1_cts := CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_BUF_LIST CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL \
+TOP_SETTINGS_4_1_cts := CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_BUF_LIST CTS_ARGS SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL \
 	HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN SDM_FLOW_SDC
 TOP_SETTINGS_5_1_grt := PRE_GLOBAL_ROUTE_TCL MAX_REPAIR_ANTENNAS_ITER_GRT SKIP_INCREMENTAL_REPAIR GLOBAL_ROUTE_ARGS
 TOP_SETTINGS_5_2_route := MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_ARGS

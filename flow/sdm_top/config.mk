@@ -96,6 +96,8 @@ export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2
 # given again, on one line so that the stage's settings hold all of it.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) -buf_list "$(CTS_BUF_LIST)" -apply_ndr root_only
 export SKIP_CTS_REPAIR_TIMING = 1
+# The channels' last 100 um toward the middle are kept free of tree buffers.
+export PRE_CTS_TCL = $(SDM_ROOT)/flow/sdm_top/pre_cts.tcl
 export POST_CTS_TCL = $(SDM_ROOT)/flow/sdm_top/post_cts.tcl
 # The flow reads setup 61 to 181 ps worse than sign-off and hold within 17 ps
 # (run record C01), so the repair after the tree stops short of zero setup

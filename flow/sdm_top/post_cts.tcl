@@ -1,5 +1,11 @@
 # sdm_top after the clock tree: port budgets now count from the tree's mean
 # arrival, so the constraints are read again before timing repair.
+
+# channel mouths open to the repair again
+foreach blockage $::sdm_mouths {
+  odb::dbBlockage_destroy $blockage
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(SDM_FLOW_SDC)
 report_clock_skew -digits 3
