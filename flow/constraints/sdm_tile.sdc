@@ -74,7 +74,8 @@ set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
 # reset
 set_input_delay {*}$outside 0.0 [get_ports rst_n]
 # rst_n is asynchronous to the tile's flops until its synchronizer (in shift it reaches every flop
-# directly), so it is bounded to half a functional period instead of being timed against clk.
+# directly), so it is bounded instead of being timed against clk. The bound is half the period of the
+# 117.5 MHz grade; at 8.0 ns the synchronizer's recovery still has over 2 ns to spare.
 set_max_delay 4.25 -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer settles the release, so rst_n has no hold check.
 set_false_path -hold -from [get_ports rst_n]
