@@ -89,15 +89,17 @@ scan_en, scan_in, scan_out                 shift 20 ns    8 ns in, out   11.74 n
 The tile budgets are our own and follow from the registers at its pins. A tile
 input goes through at most a buffer to its flop, and a tile output comes from a
 flop through at most a buffer, so the tile needs only its clock insertion delay, a
-clock-to-output or setup time and a short wire on each side. The top keeps
-5.5 ns of each hop for its own flop, the channel and its buffers, and the tile
-gets the rest:
+clock-to-output or setup time and a short wire on each side. From Release 2.0 on,
+``bc_valid`` and ``bc_radial_weight`` also reach the clock gate of the first radial
+weight stage through a 16-bit compare, which is the tile's longest path from a pin.
+The top keeps 5.5 ns of each hop for its own flop, the channel and its buffers,
+and the tile gets the rest:
 
 ================================== ===== ============== ============================
 tile ports                         mode  external delay inside the tile
 ================================== ===== ============== ============================
-bc_*, cand                         func  5.5 ns in      2.75 ns, pin to flop
-min_valid, min_metric              func  5.5 ns out     2.75 ns, clock pin to pin
+bc_*, cand                         func  5.5 ns in      2.24 ns, pin to flop
+min_valid, min_metric              func  5.5 ns out     2.24 ns, clock pin to pin
 scan_en, scan_in, scan_out         shift 5.5 ns in, out 14.24 ns
 ================================== ===== ============== ============================
 
@@ -123,6 +125,9 @@ Estimates are accepted in every cycle.
 
 LLR words leave in issue order. Within a stream they keep the input order, and
 between the streams the order depends on when each block's estimate arrived.
+A symbol's LLR word is written into the LLR buffer 22 ``clk`` cycles after the
+symbol is read from its buffer (176 ns at 8.0 ns, 187.2 ns in the 117.5 MHz
+grade), against the 27 cycles allowed.
 
 Credit link
 -----------
@@ -149,7 +154,7 @@ release   ``LLR_CREDITS`` latest credit sample for full rate        decoder's la
 ========= =============== ========================================= ==================
 1.0, 1.1  32              28th edge after the edge that raised       26 cycles
                           ``llr_valid``
-1.2, 1.3  24              20th edge after the edge that raised       18 cycles
+1.2-2.0   24              20th edge after the edge that raised       18 cycles
                           ``llr_valid``
 ========= =============== ========================================= ==================
 
