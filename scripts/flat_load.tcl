@@ -31,6 +31,11 @@ set tile_run [setting FLAT_TILE build/signoff/sdm_tile]
 set tiles [setting FLAT_TILES "u_tile0 u_tile1 u_tile2 u_tile3"]
 set sdc [setting FLAT_SDC flow/constraints/sdm_top.func.sdc]
 
+# The functional mode as sign-off times it: the constraints then hold scan_en and test_mode at 0. Read
+# as the layout flow reads them, scan_en stays a timed input at the functional period, and its tree
+# into the tiles' clock gates missed by 0.075 ns at 8.0 ns on paths that only shift at 20 ns uses.
+set ::env(SIGNOFF_MODE) func
+
 # The port budgets count from the register nearest the mean clock arrival at the top's own registers
 # (integration notes, section Clocks). Chosen in this flat view, that register would be picked among the
 # tiles' registers as well and on a clock tree without its parasitics, which are read after the
