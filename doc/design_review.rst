@@ -379,6 +379,103 @@ the clock-tree stage, the last one that splits them, and held do-not-touch,
 so that the post-route repair leaves them (375 ties for 2,887 pins in run
 S06). Sign-off's electrical check passes on their nets.
 
+Review of the 125 MHz grade
+---------------------------
+
+Release 2.0 times ``clk`` at 8.0 ns. It gives the tile's three radial weight
+stages clock gates of their own (commit c617326), builds the top's ``clk``
+tree without a distance between buffers and with the double-spaced rule on
+its root level only, and keeps 0.05 ns of hold margin after routing. No
+pipeline stage was added or moved. A reviewer with no part in the change was
+given the requirements, the plan's pipeline, latency, clock and floorplan
+sections and the change, and worked the cases below on the RTL and on trial
+layouts K2 to K4 of run record S09. Only a fault with a failing case was to
+be reported. The reviewer ran the old and the new tile side by side in the
+simulator from X (seeds 1 to 3, 40,000 cycles each, 243 to 281 asynchronous
+resets, about 1,200 weight changes, 125 to 167 of them in the first cycles
+after a reset, and ``scan_en`` raised every 300 cycles or so): ``min_valid``,
+``min_metric`` and the weight registers agreed on every cycle, and a copy
+with ``==`` in place of ``!=`` in the input gate's enable failed from cycle
+47.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - id
+     - case
+     - verdict
+     - finding
+     - covered by
+   * - D1
+     - the latency bound with every added stage
+     - no fault
+     - No stage was added. The weight registers keep their edges (e9, e10,
+       e11) and change only their clock gate, so the latency stays 22 of 27
+       cycles.
+     - ``make latency`` (``LATENCY cycles 22``), in the own checks of run S09
+   * - D2
+     - the credit loop at a depth of 24 words, with any stage between the
+       LLR buffers and the ports
+     - no fault
+     - The top's RTL is unchanged, so no stage stands there. With 24 credits
+       the link keeps full rate when each credit comes back within 18
+       cycles (144 ns at 8.0 ns), and a credit beyond 24 is dropped.
+     - sign-off's bench check at 8.0 ns: ``test=workload`` (1.0 symbol a
+       cycle) and ``test=errors`` pass
+   * - D3
+     - a reset of each domain in mid-traffic, and an access in the first
+       cycle after it
+     - no fault
+     - The gates choose only when a register takes an edge, and one that
+       takes none holds what it would have loaded, so every stage holds the
+       same value as before in every state. After ``rst_n`` the valid bits
+       are 0 and the gates stay shut; the first valid symbol loads a weight
+       committed during or after the reset. ``ring_rst_n`` does not reach
+       the tile. ``scan_en`` opens the new gates as it opens the others. The
+       locked bench's ``test=reset_clk`` stops on its own precondition at
+       8.0 ns (run record B20), so its last reset, with credits returning,
+       is not exercised.
+     - the reviewer's co-simulation; ``test=reset_ring``, ``restart``,
+       ``weights`` and ``random`` pass at 8.0 ns; ``make xcheck``
+   * - D4
+     - the long hops of the sector word (e8 to e9) and the minima (e16 to
+       e17) at 8.0 ns
+     - no fault
+     - On trial K3 the sector word meets with +1.827 ns (slow setup) and
+       +0.338 ns (fast hold), the minima with +0.262 and +0.135 ns, flat
+       timing within 0.04 ns of them. Release 1.4's layout missed the
+       minima by -0.121 ns at 8.0 ns.
+     - the bus record (``doc/bus_record.rst``) and flat timing of run S09
+   * - D5
+     - tracks through the centre and each channel mouth with the new tree's
+       buffers
+     - fault, medium
+     - The new tree put 7 buffers into the last 100 um of the west south
+       channel (3 in Release 1.4), and its global route kept 1 track of
+       overflow there (trial K3), 4 with the floorplan's reserve in the
+       route (K4); the floorplan check allows none. The centre peaks at
+       35.9 % of Metal3 (30.2 % before).
+     - Fixed in the same release: the tree's buffers stay out of the last
+       100 um of each tile's channel, and the strap nearest each mouth keeps
+       no via stacks onto the rails (commit b8a97be). Run S09: the global
+       route ends with no overflow, and ``make check-floorplan-top`` passes
+   * - D6
+     - the new input gate's enable, from the tile pins through a 16-bit
+       compare, at 8.0 ns
+     - no fault
+     - It is the tile's worst path, +0.240 ns at the slow corner in the
+       tile's own budget; flat at the top the worst such path into
+       ``u_tile3`` meets with +1.055 ns, and hold with +1.007 ns at the
+       fast corner.
+     - sign-off's slack check of both levels in run S09
+   * - D7
+     - scan through the new gates
+     - no fault
+     - The four chains of 451 flops shift intact on the routed tile, and
+       ``scan_en`` reaches the gates with +9.63 ns in shift.
+     - ``make scan-shift-tile-final`` in run S09
+
 Known weaknesses
 ----------------
 
@@ -407,28 +504,49 @@ These were found in the layout and its checks, not in the RTL.
   restructured multipliers to random simulation. Our own proofs of both
   routed netlists are complete, but the top's proof ties the tiles' scan
   inputs to 0 and does not look at glitches or clock crossings.
-* The top's global route ends with no overflow in Release 1.4 (run S08),
-  kept to the real tracks of every layer with less reserve on Metal3 and
-  Metal5 (run record A01; 7,017 tracks in Release 1.2, 54 in Release 1.3,
-  18 in run S07). Its tightest window is still at 133 % of what detailed
-  routing can fill, and 3.7 % of the die is above 100 %. Before that change
-  the overflow moved with every netlist or flow change (16 to 223 tracks),
-  so a change to the top that adds wires in the channels may bring some back.
-* The tiles' synchronized reset reaches their synchronizers 4.9 to 8.2 ns
-  after the clock at the slow corner (Release 1.4, run S08, ``make
-  planned-trees``), which meets recovery with 3.1 ns or more to spare.
-* Release 1.4's post-route repair mends hold only where the fast corner
-  misses its margin, so the top's hold ends at +0.027 ns (slow corner, run
-  S08) and +0.029 ns at the fast corner, against +0.052 ns in its first
-  layout. The narrowest fast-corner hold is at the estimate ports: their
-  registers in the symbol store sit behind the entry clock gate, whose own
-  branch adds about 0.3 ns of clock, while the port budget counts from a
-  register near the mean arrival. An own check that took another register
-  as that reference read -0.015 ns there (run record S08).
-* The top's clock tree of Release 1.4 reaches its registers later than
+* The top's global route ends with no overflow in Release 2.0 (run S09), as
+  in Release 1.4, kept to the real tracks of every layer with less reserve on
+  Metal3 and Metal5 than the floorplan keeps (run record A01); with the
+  floorplan's own reserve it ends with 3 tracks (trial K15 of run record
+  S09). Its tightest window is at 148 % of what detailed routing can fill
+  (133 % in Release 1.4), and 3.7 % of the die is above 100 %. The side gaps
+  carry about as many upright wires as they have tracks, and the last track
+  moved with every change of the tree or the grid (run record S09), so a
+  change to the top that adds wires at the channel mouths may bring some
+  back.
+* The tiles' synchronized reset reaches their synchronizers 3.7 to 4.3 ns
+  after the clock at the slow corner (Release 2.0, run S09, ``make
+  planned-trees``), which meets recovery with 5.7 ns or more to spare.
+  The tile's own bound on ``rst_n`` stays at 4.25 ns, half the 117.5 MHz
+  grade's period, where half of 8.0 ns would be 4.0 ns; its recovery slack of
+  over 2 ns covers both.
+* The post-route repair mends hold only where the fast corner misses its
+  margin. Release 2.0 keeps 0.05 ns there (0.03 ns in Release 1.4), and the
+  top's hold ends at +0.034 ns at the fast corner (run S09), on the write
+  word copies into the shared sector macro; at the ports it is +0.075 ns
+  (the estimate ports, +0.029 ns in Release 1.4). The flow reads hold about
+  0.02 ns better than sign-off at the weight sets' registers into the bc
+  bundle (a trial of run record S09).
+* The flow's post-route reading of setup was 31 ps more optimistic than
+  sign-off's at one pin (``u_merge_east.out_min[371]``, from a tile's
+  minima), beyond the 30 ps that the repair keeps in hand, so the own check
+  ``correlation-top`` fails on run S09; sign-off reads +0.118 ns there. The
+  top's worst setup slack is +0.057 ns, in the LLR products (e18 to e19).
+* The top's clock tree of Release 1.4 reached its registers later than
   Release 1.4's earlier layout did (mean 4.02 ns at the slow corner in run
-  S08, 3.71 ns in run S07); the chip's clock tree must balance the block's
-  clock pin against the figures of the integration notes.
+  S08, 3.71 ns in run S07). The spare gates' clusters were the cause: with
+  them placed, the tree builder gave the trunk smaller buffers (run record
+  S09). Release 2.0 keeps the clusters, and its tree, built without a
+  distance between buffers, reaches the registers at 3.12 ns. The chip's
+  clock tree must balance the block's clock pin against the figures of the
+  integration notes, which are the release's own.
+* The ``ring_clk`` tree of Release 2.0 reaches its registers 0.26 ns later
+  than Release 1.4's (sign-off's mean arrival 1.58 against 1.32 ns); the
+  cause was not looked into, and its 40 ns period leaves room.
+* The locked testbench's ``test=reset_clk`` stops on its own precondition at
+  8.0 ns (run record B20), so its last reset, with credits returning, is not
+  exercised in the 125 MHz grade, and sign-off's mutant check draws no
+  mutant. Release 2.0 has no mutant score of its own.
 * Release 1.2's change in metal (run record E01) puts a spare inverter on D
   and on Q of ``credits[3]``, ``[4]`` and ``[5]``, up to 180 um from the
   counter. The worst setup path through the counter, which runs to the send

@@ -51,7 +51,7 @@ Clocks
 ======== ===================== ======= ======= ================================================
 clock    pin                   func    shift   drives
 ======== ===================== ======= ======= ================================================
-clk      north, x 2356.32      8.51 ns 20 ns   every top register and SRAM, and the ``clk`` pins
+clk      north, x 2356.32      8.0 ns  20 ns   every top register and SRAM, and the ``clk`` pins
                                                of the four tiles
 ring_clk west, y 837.06        40 ns   20 ns   the ring nodes, including the ring side of their
                                                handshakes, and the ring reset synchronizer
@@ -66,20 +66,22 @@ north channel to them.
 The port budgets of the interface specification count from the mean arrival of
 each clock at the block's registers. The chip's clock tree must therefore treat
 each clock pin as a sink with the block's insertion delay behind it. That
-delay is given per corner below, from the clock report of run S08, Release
-1.4 (late arrival at each sink, in ns; a tile's figure is at its ``clk`` pin,
-and its own tree adds 1.42 to 1.62 ns at the slow corner and 0.56 to 0.63 ns
+delay is given per corner below, from the clock report of run S09, Release
+2.0 (late arrival at each sink, in ns; a tile's figure is at its ``clk`` pin,
+and its own tree adds 1.47 to 1.70 ns at the slow corner and 0.57 to 0.67 ns
 at the fast one). The tree is new in each release that is laid out again,
-so the figures belong to Release 1.4 alone.
+so the figures belong to Release 2.0 alone. Release 1.4's tree reached the
+top's registers at 4.02 ns (mean, slow corner) and its tiles' pins at 2.22 to
+2.30 ns.
 
 ======== ===================== ================== ================== ==============
 clock    corner                top registers      SRAM clock pins    tile clk pins
                                min / mean / max   min to max         min to max
 ======== ===================== ================== ================== ==============
-clk      slow, 1.08 V, 125 C   3.64 / 4.02 / 4.37 2.68 to 3.37       2.22 to 2.30
-clk      fast, 1.32 V, -40 C   1.42 / 1.58 / 1.71 1.04 to 1.34       0.85 to 0.90
-ring_clk slow, 1.08 V, 125 C   1.37 / 1.38 / 1.40 --                 --
-ring_clk fast, 1.32 V, -40 C   0.58 / 0.59 / 0.60 --                 --
+clk      slow, 1.08 V, 125 C   2.90 / 3.12 / 3.60 2.03 to 2.62       1.28 to 1.37
+clk      fast, 1.32 V, -40 C   1.24 / 1.33 / 1.51 0.87 to 1.17       0.55 to 0.58
+ring_clk slow, 1.08 V, 125 C   1.58 / 1.66 / 1.71 --                 --
+ring_clk fast, 1.32 V, -40 C   0.63 / 0.68 / 0.71 --                 --
 ======== ===================== ================== ================== ==============
 
 Supply
@@ -110,7 +112,10 @@ TopMetal2 straps as pins, and the hookup is planned on them alone.
 
 Inside, the TopMetal2 straps feed TopMetal1 straps (3.2 um wide, north to south,
 120 um apart for each net from Release 1.3 on, 40 um before), which feed the
-Metal1 rails (0.44 um) of the rows.
+Metal1 rails (0.44 um) of the rows. From Release 2.0 on, the strap nearest each
+end's inner edge takes no via stacks onto the rails, which keeps the channel
+mouths open for signals; the rails there are fed from the same net's straps
+120 um away.
 The upright SRAMs take their supply through Metal5 straps (2.0 um, 20 um pitch)
 across their Metal4 pins, and the rotated buffers through their own TopMetal1
 straps (3.2 um, 60 um apart from Release 1.3 on, 20 um before). The core's TopMetal1 straps drop onto the tiles'
@@ -122,8 +127,8 @@ follows.
 ===== ===== =============================================== ==================
 level share measured between                                 worst static drop
 ===== ===== =============================================== ==================
-tile  1.5%  the tile's Metal5 supply pins and its cells     0.047% (run S08)
-top   1.5%  the TopMetal2 straps and the top's cells, SRAM  0.367% (run S08)
+tile  1.5%  the tile's Metal5 supply pins and its cells     0.051% (run S09)
+top   1.5%  the TopMetal2 straps and the top's cells, SRAM  0.366% (run S09)
             supply pins and tile supply pins
 ===== ===== =============================================== ==================
 
@@ -131,27 +136,30 @@ The drops are sign-off's static analysis with ideal supplies on the pins of
 each level, at the power of the sustained window below, so a chip adds the
 drop of its own grid up to the block's TopMetal2 straps on top of them. The
 DC current of every supply shape and via stays within the technology LEF's
-limits (worst share 0.345, on a VSS Metal1 rail in the top, and 0.059 in the
-tile; ``make check-current`` on run S08).
+limits (worst share 0.445, on a VSS Metal1 rail in the top, and 0.084 in the
+tile; ``make check-current`` on run S09).
 
 Power
 -----
 
-Power is given at the rated throughput, one symbol per cycle at 117.5 MHz,
+Power is given at the rated throughput, one symbol per cycle at 125 MHz,
 from the activity of the workload run's sustained window (the bench's
-``test=workload`` run from 39,193 to 56,213 ns, 2,000 cycles at one symbol
-a cycle on both streams, after the tables and weights are loaded) at the typical corner (1.20 V, 25 C), as sign-off measures it.
+``test=workload`` run from 38,676 to 54,676 ns, 2,000 cycles at one symbol
+a cycle on both streams, after the tables and weights are loaded) at the
+typical corner (1.20 V, 25 C), as sign-off measures it.
 
 =========== ========== ==============================================
 level       power      run
 =========== ========== ==============================================
-sdm_tile    23.157 mW  S08 (Release 1.4; the tile is Release 1.3's)
-sdm_top     251.76 mW  S08, the four tiles included (92.63 mW)
+sdm_tile    23.056 mW  S09 (Release 2.0)
+sdm_top     258.62 mW  S09, the four tiles included (92.22 mW)
 =========== ========== ==============================================
 
-Of the top's own 159.13 mW, the nine sector macros take 73.0 mW, the four
-two-port buffers 23.5 mW, the clock tree 11.6 mW and the logic and repair
-buffers the rest (run record S08). Releases before 1.4 were measured over the
+Of the top's own 166.39 mW, the nine sector macros take 77.6 mW, the four
+two-port buffers 24.9 mW, the clock tree 14.3 mW and the logic and repair
+buffers the rest (run record S09). That is 2.069 nJ a symbol for the top with
+its tiles, against 2.142 nJ in Release 1.4 (251.76 mW at 117.5 MHz, run S08).
+Releases before 1.4 were measured over the
 whole workload run, about half of which is reset and table loading, and read
 about half as much (Release 1.3: 11.448 and 108.88 mW on the whole run,
 23.157 and 260.91 mW in the window, run record BL1).
@@ -370,6 +378,9 @@ release   ``LLR_CREDITS`` latest credit sample for full rate   hand-off views
                           edge                                 63d80d9
 1.4       24              20th edge after the ``llr_valid``    ``make handoff`` at commit
                           edge                                 2087c41
+2.0       24              20th edge after the ``llr_valid``    ``make handoff`` at the
+          (125 MHz)       edge                                 commit of Release 2.0
+                                                               (README, section Releases)
 ========= =============== ==================================== =============================
 
 The decoder of Releases 1.2 to 1.4 must hold 24 words and may count on no more
@@ -394,13 +405,28 @@ Release 1.4 keeps Release 1.3's outline, pins and supply pins. Its LEF
 abstract has Release 1.2's outline, pins, pin order, directions and signal
 pin shapes; only the TopMetal1 shapes of VDD and VSS differ, from Release
 1.3's thinner TopMetal1 grid (``scripts/compare_lef.py``, run records S07 and S08).
+Release 2.0's abstracts of both levels equal Release 1.4's in outline, pins,
+pin order, directions, uses, layers and shapes, supply pins included
+(``scripts/compare_lef.py`` on the hand-off views of runs S08 and S09), so a
+chip can take either grade in the same place. Its clock latency, power and
+timing views are its own.
 
 Open items
 ----------
 
-None. In Release 1.4 (run S08) both levels are signed off, every own check
-passes, and ``signoff/pending`` is empty. The top's global route ends with no
-overflow, and its own goals for cell area and power are met. Release 1.4 is
-the first release since Release 1.2 (commit 102af79, run S04) whose top is
-signed off. The weaknesses that remain are listed in the design review,
+Release 2.0 (run S09) is not signed off at either level. Every limit, goal and
+layout, timing and deck check passes, and the global route ends with no
+overflow. Open, and listed in ``signoff/pending``:
+
+* the locked testbench's ``test=reset_clk`` run, which stops on its own
+  precondition at 8.0 ns with the design's words and credits all accounted for
+  (run record B20), at both levels;
+* sign-off's mutant check, which draws no mutant while a bench run fails, and
+  its gate-level simulation of that run, at both levels;
+* the top's levels check, which is open while the tile is;
+* the own check ``correlation-top``, where the flow read one pin 31 ps more
+  optimistic than sign-off, against the 30 ps its repair keeps in hand.
+
+Release 1.4 (commit 2087c41, run S08) is the signed-off release of the
+117.5 MHz grade. The weaknesses that remain are listed in the design review,
 sections Known weaknesses and Implementation weaknesses.

@@ -3,7 +3,7 @@ TAJUMULCO-SDM design plan
 
 TAJUMULCO-SDM is the soft demapper of a 2x2 line-of-sight MIMO backhaul modem. It
 takes one 4096-QAM symbol per ``clk`` cycle (two spatial streams interleaved, I and
-Q signed 12-bit) and returns twelve 5-bit max-log LLRs per cycle at 117.5 MHz. It
+Q signed 12-bit) and returns twelve 5-bit max-log LLRs per cycle at 125 MHz. It
 is hardened on IHP SG13G2 as a top level ``sdm_top`` that holds four copies of one
 hardened tile ``sdm_tile`` and thirteen SRAM macros.
 
@@ -257,6 +257,42 @@ offset added and d x llr_scale[15:8]. At e20 the two are added, and the sum is
 rounded, saturated and unfolded. The offset is 32768 for d >= 0 and 32767 for a
 negative d, which rounds ties away from zero.
 
+Timing budget at 8.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The 125 MHz grade keeps the stages, the edges and the latency of the
+117.5 MHz grade (Releases 1.0 to 1.4), so every stage loses 0.51 ns. At the
+slow corner a stage between two of the top's registers has 8.0 ns less
+0.26 ns of uncertainty, up to 0.34 ns of setup and 0.45 ns from the clock to
+the output of the scan flop, and about 0.25 ns of skew and variation
+between neighbours on the new tree. That leaves 6.7 ns for logic and wire.
+A macro stage (e0 to e1, e7 to e8) spends 6.4 to 6.7 ns in the macro and
+has only its capture register beside it. A tile stage has the same budget
+as a top stage, since the tile's tree is short. The ports keep the shares
+of the interface specification (3.94 ns inside for inputs, 4.34 ns for
+outputs).
+
+The worst setup slack of each stage at the slow corner, in run S09 (``make
+slack-classes`` on sign-off's own timing):
+
+============ ============================================== ================
+edges        stage                                          worst slack, ns
+============ ============================================== ================
+e-1 to e1    issue, symbol buffer read and capture          +0.370
+e1 to e2     octant fold, kappa's r2                        +0.290
+e2 to e5     CORDIC iterations                              +0.151
+e2 to e8     kappa divider                                  +0.165
+e5 to e6     gain correction, sector address                +0.467
+e6 to e8     table control, macro read and capture          +0.181
+e8 to e9     hop into the tiles                             +0.356
+e9 to e16    inside the tile (the weight gate's enable)     +0.240
+e16 to e17   hop out of the tiles into the side merges      +0.117
+e17 to e18   final merge                                    +0.612
+e18 to e19   LLR difference times the scale                 +0.057
+e19 to e20   sum, round, saturate, unfold                   +0.190
+e20 to e22   LLR buffer                                     +0.980
+============ ============================================== ================
+
 The top carries stream, last, set tag and fold code beside the data from e1 to
 e21. The radial weight of the symbol's set is selected at e7 and joins the bc
 bundle at e8, and llr_scale is selected for the e19 products. Every stage's data
@@ -336,7 +372,7 @@ posted: a start packet launches the access, and a later collect packet reads its
 done bit and result. Each node has one four-phase request and acknowledge
 handshake into ``clk`` over two-stage ``sdm_sync`` synchronizers, with the data held
 stable while the request is high. Every path between the two clocks is bounded to
-one ``clk`` period (8.51 ns) in both directions rather than left unconstrained.
+one ``clk`` period (8.0 ns) in both directions rather than left unconstrained.
 
 A table access from the ring takes the table only in a scheduler slot without an
 issue and otherwise waits with its request held, so it never costs a symbol
@@ -353,7 +389,7 @@ Clocks and modes
 ======== ========= ============== =============== ============================
 clock    port      func           shift           domain
 ======== ========= ============== =============== ============================
-clk      clk       8.51 ns        20 ns           everything but the ring
+clk      clk       8.0 ns         20 ns           everything but the ring
 ring_clk ring_clk  40 ns          20 ns           ring nodes, asynchronous
 ======== ========= ============== =============== ============================
 
@@ -551,6 +587,16 @@ of the kappa divider's remainder after its third stage, which can be set only
 by a remainder that the second stage never passes on; it stays, one register. The status word reads as the interface specification gives it (section
 Status word); its undefined bits were already 0 after every snapshot.
 
+Release 2.0, the 125 MHz grade, makes one change, from run record W01. The
+tile's three radial weight stages (48 flops in each tile) followed the top's
+``bc_radial_weight`` on every valid cycle, although the weight changes only
+when a new set is committed. Each stage now has its own clock gate, opened on
+a valid cycle whose new weight differs from the one that the stage holds. A
+stage therefore holds exactly what it held before on every edge, and the tile
+keeps its pins. Run record B20 put most of what Release 1.4 missed at 8.0 ns
+in the depth of the clock tree, and with a shallower tree every stage meets
+(run S09), so no stage was added or moved.
+
 The top's first estimate of 15,000 cells assumed about 1,500 registers and
 small arithmetic. The RTL has about 5,100 registers, because every stage of
 the 22-cycle pipeline carries the symbol's side band, and the LLR format holds
@@ -607,33 +653,66 @@ to the kit's density minimum. The kit's LEF gives TopMetal1 a pitch of 2.28 um
 for wires that need 1.64 um of width and of spacing, so the top's TopMetal1
 tracks are laid at 3.28 um instead.
 
+At 125 Msymbol/s the top draws 258.62 mW with its four tiles over the workload
+run's sustained window at the typical corner, 2.07 nJ a symbol, and a tile
+23.06 mW (run S09). Release 1.4 drew 251.76 mW at 117.5 Msymbol/s, 2.14 nJ a
+symbol. The sector macros take 77.6 mW, the two-port buffers 24.9 mW, the
+tiles 92.2 mW and the clock tree 14.3 mW, 1.9 mW more than the deeper tree of
+Release 1.4 drew at 8.0 ns. Run record W01 put the clock power of the now
+gated weight stages at about 0.25 mW a tile; the tile as a whole draws
+23.056 mW against 23.003 mW for Release 1.4's tile at 8.0 ns (run record
+B20), because its repair for 8.0 ns added 4,864 um2 of cells.
+
 The ``clk`` tree is rooted at the ``clk`` pin in the middle of the north edge. The
 tree builder makes it from buffers of one family, clustering at most eight sinks
-a leaf (the kit's fanout limit). In run P03 it holds 1,174 buffers in up to 18
-levels for 5,038 sinks, with sixteen- and eight-times buffers in its upper
-levels. It balances
-each tile's clock pin against the tile's own insertion delay, read from the
-tile's timing view (1.24 to 1.34 ns inside the tile at the slow corner, run S02),
-so the tile pins get their clock about 1.3 ns before the top's registers. The SRAM
+a leaf (the kit's fanout limit), and places each buffer where the slew needs
+one. It balances each tile's clock pin against the tile's own insertion delay,
+read from the tile's timing view, so a tile pin gets its clock about 1.4 ns
+before the top's registers and the tile's registers get it with them. The SRAM
 clock pins are leaves of the same tree. ``ring_clk`` has a tree of its own from
 its pin on the west edge.
 
-================================ ================= =================
-sinks (run P03)                  slow, ns          fast, ns
-================================ ================= =================
-top registers, ``clk``           2.56 to 3.36      1.09 to 1.35
-tile clock pins                  1.50 to 1.66      0.63 to 0.69
-sector macros                    1.60 to 2.33      0.66 to 0.99
-two-port buffers                 1.52 to 1.76      0.65 to 0.74
-top registers, ``ring_clk``      0.98 to 1.04      0.48 to 0.52
-================================ ================= =================
+Up to Release 1.4 the builder also had to place a buffer at least every
+100 um. From the root to the ends, 2.3 mm away, that gave chains of small
+buffers and up to 21 levels, and the top's registers got their clock at
+3.83 ns on average at the slow corner (run S08). Every path pays the 5% of
+on-chip variation on the launch and the capture branch below the point where
+they meet, so at 8.0 ns the deep tree cost up to 0.42 ns on paths between
+neighbours in the middle band (run record B20). The 125 MHz grade drops that
+distance, and only the tree's root level keeps the double-spaced wire rule,
+which frees tracks at the channel mouths. The tree's plan:
 
-The skew among the top's registers (0.80 ns at the slow corner) is set by the
-die's width: the ends lie 2.3 mm from the root, and the builder delays the
-registers near the root to meet them, unevenly. The skew costs margin only
-where a register near the root launches into a tile at an end, such as the
-kappa bundle into the east tiles, and those paths were given their own
-setup margin in the repairs before routing. The tile places about 0.5% spare
+==================================== ==================== =====================
+sinks                                target, slow         run S09, slow / fast
+==================================== ==================== =====================
+top registers, ``clk``, sign-off's   3.0 ns at most       2.97 / 1.27 ns
+mean arrival
+top registers, ``clk``, late         --                   2.90 to 3.60 /
+arrival                                                   1.24 to 1.51 ns
+tile clock pins                      the registers' less  1.28 to 1.37 /
+                                     the tile's own       0.55 to 0.58 ns
+                                     1.57 ns
+top registers, ``ring_clk``          --                   1.58 to 1.71 /
+                                                          0.63 to 0.71 ns
+==================================== ==================== =====================
+
+On the worst path of run S09 (``u_merge_final`` into ``u_llr_format``, e18 to
+e19) the launch and capture branches meet 1.26 ns below the root, where
+Release 1.4's met after 0.49 ns, and the variation that sign-off charges on the
+two branches below that point comes to about 0.18 ns, against about 0.35 ns on
+Release 1.4's worst path at 8.0 ns (run record B20). Paths between the middle
+band and a tile cannot meet lower than the root's first branches, because the
+tiles lie at the ends. The top's registers spread over 0.70 ns (late arrival)
+at the slow corner. The skew is set by the die's width: the builder delays the
+registers near the root to meet the ends. The tree's new buffers are kept out
+of the last 100 um of each tile's channel toward the middle, where every net
+between an end and the middle band turns into the mouth, and the core strap
+nearest each end's inner edge takes no via stacks onto the rails there. The
+``ring_clk`` tree reaches its registers 0.26 ns later than in Release 1.4
+(sign-off's mean arrival 1.58 against 1.32 ns), which its 40 ns period does
+not notice.
+
+The tile places about 0.5% spare
 cells after global placement, and the top places 0.5% of its own cells as
 spare gates over the middle band and the channels. Fill excludes decap cells, which
 break Metal1 rules in this kit.

@@ -68,6 +68,21 @@ S08   sdm_tile sign-off       +0.208    0.00      +0.058     0         0     286
 S08   sdm_top  sign-off       +0.080    0.00      +0.027     0         0     782,827      s08_release
 B20   sdm_tile sign-off       -0.302    -2.429    +0.058     0         --    286,866      b20_baseline
 B20   sdm_top  sign-off       -0.430    -39.22    +0.027     0         --    782,827      b20_baseline
+K2    sdm_top  sign-off       +0.176    0.00      +0.011     6         --    789,490      s09_release
+K3    sdm_top  sign-off       +0.137    0.00      +0.049     1         0     787,392      s09_release
+K4    sdm_top  global route   --        --        --         4         --    --           s09_release
+K5    sdm_top  global route   --        --        --         10        --    --           s09_release
+K6    sdm_top  global route   --        --        --         6         --    --           s09_release
+K7    sdm_top  global route   --        --        --         2         --    --           s09_release
+K8    sdm_top  global route   --        --        --         1         --    --           s09_release
+K10   sdm_top  global route   --        --        --         2         --    --           s09_release
+K11   sdm_top  global route   --        --        --         5         --    --           s09_release
+K12   sdm_top  global route   --        --        --         1         --    --           s09_release
+K13   sdm_top  global route   --        --        --         6         --    --           s09_release
+K14   sdm_top  global route   --        --        --         0         --    --           s09_release
+K15   sdm_top  global route   --        --        --         3         --    --           s09_release
+S09   sdm_tile sign-off       +0.240    0.00      +0.080     0         0     291,730      s09_release
+S09   sdm_top  sign-off       +0.057    0.00      +0.034     0         0     790,133      s09_release
 ===== ======== ============== ========= ========= ========== ========= ===== ============ ===============
 
 Area is the standard-cell area of the level's own logic (macros and tiles
@@ -92,3 +107,8 @@ figures (run record S08).
 B20 is Release 1.4's layouts of run S08 timed at 8.0 ns, the 125 MHz
 grade's period, by sign-off's placement, slack, clocks and power checks;
 all rows above it are at 8.51 ns.
+
+K2 to K15 are trial layouts of Release 2.0's top at 8.0 ns (run record
+S09), judged at global route and, for K2 and K3, by sign-off's placement,
+slack, electrical and clocks checks; K1 and K9 were not kept. S09 is the
+layout of K14.

@@ -2,76 +2,93 @@
 
 TAJUMULCO-SDM is the soft demapper of a 2x2 line-of-sight MIMO backhaul modem.
 It takes one 4096-QAM symbol per cycle (two spatial streams interleaved, I and Q
-signed 12-bit) and returns twelve 5-bit max-log LLRs per cycle at 117.5 MHz. It
-is hardened on IHP SG13G2 as a top level, `sdm_top`, around four copies of one
-hardened tile, `sdm_tile`, with thirteen SRAM macros.
+signed 12-bit) and returns twelve 5-bit max-log LLRs per cycle. Release 2.0 is
+the 125 MHz grade, 125 Msymbol/s with `clk` at 8.0 ns; Releases 1.0 to 1.4 are
+the 117.5 MHz grade. It is hardened on IHP SG13G2 as a top level, `sdm_top`,
+around four copies of one hardened tile, `sdm_tile`, with thirteen SRAM macros.
 
 ![sdm_top after routing](doc/images/sdm_top.png)
 
-The picture is the routed top of Release 1.4 (run S08): the four tiles at the
+The picture is the routed top of Release 2.0 (run S09): the four tiles at the
 corners, each facing two sector-table macros across a channel; the symbol and
 LLR buffers rotated in the middle; the shared sector macro on the south edge.
+The global route's track use is drawn in
+[doc/images/sdm_top_congestion.png](doc/images/sdm_top_congestion.png).
 
 ## Status
 
-Release 1.4 measures power at the rated throughput: sign-off takes the
-activity of the workload run's sustained window (2,000 cycles at one symbol
-per cycle, after reset and table loading). From that window it gates the
-register banks that were clocked on every edge but hardly changed (run record
-W01), selects the table read-back word beside each macro row (design plan,
-section RTL freeze; design review, section Review of the Release 1.4 table
-read-back), takes out 112 top registers that always hold 0, and lays the top
-out again with a leaner repair and a global route kept to the real tracks
-(run records S07 and A01). `make signoff SIGNOFF_RECORD=--record` on a clean
-checkout of commit 96a4167 (run S08) rebuilt both levels to GDS, ran the
-whole sign-off of each and every own check, and ended with:
+Release 2.0 keeps the outline, pins, memories, port budgets, ring clock,
+shift mode, latency and testbench of Release 1.4 and closes both levels at
+8.0 ns. Release 1.4's layouts timed at 8.0 ns missed setup by 0.430 ns at the
+top and 0.302 ns in the tile, mostly through the depth of the top's clock
+tree (run record B20). The top's tree is now built without a distance between
+buffers, with the double-spaced rule on its root level only and no new buffer
+at the channel mouths, and the tile's radial weight stages take a clock edge
+only when the weight changes (design plan, sections Power and clock
+distribution and RTL freeze; run record S09). `make signoff
+SIGNOFF_RECORD=--record` on a clean checkout of commit 1a89b62 (run S09)
+rebuilt both levels to GDS, ran the whole sign-off of each and every own
+check, and ended with:
 
-- `sdm_tile`: **SIGNOFF PASS** (23.157 mW at the rated throughput; 286,866
-  um2). The tile is Release 1.3's layout.
-- `sdm_top`: **SIGNOFF PASS** (251.76 mW with its four tiles, against its
-  goal of 255.69 mW, Release 1.3's 260.91 in the same window less 2 %;
-  782,827 um2 of cells against its goal of 790,000, Release 1.3 843,997).
+- `sdm_tile`: **SIGNOFF OPEN** (25 checks pass; setup +0.240 ns, hold +0.080
+  ns; 23.056 mW at 125 Msymbol/s against its goal of 24.63; 291,730 um2
+  against 292,600).
+- `sdm_top`: **SIGNOFF OPEN** (26 checks pass; setup +0.057 ns, hold +0.034
+  ns; 258.62 mW with its four tiles against its goal of 267.80, so 2.069 nJ a
+  symbol against Release 1.4's 2.142; 790,133 um2 against 798,480).
 
-All 26 own checks passed, the top's floorplan check among them: the global
-route ends with no overflow (54 tracks in Release 1.3, 18 in run S07).
-`signoff/pending` is empty. In the same checkout, `make handoff` and `signoff
-run --release` for each level, one after the other, gave SIGNOFF PASS for
-both (run record S08). Release 1.4 is the first signed-off top since Release
-1.2.
+Neither level is signed off. Every limit, goal and layout, timing and deck
+check passes, and the global route ends with no overflow. What stays open is
+one run of the locked testbench: at 8.0 ns `test=reset_clk` stops on its own
+precondition ("no credit outstanding before rst_n (bench error)") after the
+design has sent every word it owes and every credit is back, because the
+scenario's random draws follow the clock period (run record B20). Sign-off's
+`mutants` check therefore draws no mutant, `gatesim` fails that run on the
+netlists, and the top's `levels` check is open with the tile. These are the
+rows of `signoff/pending`; they close once the testbench is mended. Of the 26
+own checks, 25 pass on the layout of record: `correlation-top` reads the
+flow 31 ps optimistic at one pin where its repair keeps 30 ps (sign-off reads
++0.118 ns there), and `flat-timing`, which failed in the run on a `scan_en`
+path that sign-off's functional mode does not time, passes with sign-off's
+constraints on the same build (run record S09). In the same checkout `make
+handoff` built the views (run record S09). Release 1.4 was built again from its commit on this machine and
+gave its own figures (run record S09).
 
 ## Targets and results
 
-Figures are from run S08, `make signoff` on a clean checkout of commit
-96a4167, unless the run column names another. Power is over the sustained
+Figures are from run S09, `make signoff` on a clean checkout of commit
+1a89b62, unless the run column names another. Power is over the sustained
 window at the typical corner.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| compute clock, setup | 8.51 ns at slow 1.08 V 125 C, 5% OCV | tile +0.208 ns, top +0.080 ns | S08 |
-| hold | met at every corner | tile +0.058 ns, top +0.027 ns | S08 |
-| scan shift mode | 20 ns, timed | met at both levels; 17 chains shift intact, the routed tile's 4 chains too | S08 |
-| ring clock | 25 MHz, asynchronous | timed, crossings bounded and checked | S08 |
-| port budgets | in 3.8 ns, out 3.4 ns, ring 20 ns | sign-off's sdc and constrained checks pass | S08 |
-| throughput | one symbol per cycle | 1.000 symbols per cycle | S08 |
-| latency | at most 27 cycles | 22 cycles | latency probe, S08 |
-| tile size | about 17,000 cells | 18,265 cells (4 candidates) | S08 |
-| top's own size | 41,000 cells, a corrected estimate (design plan, section RTL freeze) | 40,904 cells | S08 |
-| outline | 4:1, frozen at RTL freeze | tile 1526.655 x 281.36 um, top 4732.56 x 1183.14 um; the top's LEF has Release 1.2's outline, pins, pin order and signal pin shapes | S08 |
-| routing layers | tile Metal1-Metal5, top to TopMetal2 | as planned | S08 |
-| power at the rated throughput | -- | tile 23.157 mW, top 251.76 mW with its four tiles | S08 |
-| static IR drop | 1.5% per level (3% per rail) | tile 0.047%, top 0.367% | S08 |
-| DC current density | technology LEF limits | both levels pass (worst share 0.345 in the top, 0.059 in the tile) | S08 |
-| DRC and LVS | clean | clean at both levels | S08 |
-| slew, capacitance, fanout | Liberty and SDC limits | both levels pass | S08 |
-| global route | no overflow before detailed routing | no overflow at either level | S08 |
-| flat timing | met at both corners | slow setup +0.080 ns, hold +0.027 ns; fast setup +3.456 ns, hold +0.029 ns | S08 |
-| equivalence with the RTL | proved | both routed netlists proved equal, every point decided (own runs); see Equivalence | S08 |
-| flow's timing against sign-off | -- | no figure more optimistic than the repair's margins; largest residual slow setup 158 ps (the flow reads worse) | S08 |
-| credit depth | 24 words from Release 1.2 on | `LLR_CREDITS` = 24 in the RTL; the locked bench passes | S08 |
-| top cell area (own goal) | at most 790,000 um2 | 782,827 um2 (Release 1.3 843,997) | S08 |
-| top power (own goal) | at most 255.69 mW in the window (Release 1.3's 260.91 less 2%) | 251.76 mW | S08 |
-| tile power (own goal) | at most 23.157 mW in the window (Release 1.3's) | 23.157 mW | S08 |
-| tile cell area (own goal) | at most 287,586 um2 | 286,866 um2 | S08 |
+| compute clock, setup | 8.0 ns at slow 1.08 V 125 C, 5% OCV | tile +0.240 ns, top +0.057 ns | S09 |
+| hold | met at every corner | tile +0.080 ns, top +0.034 ns | S09 |
+| scan shift mode | 20 ns, timed | met at both levels; 17 chains shift intact, the routed tile's 4 chains too | S09 |
+| ring clock | 25 MHz, asynchronous | timed, crossings bounded and checked | S09 |
+| port budgets | in 3.8 ns, out 3.4 ns, ring 20 ns | sign-off's sdc and constrained checks pass | S09 |
+| throughput | one symbol per cycle | 1.000 symbols per cycle | S09 |
+| latency | at most 27 cycles | 22 cycles (176 ns) | latency probe, S09 |
+| function | the locked testbench passes | 15 of 16 runs; `test=reset_clk` stops on the testbench's own precondition at 8.0 ns | S09, B20 |
+| mutants | sign-off's bars | not drawn: every bench run must pass first | S09 |
+| tile size | about 17,000 cells | 18,454 cells (4 candidates) | S09 |
+| top's own size | 41,000 cells, a corrected estimate (design plan, section RTL freeze) | 41,307 cells | S09 |
+| outline | 4:1, frozen at RTL freeze | tile 1526.655 x 281.36 um, top 4732.56 x 1183.14 um, pins at their frozen positions (floorplan check) | S09 |
+| routing layers | tile Metal1-Metal5, top to TopMetal2 | as planned | S09 |
+| power at 125 Msymbol/s | -- | tile 23.056 mW, top 258.62 mW with its four tiles (2.069 nJ a symbol) | S09 |
+| static IR drop | 1.5% per level (3% per rail) | tile 0.051%, top 0.366% | S09 |
+| DC current density | technology LEF limits | both levels pass (worst share 0.445 in the top, 0.084 in the tile) | S09 |
+| DRC and LVS | clean | clean at both levels | S09 |
+| slew, capacitance, fanout | Liberty and SDC limits | both levels pass | S09 |
+| global route | no overflow before detailed routing | no overflow at either level (tightest window 148 %) | S09 |
+| flat timing | met at both corners | slow setup +0.057 ns, hold +0.102 ns; fast setup +2.816 ns, hold +0.034 ns | S09 |
+| equivalence with the RTL | proved | both routed netlists proved equal, every point decided (own runs); see Equivalence | S09 |
+| flow's timing against sign-off | -- | one pin 31 ps optimistic against a 30 ps margin (listed miss); largest residual 164 ps (the flow reads worse) | S09 |
+| credit depth | 24 words from Release 1.2 on | `LLR_CREDITS` = 24 in the RTL | S09 |
+| top power (own goal) | at most 267.80 mW (Release 1.4's energy a symbol) | 258.62 mW | S09 |
+| top cell area (own goal) | at most 798,480 um2 (Release 1.4 + 2%) | 790,133 um2 | S09 |
+| tile power (own goal) | at most 24.63 mW | 23.056 mW | S09 |
+| tile cell area (own goal) | at most 292,600 um2 | 291,730 um2 | S09 |
 
 The record of the two long buses (track use and slack at both corners) is
 [doc/bus_record.rst](doc/bus_record.rst), regenerated on this layout. The
@@ -82,13 +99,13 @@ runs and their records are in [runs/README.rst](runs/README.rst).
 Sign-off proves each level's final netlist equal to its synthesized netlist
 in full (its `equiv` check). Its comparison of the final netlist with the RTL
 (`rtl`) is not a full proof at either level: in the tile 160 of 5,797 compare
-points, in the top 492 of 20,432, rest on 20,000 random cycles (run S08). That is where
-synthesis restructured the multipliers (the tile's angular products, the
-top's kappa and CORDIC products). Our own equivalence runs close the gap: the
-routed netlist of each level is proved equal to the RTL with every compare
+points, in the top 589 of 20,432, rest on 20,000 random cycles (run S09). That
+is where synthesis restructured the multipliers (the tile's angular products,
+the top's kappa and CORDIC products). Our own equivalence runs close the gap:
+the routed netlist of each level is proved equal to the RTL with every compare
 point decided, with the synthesis stages given as hints (`make
-equiv-tile-final`, `make equiv-top`, both in `make own-checks`, each with
-a fault copy that must fail). Two limits apply to them. The top's run holds
+equiv-tile-final`, `make equiv-top`, both in `make own-checks`, each with a
+fault copy that must fail). Two limits apply to them. The top's run holds
 `scan_en` and `test_mode` at 0 and ties the tiles' `scan_in` pins to 0 as the
 RTL does, and, with two clocks, it does not look for glitches or clock
 crossings, which sign-off's `crossings` check covers.
@@ -97,14 +114,16 @@ crossings, which sign-off's `crossings` check covers.
 
 Each release rebuilds from its commit on a clean checkout with `make signoff`,
 whose last lines give the verdicts; `make handoff` then writes its views.
+Releases 1.0 to 1.4 are the 117.5 MHz grade (`clk` at 8.51 ns), each signed
+off against the limits in its own commit; Release 2.0 is the 125 MHz grade.
 
-| release | commit | credit depth | layout | run | verdict |
+| release | commit | grade | layout | run | verdict |
 |---|---|---|---|---|---|
-| 1.0 | 366ae97 | 32 | first layout | S02 | tile PASS; top not signed off |
-| 1.1 | 9c5dce1 | 32 | 1.0's floorplan, closed | S03 | PASS at both levels |
-| 1.2 | 102af79 | 24 | 1.1 changed in metal (`sdm_top_eco`) | S04 | PASS at both levels and for the change |
-| 1.3 | 63d80d9 | 24, in the RTL | laid out again | S05 | tile PASS; top not signed off (goals and overflow open) |
-| 1.4 | 2087c41 | 24, in the RTL | top laid out again, the tile of 1.3 | S08 | PASS at both levels |
+| 1.0 | 366ae97 | 117.5 MHz | first layout | S02 | tile PASS; top not signed off |
+| 1.1 | 9c5dce1 | 117.5 MHz | 1.0's floorplan, closed | S03 | PASS at both levels |
+| 1.2 | 102af79 | 117.5 MHz | 1.1 changed in metal (`sdm_top_eco`), credit depth 24 | S04 | PASS at both levels and for the change |
+| 1.3 | 63d80d9 | 117.5 MHz | laid out again, credit depth 24 in the RTL | S05 | tile PASS; top not signed off (goals and overflow open) |
+| 1.4 | 2087c41 | 117.5 MHz | top laid out again, the tile of 1.3 | S08 | PASS at both levels |
 
 Releases before 1.4 measured power over the whole workload run, about half of
 which is reset and table loading; from Release 1.4 on, power is measured over
@@ -161,7 +180,8 @@ from a clean checkout to GDS and runs the whole sign-off of each and the own
 checks (`make signoff SIGNOFF_RECORD=--record` also writes the figures to
 `runs/signoff.csv`). Sign-off and every own check run and report before it
 fails, and it passes only when both give `SIGNOFF PASS` and every own check
-passes, as it did in run S08. The own checks add, after layout, the scan
+passes, as it did in run S08 (Release 1.4); in run S09 it fails on the open
+rows of `signoff/pending` and on `correlation-top`. The own checks add, after layout, the scan
 shift through the routed tile, the current density, flat timing (at the port
 references that sign-off's constraints chose), clock report, bus record, the
 correlation of the flow's timing with sign-off's (`make correlation-top`) and
