@@ -378,9 +378,8 @@ release   ``LLR_CREDITS`` latest credit sample for full rate   hand-off views
                           edge                                 63d80d9
 1.4       24              20th edge after the ``llr_valid``    ``make handoff`` at commit
                           edge                                 2087c41
-2.0       24              20th edge after the ``llr_valid``    ``make handoff`` at the
-          (125 MHz)       edge                                 commit of Release 2.0
-                                                               (README, section Releases)
+2.0       24              20th edge after the ``llr_valid``    ``make handoff`` at commit
+          (125 MHz)       edge                                 e9535d8
 ========= =============== ==================================== =============================
 
 The decoder of Releases 1.2 to 1.4 must hold 24 words and may count on no more

@@ -658,8 +658,9 @@ run's sustained window at the typical corner, 2.07 nJ a symbol, and a tile
 23.06 mW (run S09). Release 1.4 drew 251.76 mW at 117.5 Msymbol/s, 2.14 nJ a
 symbol. The sector macros take 77.6 mW, the two-port buffers 24.9 mW, the
 tiles 92.2 mW and the clock tree 14.3 mW, 1.9 mW more than the deeper tree of
-Release 1.4 drew at 8.0 ns. Run record W01 put the clock power of the now
-gated weight stages at about 0.25 mW a tile; the tile as a whole draws
+Release 1.4 drew at 8.0 ns. The gated weight stages take no clock edge in
+the window and draw 0.007 mW a tile, against 0.254 mW in run record W01
+(``make register-activity`` on run S09's tile); the tile as a whole draws
 23.056 mW against 23.003 mW for Release 1.4's tile at 8.0 ns (run record
 B20), because its repair for 8.0 ns added 4,864 um2 of cells.
 

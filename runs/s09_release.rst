@@ -261,7 +261,11 @@ wire length, top / tile             5,666,823 /      as S08           5,857,212 
                                     890,276 um                        909,894 um
 =================================== ================ ================ ================
 
-The power at 8.0 ns rises by 6.86 mW against S08, less than the 6.4 % of the
+The tile's three radial weight banks take no clock edge in the window and
+draw 0.007 mW together, against 0.254 mW in run record W01 (``make
+register-activity`` on the tile of S09, read from the tile's release run,
+which repeats the power check of S09). The power at 8.0 ns rises by 6.86 mW
+against S08, less than the 6.4 % of the
 faster clock, so the energy a symbol falls by 3.4 %. The SRAMs draw 6.0 mW
 more for the same accesses in less time; the clock tree draws 2.7 mW more
 than S08's, 1.9 mW more than S08's tree at 8.0 ns, for larger buffers on a
@@ -329,3 +333,14 @@ Not checked
   into.
 - The trials K1 to K15 were each built once, at eight threads; K4 to K13 and
   K15 went no further than the global route.
+
+Release runs
+------------
+
+In the same checkout, after S09, ``make handoff`` built the views of both
+levels (exit 0), and ``signoff run --release`` ran for the tile and then the
+top, one after the other. Both end with SIGNOFF FAIL, because a release run
+allows nothing open: the tile on bench, mutants and gatesim with 26 checks
+passed, the top on bench, mutants, gatesim and levels with 27 passed. The
+record check passed at both levels, so the release runs repeat S09's figures
+within 2 %.

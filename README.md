@@ -51,7 +51,9 @@ flow 31 ps optimistic at one pin where its repair keeps 30 ps (sign-off reads
 +0.118 ns there), and `flat-timing`, which failed in the run on a `scan_en`
 path that sign-off's functional mode does not time, passes with sign-off's
 constraints on the same build (run record S09). In the same checkout `make
-handoff` built the views (run record S09). Release 1.4 was built again from its commit on this machine and
+handoff` built the views, and `signoff run --release` for the tile and then
+the top gave SIGNOFF FAIL on the open items alone (tile 26 checks passed,
+top 27, the record check among them; run record S09). Release 1.4 was built again from its commit on this machine and
 gave its own figures (run record S09).
 
 ## Targets and results
@@ -124,6 +126,7 @@ off against the limits in its own commit; Release 2.0 is the 125 MHz grade.
 | 1.2 | 102af79 | 117.5 MHz | 1.1 changed in metal (`sdm_top_eco`), credit depth 24 | S04 | PASS at both levels and for the change |
 | 1.3 | 63d80d9 | 117.5 MHz | laid out again, credit depth 24 in the RTL | S05 | tile PASS; top not signed off (goals and overflow open) |
 | 1.4 | 2087c41 | 117.5 MHz | top laid out again, the tile of 1.3 | S08 | PASS at both levels |
+| 2.0 | e9535d8 | 125 MHz | both levels laid out again | S09 | OPEN at both levels (the locked testbench's `reset_clk` run); the release runs fail on those items alone |
 
 Releases before 1.4 measured power over the whole workload run, about half of
 which is reset and table loading; from Release 1.4 on, power is measured over
