@@ -5,6 +5,7 @@ SHELL := /bin/bash
 include tools/flow.mk
 include tools/sim.mk
 include tools/scan.mk
+include tools/bench_faults.mk
 include mk/model.mk
 include mk/top_floorplan.mk
 include mk/layout_checks.mk
