@@ -57,6 +57,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDM_FLOW_SDC)
 reading "constraints read again" slow
 set origins_before [cell_origins]
+# Setup is repaired as sign-off's functional mode times it, with scan_en held at 0. Left free, the
+# scan_en tree into the tiles' clock gates reads about 0.14 ns short at the functional period (the shift
+# mode has 20 ns), every round aimed at it, and the setup margin then counted as missed by over 2 % of
+# the period, which ends the rounds early. It is set free again for the hold round.
+set_case_analysis 0 [get_ports scan_en]
 # Setup and limits at the slow reading. Hold is repaired only in the fast round: with the slow corner's
 # parasitics the fast corner's hold reads about 0.05 ns worse than sign-off reads it, and Release 1.4's
 # first layout took 1,537 hold buffers from that reading. Six rounds left setup 0.02 ns short on that
@@ -74,6 +79,7 @@ if {$slow_misses > 0} {
     reading "after the second slow round" slow
 }
 record_added "slow round" $origins_before [cell_origins]
+unset_case_analysis [get_ports scan_en]
 lassign [reading "after the slow round" fast] hold misses
 if {$hold < $::env(SDM_ROUTE_HOLD_MARGIN) || $misses > 0} {
     puts $::sdm_record "fast round: hold [format %.4f $hold] ns, $misses slew and load misses at the fast reading"

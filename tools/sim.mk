@@ -1,4 +1,5 @@
-# Simulator checks: four-state reset check, latency probe and status unit check, included by the main Makefile
+# Simulator checks: four-state reset check, latency probe, status unit check and the top bench's period sweep,
+# included by the main Makefile
 
 POPPY ?= poppy
 SIM_THREADS ?= 4
@@ -74,3 +75,112 @@ status-unit-bad:
 		&& grep -q 'a stray during a clear request was lost' $(CHECKS_BUILD)/status-unit-bad.log \
 		&& grep -q 'STATUS FAIL' $(CHECKS_BUILD)/status-unit-bad.log \
 		&& echo 'status-unit-bad: failed as expected'
+
+# Bench sweep: tests of the top bench over seeds and clk periods around the sign-off period, to show
+# that the bench's own preconditions (bench error) hold at any period. Sign-off runs the bench in
+# Verilator, and poppy's Verilator mode schedules this bench differently: it passes the Release 2.0
+# bench's reset_clk at 8.0 ns, where Verilator and sign-off stop on a bench error. So the sweep builds
+# with Verilator itself, once, and runs the binary for each point. Outside CI.
+VERILATOR ?= verilator
+BENCH_SWEEP_BUILD ?= build/bench_sweep
+BENCH_SWEEP_BENCH ?= tb/sdm_top_tb.sv
+BENCH_SWEEP_JOBS ?= 6
+BENCH_SWEEP_TIMEOUT ?= 120
+# the tests whose scenario steps wait on a bench precondition; any list of the bench's tests works
+BENCH_SWEEP_TESTS ?= reset_clk errors
+BENCH_SWEEP_SEEDS ?= 1 2 3
+BENCH_SWEEP_PERIODS ?= $(shell awk 'BEGIN { for (k = 0; k <= 30; k++) printf "%.2f ", 7.5 + 0.05 * k }')
+BENCH_SWEEP_OPTIONS := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	-Wno-TIMESCALEMOD -Wno-ZERODLY -DUNIT_DELAY= --x-initial unique --x-assign unique \
+	--cc --main --exe --top-module sdm_top_tb -o bench
+
+# $(call bench_build,folder,bench): the bench binary in folder/obj, or the recipe stops
+define bench_build
+	mkdir -p $(1); \
+	$(VERILATOR) $(BENCH_SWEEP_OPTIONS) --Mdir $(1)/obj -f rtl/files.f -f rtl/sim_models.f \
+		tb/sdm_reference_pkg.sv $(2) > $(1)/build.log 2>&1 \
+		&& make -s -C $(1)/obj -f Vsdm_top_tb.mk -j $(BENCH_SWEEP_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(1)/build.log 2>&1 \
+		|| { tail -20 $(1)/build.log; echo "the build of $(2) failed"; exit 1; }
+endef
+
+# A run passes on exit 0 with the line BENCH PASS and no BENCH FAIL or %Error line. A run that
+# prints no verdict, crashes or times out fails.
+.PHONY: bench-sweep bench-sweep-bad bench-bound-bad
+bench-sweep:
+	@set -u; \
+	dir=$(BENCH_SWEEP_BUILD); \
+	echo "bench-sweep: $(BENCH_SWEEP_BENCH), tests $(BENCH_SWEEP_TESTS), seeds $(BENCH_SWEEP_SEEDS)"; \
+	$(call bench_build,$$dir,$(BENCH_SWEEP_BENCH)); \
+	rm -rf $$dir/logs $$dir/points; mkdir -p $$dir/logs $$dir/points; \
+	run_point() { \
+		local test=$$1 seed=$$2 period=$$3; \
+		local log=$$dir/logs/$$test.$$seed.$$period.log code=0 first verdict=PASS; \
+		timeout $(BENCH_SWEEP_TIMEOUT) $$dir/obj/bench +verilator+seed+1 +test=$$test +seed=$$seed +period_ns=$$period \
+			> $$log 2>&1 || code=$$?; \
+		first=$$(grep -m1 -E 'BENCH FAIL|%Error' $$log); \
+		if [ $$code -ne 0 ] || [ -n "$$first" ] || ! grep -qx 'BENCH PASS' $$log; then \
+			verdict=FAIL; [ -n "$$first" ] || first="no verdict, exit $$code"; \
+		else first=-; fi; \
+		printf '%-10s %-4s %-6s %-4s %s\n' $$test $$seed $$period $$verdict "$$first" > $$dir/points/$$test.$$seed.$$period; \
+	}; \
+	export -f run_point; export dir; \
+	for test in $(BENCH_SWEEP_TESTS); do for seed in $(BENCH_SWEEP_SEEDS); do for period in $(BENCH_SWEEP_PERIODS); do \
+		echo $$test $$seed $$period; done; done; done > $$dir/points.txt; \
+	start=$$SECONDS; \
+	xargs -P $(BENCH_SWEEP_JOBS) -L 1 bash -c 'run_point "$$@"' run < $$dir/points.txt; \
+	{ printf '%-10s %-4s %-6s %-4s %s\n' test seed period verdict 'first failure line'; \
+	  cat $$dir/points/* | sort -k1,1 -k2,2n -k3,3n; } > $$dir/table.txt; \
+	expected=$$(wc -l < $$dir/points.txt); done_runs=$$(ls $$dir/points | wc -l); \
+	failed=$$(grep -c ' FAIL ' $$dir/table.txt || true); \
+	for test in $(BENCH_SWEEP_TESTS); do \
+		echo "$$test: $$(grep -c "^$$test " $$dir/table.txt) runs, $$(grep "^$$test " $$dir/table.txt | grep -c ' FAIL ') failed"; \
+	done | tee $$dir/summary.txt; \
+	echo "bench-sweep: $$done_runs of $$expected runs, $$failed failed, $$((SECONDS - start)) s; table in $$dir/table.txt" \
+		| tee -a $$dir/summary.txt; \
+	test $$done_runs -eq $$expected && test $$failed -eq 0
+
+# Bad input: the Release 2.0 bench, whose reset_clk run stops on a bench error at 8.0 ns
+BENCH_SWEEP_BAD_BUILD ?= build/bench_sweep_bad
+BENCH_SWEEP_RELEASE ?= e9535d8
+bench-sweep-bad:
+	@mkdir -p $(BENCH_SWEEP_BAD_BUILD); \
+	git show $(BENCH_SWEEP_RELEASE):tb/sdm_top_tb.sv > $(BENCH_SWEEP_BAD_BUILD)/sdm_top_tb.sv || exit 1; \
+	if $(MAKE) --no-print-directory bench-sweep BENCH_SWEEP_BENCH=$(BENCH_SWEEP_BAD_BUILD)/sdm_top_tb.sv \
+		BENCH_SWEEP_BUILD=$(BENCH_SWEEP_BAD_BUILD)/sweep BENCH_SWEEP_TESTS=reset_clk BENCH_SWEEP_SEEDS=1 \
+		BENCH_SWEEP_PERIODS='7.90 8.00 8.51'; then \
+		echo "bench-sweep-bad: the sweep passed the Release 2.0 bench"; exit 1; fi; \
+	grep -E '^reset_clk +1 +8\.00 +FAIL +BENCH FAIL .*no credit outstanding before rst_n \(bench error\)' \
+		$(BENCH_SWEEP_BAD_BUILD)/sweep/table.txt \
+		&& echo 'bench-sweep-bad: failed as expected'
+
+# The bounded waits of the scenario steps must end in a bench error when traffic is held off. A copy
+# of the bench gets one hold for each wait, switched on by a plusarg: the generator off from the
+# traffic before the E1 stall, the generator off and the link drained before the E2 reset, and a
+# block of 14 where errors needs 30 so that no word waits behind the empty counter.
+BENCH_BOUND_BUILD ?= build/bench_bound_bad
+BENCH_BOUND_EDITS := \
+	-e 's/\(credit_delay_max = 6;\n *start_generator();\)/\1\n        if ($$test$$plusargs("hold_stall")) generator_enable = 0;/' \
+	-e 's/\(\n *\/\/ again with credits returning[^\n]*\)/\1\n        if ($$test$$plusargs("hold_e2")) begin generator_enable = 0; wait_quiet(20000); end/' \
+	-e 's/script_random_block(1, 30, phase_var, noise_var);/script_random_block(1, $$test$$plusargs("hold_block") ? 14 : 30, phase_var, noise_var);/'
+bench-bound-bad:
+	@set -u; \
+	dir=$(BENCH_BOUND_BUILD); mkdir -p $$dir; \
+	sed -z $(BENCH_BOUND_EDITS) tb/sdm_top_tb.sv > $$dir/sdm_top_tb.sv; \
+	test $$(grep -c 'plusargs("hold_' $$dir/sdm_top_tb.sv) -eq 3 || { echo 'bench-bound-bad: a hold was not placed'; exit 1; }; \
+	diff tb/sdm_top_tb.sv $$dir/sdm_top_tb.sv | sed 's/^/  /'; \
+	$(call bench_build,$$dir,$$dir/sdm_top_tb.sv); \
+	status=0; \
+	for hold in 'reset_clk hold_stall before the stall: 0 words owed after 3000 cycles, 24 needed (bench error)' \
+		'reset_clk hold_e2 no credit outstanding before rst_n (bench error)' \
+		'errors hold_block a block of 30 on 14 credits: no word waits behind the empty counter (bench error)'; do \
+		set -- $$hold; test=$$1; plusarg=$$2; shift 2; message="$$*"; \
+		log=$$dir/$$plusarg.log; code=0; \
+		timeout $(BENCH_SWEEP_TIMEOUT) $$dir/obj/bench +verilator+seed+1 +test=$$test +$$plusarg +period_ns=8.0 \
+			> $$log 2>&1 || code=$$?; \
+		grep -F "$$message" $$log | head -1; \
+		if [ $$code -ne 0 ] && grep -qF "$$message" $$log && grep -q "^BENCH FAIL $$test:" $$log \
+			&& ! grep -qx 'BENCH PASS' $$log; then \
+			echo "bench-bound-bad: $$test +$$plusarg failed as expected"; \
+		else echo "bench-bound-bad: $$test +$$plusarg did not fail on its bound (exit $$code)"; status=1; fi; \
+	done; \
+	exit $$status
