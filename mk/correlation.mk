@@ -4,9 +4,9 @@
 # The router's timer reads the final DEF at each corner, one corner a session, on its own extraction
 # scaled as sign-off scales it (flow/scripts/correlation_report.tcl). The open timer reads the same
 # DEF with sign-off's own SPEF files, for the slews of the asked pins, which sign-off's report does
-# not list. scripts/correlation.py compares both with sign-off's endpoint slacks (its sta.tsv), and
-# fails where the flow reads a figure more optimistic than sign-off by more than the post-route
-# repair keeps in hand for it (flow/sdm_top/config.mk).
+# not list. scripts/correlation.py compares both with sign-off's endpoint slacks (its sta.tsv) at every
+# endpoint, and fails where the flow reads a figure more optimistic than sign-off by more than the
+# post-route repair keeps in hand for it (flow/sdm_top/config.mk).
 
 CORR_DIR := $(LAYOUT_CHECKS)/correlation
 CORR_SIGNOFF ?= build/signoff/sdm_top
@@ -44,16 +44,28 @@ correlation-top:
 		--limits $(CORR_DIR)/limits --setup-margin $(word 1,$(CORR_MARGINS)) \
 		--hold-margin $(word 2,$(CORR_MARGINS)) -o $(CORR_DIR)/table.rst
 
-# The same comparison with the flow's slow-corner report read 0.3 ns more optimistic on setup must fail.
-correlation-top-bad:
-	@test -f $(CORR_DIR)/flow/slow.txt || { echo "correlation-top-bad: run correlation-top first"; exit 1; }; \
-	rm -rf $(CORR_DIR)/bad; mkdir -p $(CORR_DIR)/bad; cp $(CORR_DIR)/flow/fast.txt $(CORR_DIR)/bad/; \
-	awk '$$1 == "END" && $$2 == "max" { $$4 = sprintf("%.4f", $$4 + 0.3) } { print }' $(CORR_DIR)/flow/slow.txt \
-		> $(CORR_DIR)/bad/slow.txt; \
-	$(CHECK_PYTHON) scripts/correlation.py --flow $(CORR_DIR)/bad --signoff-slews $(CORR_DIR)/signoff \
+# The same comparison with the flow's slow-corner report read 0.3 ns more optimistic on setup must fail,
+# and so must one with a single fast-corner hold figure read 0.3 ns better, at the endpoint that the flow
+# reads with the most hold slack, far from the 50 worst.
+CORR_BAD_RUN = $(CHECK_PYTHON) scripts/correlation.py --flow $(1) --signoff-slews $(CORR_DIR)/signoff \
 		--signoff $(CORR_SIGNOFF) --slow-corner slow_1p08V_125C --fast-corner fast_1p32V_m40C \
 		--limits $(CORR_DIR)/limits --setup-margin $(word 1,$(CORR_MARGINS)) \
-		--hold-margin $(word 2,$(CORR_MARGINS)) -o $(CORR_DIR)/bad/table.rst > $(CORR_DIR)/bad/log 2>&1; \
+		--hold-margin $(word 2,$(CORR_MARGINS)) -o $(1)/table.rst > $(1)/log 2>&1
+
+correlation-top-bad:
+	@test -f $(CORR_DIR)/flow/slow.txt || { echo "correlation-top-bad: run correlation-top first"; exit 1; }; \
+	rm -rf $(CORR_DIR)/bad $(CORR_DIR)/bad_hold; mkdir -p $(CORR_DIR)/bad $(CORR_DIR)/bad_hold; \
+	cp $(CORR_DIR)/flow/fast.txt $(CORR_DIR)/bad/; cp $(CORR_DIR)/flow/slow.txt $(CORR_DIR)/bad_hold/; \
+	awk '$$1 == "END" && $$2 == "max" { $$4 = sprintf("%.4f", $$4 + 0.3) } { print }' $(CORR_DIR)/flow/slow.txt \
+		> $(CORR_DIR)/bad/slow.txt; \
+	$(call CORR_BAD_RUN,$(CORR_DIR)/bad); \
 	test $$? -eq 1 && grep -q 'correlation FAIL' $(CORR_DIR)/bad/log \
 		|| { cat $(CORR_DIR)/bad/log; echo 'correlation-top-bad: an optimistic flow passed'; exit 1; }; \
+	pin=$$(awk '$$1 == "END" && $$2 == "min" { print $$4, $$3 }' $(CORR_DIR)/flow/fast.txt | sort -g | tail -n 1 | cut -d ' ' -f 2); \
+	awk -v pin="$$pin" '$$1 == "END" && $$2 == "min" && $$3 == pin { $$4 = sprintf("%.4f", $$4 + 0.3) } { print }' \
+		$(CORR_DIR)/flow/fast.txt > $(CORR_DIR)/bad_hold/fast.txt; \
+	$(call CORR_BAD_RUN,$(CORR_DIR)/bad_hold); \
+	test $$? -eq 1 && grep -q 'correlation FAIL: 1 figures' $(CORR_DIR)/bad_hold/log \
+		&& grep -qF "fast hold $$pin +" $(CORR_DIR)/bad_hold/log \
+		|| { cat $(CORR_DIR)/bad_hold/log; echo "correlation-top-bad: one optimistic hold figure at $$pin passed"; exit 1; }; \
 	echo 'correlation-top-bad: failed as expected'

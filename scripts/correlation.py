@@ -9,11 +9,13 @@ sign-off's SPEF, since sign-off's slew report lists only the worst pin and the v
 Writes a reStructuredText fragment: the 50 worst setup endpoints at slow and the 50 worst hold
 endpoints at fast by sign-off's slack, and the 20 pins of each corner that come nearest their slew
 limit by sign-off's parasitics, each with the flow's figure and the difference (flow minus sign-off),
-then the largest and the mean difference. Exits 1 when a file or section is missing or unread, when
-an endpoint of sign-off's list has no figure in the flow's report, or when the flow reads a figure
-more optimistic than sign-off by more than the post-route repair keeps in hand for it: setup or hold
-slack higher by more than --setup-margin or --hold-margin (ns), or a slew lower by more than
---slew-margin (a share of the pin's limit, the repair's own slew margin).
+then the residuals over every endpoint of both corners, setup and hold. Exits 1 when a file or
+section is missing or unread, when an endpoint of sign-off's report has no figure in the flow's, or
+when the flow reads a figure more optimistic than sign-off by more than the post-route repair keeps
+in hand for it: setup slack higher at either corner by more than --setup-margin, hold slack higher at
+the fast corner by more than --hold-margin (ns), or a slew lower by more than --slew-margin (a share
+of the pin's limit, the repair's own slew margin). Hold at the slow corner is listed but not bound,
+because the repair never times hold there.
 
 usage: correlation.py --flow DIR --signoff-slews DIR --signoff OUT --mode func
                       --slow-corner NAME --fast-corner NAME --limits FILE
@@ -40,7 +42,9 @@ def read_report(path):
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split()
         if len(fields) == 4 and fields[0] == "END" and fields[1] in ends:
-            ends[fields[1]][fields[2]] = float(fields[3])
+            # an endpoint timed in two path groups is listed once for each
+            slack = float(fields[3])
+            ends[fields[1]][fields[2]] = min(slack, ends[fields[1]].get(fields[2], slack))
         elif len(fields) == 3 and fields[0] == "SLEW":
             slews[fields[1]] = None if fields[2] == "missing" else float(fields[2])
         else:
@@ -99,6 +103,14 @@ def compare_ends(flow, signoff, side, count, corner):
     return rows, differences
 
 
+def every_end(flow, signoff, side, corner):
+    """flow minus sign-off at every endpoint of sign-off's report, most optimistic first."""
+    missing = [pin for pin in signoff[side] if pin not in flow[side]]
+    if missing:
+        fail(f"{corner} {side}: {len(missing)} sign-off endpoints have no figure in the flow's report, first {missing[0]}")
+    return sorted(((flow[side][pin] - slack, pin) for pin, slack in signoff[side].items()), reverse=True)
+
+
 def broadcast(args, limits):
     """Worst setup and hold slack and worst slew of each broadcast bundle at each tile, both readings."""
     readings = {}
@@ -151,19 +163,22 @@ def main():
     limits = read_limits(args.limits)
     out = []
     residuals = {}
+    optimistic = {}
     beyond = []
-    for corner, name, side, title in (("slow", args.slow_corner, "max", "Setup, 50 worst endpoints, slow corner"),
-                                      ("fast", args.fast_corner, "min", "Hold, 50 worst endpoints, fast corner")):
+    readings = {}
+    for corner, name in (("slow", args.slow_corner), ("fast", args.fast_corner)):
         flow_ends, flow_slews = read_report(args.flow / f"{corner}.txt")
         so_ends = read_signoff(args.signoff / "timing" / args.mode / name / "sta.tsv")
         _, so_slews = read_report(args.signoff_slews / f"{corner}.txt")
+        readings[corner] = (flow_ends, flow_slews, so_ends, so_slews)
+
+    for corner, side, title in (("slow", "max", "Setup, 50 worst endpoints, slow corner"),
+                                ("fast", "min", "Hold, 50 worst endpoints, fast corner")):
+        flow_ends, flow_slews, so_ends, so_slews = readings[corner]
         rows, differences = compare_ends(flow_ends, so_ends, side, 50, corner)
         out += table(title, ["endpoint", "sign-off (ns)", "flow (ns)", "flow - sign-off (ps)"], rows)
         out.append(f"Largest difference {max(differences, key=abs) * 1000:+.0f} ps, mean {sum(differences) / len(differences) * 1000:+.1f} ps.")
         out.append("")
-        residuals[f"{corner} {side}"] = max(abs(d) for d in differences)
-        margin = args.setup_margin if side == "max" else args.hold_margin
-        beyond += [f"{corner} {side} {row[0]} {row[3]} ps" for row, d in zip(rows, differences) if d > margin]
 
         pins = [pin for pin in so_slews if so_slews[pin] is not None]
         if not pins:
@@ -188,19 +203,39 @@ def main():
         beyond += [f"{corner} slew {pin} {d * 1000:+.0f} ps" for pin, d in zip(nearest, differences)
                    if -d > args.slew_margin * limits[(pin, corner)]]
 
+    rows = []
+    for corner, side, check, margin in (("slow", "max", "setup", args.setup_margin),
+                                        ("fast", "max", "setup", args.setup_margin),
+                                        ("fast", "min", "hold", args.hold_margin),
+                                        ("slow", "min", "hold", None)):
+        flow_ends, _, so_ends, _ = readings[corner]
+        ends = every_end(flow_ends, so_ends, side, corner)
+        differences = [d for d, _ in ends]
+        worst, worst_pin = ends[0]
+        over = [] if margin is None else [(d, pin) for d, pin in ends if d > margin]
+        rows.append([f"{check}, {corner}", str(len(ends)), f"{differences[-1] * 1000:+.0f}",
+                     f"{differences[len(differences) // 2] * 1000:+.0f}", f"{worst * 1000:+.0f}", worst_pin,
+                     "not bound" if margin is None else f"{margin * 1000:.0f}", str(len(over))])
+        optimistic[f"{corner} {check}"] = worst
+        beyond += [f"{corner} {check} {pin} {d * 1000:+.0f} ps" for d, pin in over]
+    out += table("Every endpoint, flow - sign-off (ps)",
+                 ["check", "endpoints", "most pessimistic", "median", "most optimistic", "at",
+                  "margin", "beyond"], rows)
+
     out += broadcast(args, limits)
     text = "\n".join(out)
     if args.output:
         args.output.write_text(text)
     else:
         print(text)
-    summary = ", ".join(f"{key} {value * 1000:.0f} ps" for key, value in residuals.items())
+    summary = (", ".join(f"{key} {value * 1000:+.0f} ps" for key, value in optimistic.items())
+               + "; largest slew residuals " + ", ".join(f"{key} {value * 1000:.0f} ps" for key, value in residuals.items()))
     if beyond:
         print(f"correlation FAIL: {len(beyond)} figures read more optimistic than the repair's margins cover,"
-              f" first {beyond[0]}; largest residuals {summary}")
+              f" first {beyond[0]}; most optimistic {summary}")
         sys.exit(1)
     print(f"correlation PASS: no figure read more optimistic than the repair's margins cover;"
-          f" largest residuals {summary}")
+          f" most optimistic {summary}")
 
 
 if __name__ == "__main__":

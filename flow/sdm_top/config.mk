@@ -125,10 +125,12 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # finishing
 # Decap cells break the Metal1 rules of the kit.
 # Post-route repair on sign-off's slow-corner parasitics: what it keeps in hand is the residual between
-# the flow's correlated timing and sign-off's (run record C01). Setup keeps 0.03 ns, because a macro's
-# read data into its capture register read 24 ps optimistic in a trial of Release 1.4. Hold keeps
-# 0.05 ns: with 0.03 sign-off read +0.011 ns at the weight sets' registers into the bc bundle, where
-# the flow read +0.032 (a trial of Release 2.0).
-export SDM_ROUTE_SETUP_MARGIN = 0.03
-export SDM_ROUTE_HOLD_MARGIN = 0.05
+# the flow's correlated timing and sign-off's over every endpoint of both corners (run record C01). The
+# router's extraction reads the top's clock trunks heavier than sign-off's, which the tiles' own trees,
+# inside their timing models, do not share, so tile-to-top paths read optimistic: up to 97 ps at the
+# merge registers on run S09's layout and on four repairs of it with other margins, hence 0.10 ns of setup.
+# Hold keeps 0.07 ns, over the 59 ps that the fast corner read optimistic at the sector table's address
+# registers.
+export SDM_ROUTE_SETUP_MARGIN = 0.10
+export SDM_ROUTE_HOLD_MARGIN = 0.07
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
