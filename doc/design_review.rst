@@ -476,6 +476,32 @@ with ``==`` in place of ``!=`` in the input gate's enable failed from cycle
        ``scan_en`` reaches the gates with +9.63 ns in shift.
      - ``make scan-shift-tile-final`` in run S09
 
+Testbench scenario fault
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - id
+     - case
+     - verdict
+     - finding
+     - covered by
+   * - M1
+     - ``test=reset_clk`` at 8.0 ns, the reset with credits returning
+     - fault in the testbench, fixed
+     - The run stopped on its own precondition ("no credit outstanding
+       before rst_n (bench error)") with every word and credit accounted for,
+       because random traffic had drained and one generator made the
+       scenario's draws follow the period (run record B20). The bench now
+       waits, with a bound that is a bench error, for each precondition, and
+       the clk tick and the ring side draw from states of their own (commit
+       064484e, run record M01).
+     - ``make bench-sweep`` (reset_clk and errors, seeds 1 to 3, 7.50 to
+       9.00 ns: 186 of 186 pass, 20 failed before), ``make bench-sweep-bad``,
+       ``make bench-bound-bad`` and ``make bench-faults``
+
 Known weaknesses
 ----------------
 
@@ -488,8 +514,18 @@ Each is safe within the specified clocks and has no fix in the RTL.
   those cycles would replace the word first. At the specified ring clock
   (40 ns a byte) a packet's data bytes arrive at least 160 ns after its
   header, so this cannot happen, but a ring clock several times faster could
-  write a mixed word. No test covers it, because the bench keeps the specified
-  clocks.
+  write a mixed word. ``test=reset_ring`` runs the ring clock at 6.7 ns and
+  shows it when ``clk`` is slower than about 8.7 ns (10 of 93 runs from 8.70
+  to 9.00 ns fail on "table word after an interrupted write", run record
+  M01), outside both grades.
+* Sign-off's mutant run of Release 2.0 leaves ``input_valid`` stuck at 1 in
+  the enable of the tile's first radial weight stage alive. The stage then
+  also loads on cycles without a symbol, and the next valid symbol loads its
+  own weight whenever it differs, so no output changes; it costs clock power
+  only (run record M01).
+* No test resets ``clk`` while the sticky credit overflow bit is set, so a
+  status unit whose overflow bit survived ``rst_n`` would pass the bench (a
+  planted fault of run record M01).
 
 Implementation weaknesses
 -------------------------
@@ -542,11 +578,14 @@ These were found in the layout and its checks, not in the RTL.
   integration notes, which are the release's own.
 * The ``ring_clk`` tree of Release 2.0 reaches its registers 0.26 ns later
   than Release 1.4's (sign-off's mean arrival 1.58 against 1.32 ns); the
-  cause was not looked into, and its 40 ns period leaves room.
+  causes were placement, which moved the ring's control node off the west
+  edge, the channel mouths' tree blockages and the double-spaced rule kept on
+  the root nets only (run record C02). It costs no timing.
 * The locked testbench's ``test=reset_clk`` stops on its own precondition at
   8.0 ns (run record B20), so its last reset, with credits returning, is not
-  exercised in the 125 MHz grade, and sign-off's mutant check draws no
-  mutant. Release 2.0 has no mutant score of its own.
+  exercised in the 125 MHz grade by that copy. With the mended testbench
+  (run record M01) the Release 2.0 RTL scores 93.3 % of the tile's mutants
+  and 96.7 % of the top's.
 * Release 1.2's change in metal (run record E01) puts a spare inverter on D
   and on Q of ``credits[3]``, ``[4]`` and ``[5]``, up to 180 um from the
   counter. The worst setup path through the counter, which runs to the send

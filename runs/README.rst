@@ -83,6 +83,13 @@ K14   sdm_top  global route   --        --        --         0         --    -- 
 K15   sdm_top  global route   --        --        --         3         --    --           s09_release
 S09   sdm_tile sign-off       +0.240    0.00      +0.080     0         0     291,730      s09_release
 S09   sdm_top  sign-off       +0.057    0.00      +0.034     0         0     790,133      s09_release
+M01   both     function       --        --        --         --        --    --           m01_bench_mend
+C02   sdm_top  analysis       --        --        --         --        --    --           c02_correlation_tree
+T1    sdm_top  sign-off       +0.010    0.00      +0.045     0         --    790,748      c02_correlation_tree
+T3    sdm_top  sign-off       +0.228    0.00      +0.032     0         --    791,623      c02_correlation_tree
+T4    sdm_top  sign-off       +0.313    0.00      +0.051     0         --    794,669      c02_correlation_tree
+T5    sdm_top  sign-off       +0.253    0.00      +0.048     0         --    792,434      c02_correlation_tree
+T7    sdm_top  sign-off       +0.241    0.00      +0.040     0         --    791,640      c02_correlation_tree
 ===== ======== ============== ========= ========= ========== ========= ===== ============ ===============
 
 Area is the standard-cell area of the level's own logic (macros and tiles
@@ -112,3 +119,9 @@ K2 to K15 are trial layouts of Release 2.0's top at 8.0 ns (run record
 S09), judged at global route and, for K2 and K3, by sign-off's placement,
 slack, electrical and clocks checks; K1 and K9 were not kept. S09 is the
 layout of K14.
+
+T1 to T7 repeat S09's top from the post-route repair with other repair
+settings (run record C02), judged by sign-off's placement, slack,
+electrical, clocks and power checks; T5 is what the flow now builds, and no
+full sign-off has run on it. M01 ran sign-off's bench, coverage, mutant and
+gate-level checks on S09's build with the mended testbench.

@@ -76,3 +76,12 @@ Not reached: a setup residual within 30 ps. The router's extraction is not
 sign-off's, and no factor or version of it brings every path within 30 ps.
 The remaining residual is on the safe side, so it costs some repair effort
 but no sign-off miss.
+
+Since Release 2.0
+-----------------
+
+Run S09's layout broke the margin at one tile-to-top end (31 ps against 30).
+Run record C02 traces it to the router's extraction of the top's clock
+trunks, which the tiles' models do not share. The check now compares every
+endpoint at both corners, and the repair keeps 0.10 ns of setup and 0.07 ns
+of hold, set from those residuals.

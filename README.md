@@ -37,24 +37,36 @@ check, and ended with:
   ns; 258.62 mW with its four tiles against its goal of 267.80, so 2.069 nJ a
   symbol against Release 1.4's 2.142; 790,133 um2 against 798,480).
 
-Neither level is signed off. Every limit, goal and layout, timing and deck
-check passes, and the global route ends with no overflow. What stays open is
-one run of the locked testbench: at 8.0 ns `test=reset_clk` stops on its own
-precondition ("no credit outstanding before rst_n (bench error)") after the
-design has sent every word it owes and every credit is back, because the
-scenario's random draws follow the clock period (run record B20). Sign-off's
-`mutants` check therefore draws no mutant, `gatesim` fails that run on the
-netlists, and the top's `levels` check is open with the tile. These are the
-rows of `signoff/pending`; they close once the testbench is mended. Of the 26
-own checks, 25 pass on the layout of record: `correlation-top` reads the
-flow 31 ps optimistic at one pin where its repair keeps 30 ps (sign-off reads
-+0.118 ns there), and `flat-timing`, which failed in the run on a `scan_en`
-path that sign-off's functional mode does not time, passes with sign-off's
-constraints on the same build (run record S09). In the same checkout `make
-handoff` built the views, and `signoff run --release` for the tile and then
-the top gave SIGNOFF FAIL on the open items alone (tile 26 checks passed,
-top 27, the record check among them; run record S09). Release 1.4 was built again from its commit on this machine and
-gave its own figures (run record S09).
+Neither level is signed off. In run S09 every limit, goal and layout, timing
+and deck check passed, and the global route ended with no overflow; what
+stayed open was the locked testbench's `test=reset_clk`, which stopped on its
+own precondition at 8.0 ns because the scenario's random draws followed the
+clock period (run record B20), and the own check `correlation-top`, which
+read the flow 31 ps optimistic at one pin. In the same checkout `make
+handoff` built the views, and `signoff run --release` gave SIGNOFF FAIL on
+those items alone (run record S09).
+
+Since commit a9cc847 (Release 2.0's records), the following is closed:
+
+- The testbench's reset scenarios reach their own preconditions at any clock
+  period (commit 064484e, run record M01). `make bench-sweep` passes 186 of
+  186 runs of `reset_clk` and `errors` over seeds 1 to 3 and 7.50 to 9.00 ns,
+  where Release 2.0's copy failed 20. Sign-off's bench, coverage, mutant and
+  gate-level checks, run alone on S09's build at 8.0 ns, pass every run on
+  the RTL and on both netlists; mutants caught: tile 93.3 %, top 96.7 %.
+- The flow's post-route timing is compared with sign-off's at every endpoint,
+  and the repair keeps margins set from those residuals (run record C02). The
+  top that the flow now builds (trial T5, from commit fbbe7a1) reads setup
+  +0.253 ns and hold +0.048 ns, 258.67 mW and 792,434 um2, and has passed
+  sign-off's placement, slack, electrical, clocks and power checks and the
+  own correlation and flat timing checks, not yet the full sign-off.
+
+Open: sign-off's `lock` check fails at both levels, because the project's
+testbench now differs from the locked copy (sign-off allows no pending row
+for it). The lock is to be renewed from commit 064484e, and the clean
+`make signoff` run on it is the ground for the next release. Until then
+neither level is signed off. Release 1.4 (commit 2087c41) stays the
+signed-off release of the 117.5 MHz grade.
 
 ## Targets and results
 
@@ -71,8 +83,8 @@ window at the typical corner.
 | port budgets | in 3.8 ns, out 3.4 ns, ring 20 ns | sign-off's sdc and constrained checks pass | S09 |
 | throughput | one symbol per cycle | 1.000 symbols per cycle | S09 |
 | latency | at most 27 cycles | 22 cycles (176 ns) | latency probe, S09 |
-| function | the locked testbench passes | 15 of 16 runs; `test=reset_clk` stops on the testbench's own precondition at 8.0 ns | S09, B20 |
-| mutants | sign-off's bars | not drawn: every bench run must pass first | S09 |
+| function | the testbench passes | every run at 8.0 ns on the RTL and both netlists with the mended testbench (Release 2.0's copy: `test=reset_clk` stops on its own precondition) | M01, S09 |
+| mutants | sign-off's bars | tile 93.3 % (control 100 %), top 96.7 % (control 90 %) | M01 |
 | tile size | about 17,000 cells | 18,454 cells (4 candidates) | S09 |
 | top's own size | 41,000 cells, a corrected estimate (design plan, section RTL freeze) | 41,307 cells | S09 |
 | outline | 4:1, frozen at RTL freeze | tile 1526.655 x 281.36 um, top 4732.56 x 1183.14 um, pins at their frozen positions (floorplan check) | S09 |
@@ -85,7 +97,7 @@ window at the typical corner.
 | global route | no overflow before detailed routing | no overflow at either level (tightest window 148 %) | S09 |
 | flat timing | met at both corners | slow setup +0.057 ns, hold +0.102 ns; fast setup +2.816 ns, hold +0.034 ns | S09 |
 | equivalence with the RTL | proved | both routed netlists proved equal, every point decided (own runs); see Equivalence | S09 |
-| flow's timing against sign-off | -- | one pin 31 ps optimistic against a 30 ps margin (listed miss); largest residual 164 ps (the flow reads worse) | S09 |
+| flow's timing against sign-off | -- | every endpoint within the repair's margins on T5 (worst optimistic +92 ps setup, +56 ps hold; margins 100 and 70 ps); S09's layout read one pin beyond its old 30 ps margin | C02 |
 | credit depth | 24 words from Release 1.2 on | `LLR_CREDITS` = 24 in the RTL | S09 |
 | top power (own goal) | at most 267.80 mW (Release 1.4's energy a symbol) | 258.62 mW | S09 |
 | top cell area (own goal) | at most 798,480 um2 (Release 1.4 + 2%) | 790,133 um2 | S09 |
