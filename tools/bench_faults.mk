@@ -2,7 +2,8 @@
 
 FAULTS_BUILD ?= build/faults
 FAULTS_TABLE ?= $(FAULTS_BUILD)/table.txt
-FAULTS_BENCH ?= tb/sdm_top_tb.sv
+# the mended bench, kept beside the locked one until the locked copy is renewed from it
+FAULTS_BENCH ?= tb/renewal/sdm_top_tb.sv
 FAULTS_PERIOD ?= 8.0
 FAULTS_LOCKED_BENCH ?= $(FAULTS_BUILD)/locked_tb.sv
 FAULTS_LOCKED_PERIOD ?= 8.51

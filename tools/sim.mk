@@ -83,7 +83,8 @@ status-unit-bad:
 # with Verilator itself, once, and runs the binary for each point. Outside CI.
 VERILATOR ?= verilator
 BENCH_SWEEP_BUILD ?= build/bench_sweep
-BENCH_SWEEP_BENCH ?= tb/sdm_top_tb.sv
+# the mended bench, kept beside the locked one until the locked copy is renewed from it
+BENCH_SWEEP_BENCH ?= tb/renewal/sdm_top_tb.sv
 BENCH_SWEEP_JOBS ?= 6
 BENCH_SWEEP_TIMEOUT ?= 120
 # the tests whose scenario steps wait on a bench precondition; any list of the bench's tests works
@@ -165,9 +166,9 @@ BENCH_BOUND_EDITS := \
 bench-bound-bad:
 	@set -u; \
 	dir=$(BENCH_BOUND_BUILD); mkdir -p $$dir; \
-	sed -z $(BENCH_BOUND_EDITS) tb/sdm_top_tb.sv > $$dir/sdm_top_tb.sv; \
+	sed -z $(BENCH_BOUND_EDITS) $(BENCH_SWEEP_BENCH) > $$dir/sdm_top_tb.sv; \
 	test $$(grep -c 'plusargs("hold_' $$dir/sdm_top_tb.sv) -eq 3 || { echo 'bench-bound-bad: a hold was not placed'; exit 1; }; \
-	diff tb/sdm_top_tb.sv $$dir/sdm_top_tb.sv | sed 's/^/  /'; \
+	diff $(BENCH_SWEEP_BENCH) $$dir/sdm_top_tb.sv | sed 's/^/  /'; \
 	$(call bench_build,$$dir,$$dir/sdm_top_tb.sv); \
 	status=0; \
 	for hold in 'reset_clk hold_stall before the stall: 0 words owed after 3000 cycles, 24 needed (bench error)' \
