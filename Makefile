@@ -14,6 +14,7 @@ include mk/tile_view_check.mk
 include mk/correlation.mk
 include mk/area_power.mk
 include mk/slack_classes.mk
+include mk/pin_table.mk
 
 SIGNOFF ?= signoff
 LEVELS := sdm_tile sdm_top

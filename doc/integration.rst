@@ -13,35 +13,22 @@ specification, the reset sequence in the design plan (section Resets).
 Pins
 ----
 
-The die is 4732.56 um wide and 1183.14 um high. The pin positions below come
-from the placed top of the layout flow, commit 16117c4, and pins do not move
-after placement. Coordinates are pin centres in um from the lower left corner of
-the die, x along the north and south edges and y along the west edge. A north or
-south pin is a Metal2 rectangle 0.20 um wide that reaches 0.72 um in from the
-edge, centred on the grid x = 0.48 + 0.96k um. A west pin is a Metal3 rectangle
-of the same size, centred on the grid y = 0.42 + 0.84k um. Within a group the
-bits are not in index order, so each bit's place is taken from the LEF.
+The die is 4732.56 um wide and 1183.14 um high. Every signal pin is fixed by
+the layout flow's ``flow/sdm_top/pin_positions.tcl``, which holds each pin where
+Release 1.2's routed top put it, and sign-off's floorplan check holds the
+positions from release to release. Coordinates are pin centres in um from the
+lower left corner of the die, x along the north and south edges and y along the
+west edge. A north or south pin is a Metal2 rectangle 0.20 um wide that reaches
+0.72 um in from the edge, centred on the grid x = 0.48 + 0.96k um. A west pin is
+a Metal3 rectangle of the same size, centred on the grid y = 0.42 + 0.84k um.
+The table gives each port's first and last bit along its edge. The bits of a
+bus are neither in index order nor evenly spaced, and ``sym_i`` and ``sym_q``
+interleave, as do ``llr_data``, ``llr_stream`` and ``llr_last``, so each bit's
+place is taken from the LEF. The table is generated from the pin file by
+``make pin-table``, and ``make pin-table-check`` (run in CI) fails when the two
+differ.
 
-===== ====== ===================== ==================================================
-edge  layer  centres (um)          pins
-===== ====== ===================== ==================================================
-north Metal2 x 1847.52 to 1882.08  ``est_noise_var``, ``est_phase_var``, ``est_stream``,
-                                   ``est_valid``, ``sym_last``, ``sym_stream``,
-                                   ``sym_valid``
-north Metal2 x 2075.04 to 2142.24  ``sym_i``, ``sym_q``
-north Metal2 x 2356.32             ``clk``
-north Metal2 x 2357.28             ``rst_n``
-south Metal2 x 2387.04             ``llr_credit``
-south Metal2 x 2566.56 to 2750.88  ``llr_valid``, ``llr_stream``, ``llr_last``,
-                                   ``llr_data``
-west  Metal3 y 307.02 to 320.46    ``scan_out``
-west  Metal3 y 321.30 to 334.74    ``scan_in``
-west  Metal3 y 344.82, 345.66      ``scan_en``, ``test_mode``
-west  Metal3 y 837.06              ``ring_clk``
-west  Metal3 y 837.90 to 853.02    ``ring_in_data[0]`` to ``[7]``, ``ring_in_valid``,
-                                   ``ring_out_data[0]`` to ``[7]``, ``ring_out_valid``,
-                                   ``ring_rst_n``, in this order
-===== ====== ===================== ==================================================
+.. include:: pins_top.rst
 
 The supply pins are described under Supply.
 
@@ -53,7 +40,7 @@ clock    pin                   func    shift   drives
 ======== ===================== ======= ======= ================================================
 clk      north, x 2356.32      8.0 ns  20 ns   every top register and SRAM, and the ``clk`` pins
                                                of the four tiles
-ring_clk west, y 837.06        40 ns   20 ns   the ring nodes, including the ring side of their
+ring_clk west, y 844.62        40 ns   20 ns   the ring nodes, including the ring side of their
                                                handshakes, and the ring reset synchronizer
 ======== ===================== ======= ======= ================================================
 

@@ -48,6 +48,10 @@ step floorplan-tile make check-floorplan-tile
 step scan-shift-tile make scan-shift-tile
 step scan-shift-bad make scan-shift-bad
 
+# the integration notes' pin table against the pin file that fixes the top's pins, and a moved pin that must fail
+step pin-table make pin-table-check
+step pin-table-bad make pin-table-bad
+
 # early sign-off: the tile on its placed DEF, the top on its netlist
 step early make early
 
