@@ -160,25 +160,27 @@ bench-sweep-bad:
 # block of 14 where errors needs 30 so that no word waits behind the empty counter. The status checks
 # compare the word with the model only where the link stands still through the snapshot: random's
 # quiet point, with the generator started again and its first word out just before it, must end in
-# that bench error too.
+# that bench error too, and random's wait for its 2,000 words with the generator off in its own.
 BENCH_BOUND_BUILD ?= build/bench_bound_bad
 BENCH_BOUND_EDITS := \
 	-e 's/\(credit_delay_max = 6;\n *start_generator();\)/\1\n        if ($$test$$plusargs("hold_stall")) generator_enable = 0;/' \
 	-e 's/\(\n *\/\/ again with credits returning[^\n]*\)/\1\n        if ($$test$$plusargs("hold_e2")) begin generator_enable = 0; wait_quiet(20000); end/' \
 	-e 's/script_random_block(1, 30, phase_var, noise_var);/script_random_block(1, $$test$$plusargs("hold_block") ? 14 : 30, phase_var, noise_var);/' \
-	-e 's/\(\n *\)\(check_status("random quiet point");\)/\1if ($$test$$plusargs("hold_still")) begin longint words_before_hold; words_before_hold = words_seen; start_generator(); for (int w = 0; w < 5000 \&\& words_seen == words_before_hold; w++) @(posedge clk); end\1\2/'
+	-e 's/\(\n *\)\(check_status("random quiet point");\)/\1if ($$test$$plusargs("hold_still")) begin longint words_before_hold; words_before_hold = words_seen; start_generator(); for (int w = 0; w < 5000 \&\& words_seen == words_before_hold; w++) @(posedge clk); end\1\2/' \
+	-e 's/\(\n *\)\(wait_words_checked(minimum_words, 40000);\)/\1if ($$test$$plusargs("hold_words")) begin generator_enable = 0; wait_quiet(20000); minimum_words = words_checked + 1; end\1\2/'
 bench-bound-bad:
 	@set -u; \
 	dir=$(BENCH_BOUND_BUILD); mkdir -p $$dir; \
 	sed -z $(BENCH_BOUND_EDITS) $(BENCH_SWEEP_BENCH) > $$dir/sdm_top_tb.sv; \
-	test $$(grep -c 'plusargs("hold_' $$dir/sdm_top_tb.sv) -eq 4 || { echo 'bench-bound-bad: a hold was not placed'; exit 1; }; \
+	test $$(grep -c 'plusargs("hold_' $$dir/sdm_top_tb.sv) -eq 5 || { echo 'bench-bound-bad: a hold was not placed'; exit 1; }; \
 	diff $(BENCH_SWEEP_BENCH) $$dir/sdm_top_tb.sv | sed 's/^/  /'; \
 	$(call bench_build,$$dir,$$dir/sdm_top_tb.sv); \
 	status=0; \
 	for hold in 'reset_clk hold_stall before the stall: 0 words owed after 3000 cycles, 24 needed (bench error)' \
 		'reset_clk hold_e2 no credit outstanding before rst_n (bench error)' \
 		'errors hold_block a block of 30 on 14 credits: no word waits behind the empty counter (bench error)' \
-		'random hold_still random quiet point: the link moved during the status snapshot'; do \
+		'random hold_still random quiet point: the link moved during the status snapshot' \
+		'random hold_words more cycles of traffic'; do \
 		set -- $$hold; test=$$1; plusarg=$$2; shift 2; message="$$*"; \
 		log=$$dir/$$plusarg.log; code=0; \
 		timeout $(BENCH_SWEEP_TIMEOUT) $$dir/obj/bench +verilator+seed+1 +test=$$test +$$plusarg +period_ns=8.0 \
