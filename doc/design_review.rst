@@ -476,8 +476,12 @@ with ``==`` in place of ``!=`` in the input gate's enable failed from cycle
        ``scan_en`` reaches the gates with +9.63 ns in shift.
      - ``make scan-shift-tile-final`` in run S09
 
-Testbench scenario fault
-------------------------
+Testbench scenario faults
+-------------------------
+
+The three faults are fixed in the mended testbench, ``tb/renewal/sdm_top_tb.sv``.
+Sign-off still runs the locked copy, ``tb/sdm_top_tb.sv``, until it is renewed
+from the mended one.
 
 .. list-table::
    :header-rows: 1
@@ -501,6 +505,28 @@ Testbench scenario fault
      - ``make bench-sweep`` (reset_clk and errors, seeds 1 to 3, 7.50 to
        9.00 ns: 186 of 186 pass, 20 failed before), ``make bench-sweep-bad``,
        ``make bench-bound-bad`` and ``make bench-faults``
+   * - M2
+     - ``test=random`` seed 1 at 8.60 ns, the status check after an overflow
+     - fault in the testbench, fixed
+     - The credit count read 24 against 16 expected. The overflow episode
+       switched a stream back on before its status check, and a block that
+       stream had cut short went on during the snapshot, so the design
+       sampled its count before the words and the model counted them after
+       (run record M02). The check now comes while the link is quiet, and a
+       status check whose link moves during the snapshot is a bench error
+       (commit e5f3afc).
+     - ``make bench-sweep`` on random, seeds 1 to 40 (1,240 runs: 0 fail,
+       12 failed on the locked copy), and ``make bench-bound-bad``
+   * - M3
+     - ``test=random`` seed 78 at 8.00 ns and 4 more runs over seeds 1 to 150
+     - fault in the testbench, fixed
+     - The run stopped on "only 1781 LLR words compared, 2000 needed". The
+       eleven episodes need not carry 2,000 words. The traffic now runs on
+       until they are compared, with a bound that is a bench error (commit
+       37b6791, run record M02).
+     - ``make bench-sweep`` on random, seeds 1 to 150 at 7.50, 8.00 and
+       8.60 ns (450 runs: 0 fail, 5 short before), and ``make
+       bench-bound-bad``
 
 Known weaknesses
 ----------------
@@ -523,6 +549,11 @@ Each is safe within the specified clocks and has no fix in the RTL.
   also loads on cycles without a symbol, and the next valid symbol loads its
   own weight whenever it differs, so no output changes; it costs clock power
   only (run record M01).
+* With ``ring_clk`` at 7.3 ns and ``clk`` at 7.80 ns, the locked testbench's
+  ``test=random`` seed 36 saw a table read never report done, and the read
+  after it return another word (run record M02). Both clocks are then outside
+  both grades. The cause was not looked into, and no other of the 1,240 random
+  runs of that sweep, half of them with this ring clock, showed it.
 * No test resets ``clk`` while the sticky credit overflow bit is set, so a
   status unit whose overflow bit survived ``rst_n`` would pass the bench (a
   planted fault of run record M01).

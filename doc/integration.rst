@@ -402,16 +402,18 @@ Open items
 
 Release 2.0 (run S09) is not signed off at either level. Every limit, goal and
 layout, timing and deck check passes, and the global route ends with no
-overflow. Since then the testbench's reset scenarios reach their own
-preconditions at any period, and with them every bench run passes at 8.0 ns
-on the RTL and on both netlists, and sign-off's mutant check passes at both
-levels (run record M01). The flow's post-route timing stays within its repair
-margins of sign-off at every endpoint, and the top it now builds (trial T5
-of run record C02, setup +0.253 ns and hold +0.048 ns) has passed sign-off's
-placement, slack, electrical, clocks and power checks only. Open:
+overflow. Since then the flow's post-route repair keeps margins set from its
+residuals against sign-off at every endpoint, and run S10 rebuilt both levels
+with it from a clean checkout: the top at setup +0.253 ns and hold +0.048 ns,
+258.67 mW, its clock insertion delays within 0.02 ns of the table above. S10
+is no release, and Release 2.0's views stay the hand-off. The mended
+testbench (``tb/renewal/sdm_top_tb.sv``, run records M01 and M02) passes
+every bench run at 8.0 ns on the RTL and on both of S10's netlists, and
+sign-off's mutant check with it. Open:
 
-* the lock check at both levels, since the project's testbench differs from
-  the locked copy until the lock is renewed from commit 064484e;
+* sign-off runs the locked testbench, whose ``reset_clk`` run stops on its own
+  precondition at 8.0 ns, so the bench, mutant and gate-level checks are open
+  at both levels until the locked copy is renewed from the mended one;
 * a clean sign-off run of both levels on the renewed lock, which is the
   ground for the next release.
 

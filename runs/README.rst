@@ -90,6 +90,9 @@ T3    sdm_top  sign-off       +0.228    0.00      +0.032     0         --    791
 T4    sdm_top  sign-off       +0.313    0.00      +0.051     0         --    794,669      c02_correlation_tree
 T5    sdm_top  sign-off       +0.253    0.00      +0.048     0         --    792,434      c02_correlation_tree
 T7    sdm_top  sign-off       +0.241    0.00      +0.040     0         --    791,640      c02_correlation_tree
+S10   sdm_tile sign-off       +0.240    0.00      +0.080     0         0     291,730      s10_signoff
+S10   sdm_top  sign-off       +0.253    0.00      +0.048     0         0     792,434      s10_signoff
+M02   both     function       --        --        --         --        --    --           m02_random_status
 ===== ======== ============== ========= ========= ========== ========= ===== ============ ===============
 
 Area is the standard-cell area of the level's own logic (macros and tiles
@@ -122,6 +125,9 @@ layout of K14.
 
 T1 to T7 repeat S09's top from the post-route repair with other repair
 settings (run record C02), judged by sign-off's placement, slack,
-electrical, clocks and power checks; T5 is what the flow now builds, and no
-full sign-off has run on it. M01 ran sign-off's bench, coverage, mutant and
-gate-level checks on S09's build with the mended testbench.
+electrical, clocks and power checks; T5 is what the flow now builds. M01 ran
+sign-off's bench, coverage, mutant and gate-level checks on S09's build with
+the mended testbench. S10 is the whole sign-off of T5's flow from a clean
+checkout, which rebuilt T5's layout; it is no release. M02 ran the random
+test's sweeps and sign-off's function checks with the mended testbench on
+S10's build.

@@ -15,7 +15,8 @@ Mend
 ----
 
 Commit 064484e changes only the generator and the scenario steps of
-``tb/sdm_top_tb.sv``. No ``fail()`` is removed, loosened or made conditional.
+``tb/sdm_top_tb.sv`` (kept since commit 1fedae3 in ``tb/renewal/sdm_top_tb.sv``,
+see Not run or open). No ``fail()`` is removed, loosened or made conditional.
 
 ================================ ==================================================================
 task or function                 change
@@ -150,6 +151,18 @@ changed for it.
 Not run or open
 ---------------
 
-The lock check fails at both levels, since the project's testbench now differs
-from the locked copy; sign-off refuses a pending row for the lock. The clean
-sign-off run follows once the lock is renewed from commit 064484e.
+With the mended testbench in ``tb/sdm_top_tb.sv`` the lock check failed at both
+levels, since that file then differed from the locked copy, and sign-off
+refuses a pending row for the lock. Commit 1fedae3 therefore puts the locked
+copy (Release 2.0's) back in ``tb/sdm_top_tb.sv``, so that the lock check
+passes, and keeps the mended testbench unchanged, byte for byte as in commit
+064484e, in ``tb/renewal/sdm_top_tb.sv``. Sign-off runs the locked copy:
+its ``reset_clk`` run, and the mutant and gate-level checks that follow from
+it, are listed in ``signoff/pending`` at both levels again. ``make
+bench-sweep``, ``bench-bound-bad`` and ``bench-faults`` run the mended copy;
+``bench-bound-bad`` was run again on it after the move and failed on each
+of its three holds as before. The figures of this record are all from the
+mended copy. Run record M02 changes the mended copy further (the random
+test's status check and its word count) and runs sign-off's function checks
+again with it. The locked copy is to be renewed from
+``tb/renewal/sdm_top_tb.sv``, and the clean sign-off run follows.

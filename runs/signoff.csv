@@ -20,16 +20,16 @@ sdm_top,bench_cycles,9300
 sdm_top,bench_symbols_per_cycle,1
 sdm_top,bench_workload_end_ns,54676
 sdm_top,bench_workload_start_ns,38676
-sdm_top,cell_area_um2,790133
+sdm_top,cell_area_um2,792434
 sdm_top,core_area_um2,5.42047e+06
 sdm_top,die_area_um2,5.59928e+06
 sdm_top,excepted_endpoints,13382
 sdm_top,exceptions,19
-sdm_top,hold_slack_ns,0.034442
+sdm_top,hold_slack_ns,0.048483
 sdm_top,max_delays_ns,28
 sdm_top,period_ns,8
-sdm_top,power_mw,258.616
-sdm_top,setup_slack_ns,0.057107
+sdm_top,power_mw,258.669
+sdm_top,setup_slack_ns,0.252597
 sdm_top,synth_cells,41307
 sdm_top,timed_endpoints,30558
-sdm_top,wire_length_um,5.85721e+06
+sdm_top,wire_length_um,5.86092e+06

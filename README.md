@@ -9,9 +9,11 @@ around four copies of one hardened tile, `sdm_tile`, with thirteen SRAM macros.
 
 ![sdm_top after routing](doc/images/sdm_top.png)
 
-The picture is the routed top of Release 2.0 (run S09): the four tiles at the
-corners, each facing two sector-table macros across a channel; the symbol and
-LLR buffers rotated in the middle; the shared sector macro on the south edge.
+The picture is the routed top of run S10, which the flow builds since commit
+fbbe7a1 and which differs from Release 2.0's (run S09) only in its post-route
+repair: the four tiles at the corners, each facing two sector-table macros
+across a channel; the symbol and LLR buffers rotated in the middle; the
+shared sector macro on the south edge.
 The global route's track use is drawn in
 [doc/images/sdm_top_congestion.png](doc/images/sdm_top_congestion.png).
 
@@ -48,61 +50,75 @@ those items alone (run record S09).
 
 Since commit a9cc847 (Release 2.0's records), the following is closed:
 
-- The testbench's reset scenarios reach their own preconditions at any clock
-  period (commit 064484e, run record M01). `make bench-sweep` passes 186 of
-  186 runs of `reset_clk` and `errors` over seeds 1 to 3 and 7.50 to 9.00 ns,
-  where Release 2.0's copy failed 20. Sign-off's bench, coverage, mutant and
-  gate-level checks, run alone on S09's build at 8.0 ns, pass every run on
-  the RTL and on both netlists; mutants caught: tile 93.3 %, top 96.7 %.
+- The testbench's scenarios reach their own preconditions at any clock
+  period. The mended testbench is `tb/renewal/sdm_top_tb.sv` (commits
+  064484e, e5f3afc and 37b6791; run records M01 and M02). It waits, with
+  bounds that are bench errors, for each precondition of `reset_clk` and
+  `errors`, draws the clk tick and the ring side from states of their own,
+  checks the status word only where the link stands still, and keeps the
+  random test's traffic running until its 2,000 words are compared. `make
+  bench-sweep` passes all ten tests over seeds 1 to 3 and 7.50 to 9.00 ns
+  except the known `reset_ring` weakness above 8.70 ns, and the random test
+  over seeds 1 to 40 (1,240 runs), where the locked copy fails 21. With it,
+  sign-off's bench, coverage, mutant and gate-level checks pass every run on
+  the RTL and on both netlists of run S10 at 8.0 ns (mutants caught: tile
+  93.3 %, top 96.7 %).
 - The flow's post-route timing is compared with sign-off's at every endpoint,
-  and the repair keeps margins set from those residuals (run record C02). The
-  top that the flow now builds (trial T5, from commit fbbe7a1) reads setup
-  +0.253 ns and hold +0.048 ns, 258.67 mW and 792,434 um2, and has passed
-  sign-off's placement, slack, electrical, clocks and power checks and the
-  own correlation and flat timing checks, not yet the full sign-off.
+  and the repair keeps margins set from those residuals (run record C02).
+  Run S10, `make signoff SIGNOFF_RECORD=--record` on a clean checkout of
+  commit 6c3d0e5, rebuilt both levels with it: the tile exactly as in S09,
+  the top at setup +0.253 ns and hold +0.048 ns, 258.67 mW and 792,434 um2.
+  Every limit, goal and layout, timing and deck check passes, and all 26 own
+  checks pass, `correlation-top` among them.
+- The integration notes' pin table is generated from the pin file that fixes
+  the top's pins, and CI checks it; the table it replaced had the west edge
+  out of order.
 
-Open: sign-off's `lock` check fails at both levels, because the project's
-testbench now differs from the locked copy (sign-off allows no pending row
-for it). The lock is to be renewed from commit 064484e, and the clean
+Open: sign-off runs the locked testbench, `tb/sdm_top_tb.sv`, which is
+Release 2.0's copy, so the lock check passes. Its `reset_clk` run stops on
+its own precondition at 8.0 ns, and with it the mutant and gate-level checks
+fail at both levels; `signoff/pending` lists them, and in run S10 both levels
+are **SIGNOFF OPEN** on those items alone (tile 25 checks pass, top 26).
+The locked copy is to be renewed from `tb/renewal/sdm_top_tb.sv`, and a clean
 `make signoff` run on it is the ground for the next release. Until then
 neither level is signed off. Release 1.4 (commit 2087c41) stays the
 signed-off release of the 117.5 MHz grade.
 
 ## Targets and results
 
-Figures are from run S09, `make signoff` on a clean checkout of commit
-1a89b62, unless the run column names another. Power is over the sustained
+Figures are from run S10, `make signoff` on a clean checkout of commit
+6c3d0e5, unless the run column names another. Power is over the sustained
 window at the typical corner.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| compute clock, setup | 8.0 ns at slow 1.08 V 125 C, 5% OCV | tile +0.240 ns, top +0.057 ns | S09 |
-| hold | met at every corner | tile +0.080 ns, top +0.034 ns | S09 |
-| scan shift mode | 20 ns, timed | met at both levels; 17 chains shift intact, the routed tile's 4 chains too | S09 |
-| ring clock | 25 MHz, asynchronous | timed, crossings bounded and checked | S09 |
-| port budgets | in 3.8 ns, out 3.4 ns, ring 20 ns | sign-off's sdc and constrained checks pass | S09 |
-| throughput | one symbol per cycle | 1.000 symbols per cycle | S09 |
-| latency | at most 27 cycles | 22 cycles (176 ns) | latency probe, S09 |
-| function | the testbench passes | every run at 8.0 ns on the RTL and both netlists with the mended testbench (Release 2.0's copy: `test=reset_clk` stops on its own precondition) | M01, S09 |
-| mutants | sign-off's bars | tile 93.3 % (control 100 %), top 96.7 % (control 90 %) | M01 |
-| tile size | about 17,000 cells | 18,454 cells (4 candidates) | S09 |
-| top's own size | 41,000 cells, a corrected estimate (design plan, section RTL freeze) | 41,307 cells | S09 |
-| outline | 4:1, frozen at RTL freeze | tile 1526.655 x 281.36 um, top 4732.56 x 1183.14 um, pins at their frozen positions (floorplan check) | S09 |
-| routing layers | tile Metal1-Metal5, top to TopMetal2 | as planned | S09 |
-| power at 125 Msymbol/s | -- | tile 23.056 mW, top 258.62 mW with its four tiles (2.069 nJ a symbol) | S09 |
-| static IR drop | 1.5% per level (3% per rail) | tile 0.051%, top 0.366% | S09 |
-| DC current density | technology LEF limits | both levels pass (worst share 0.445 in the top, 0.084 in the tile) | S09 |
-| DRC and LVS | clean | clean at both levels | S09 |
-| slew, capacitance, fanout | Liberty and SDC limits | both levels pass | S09 |
-| global route | no overflow before detailed routing | no overflow at either level (tightest window 148 %) | S09 |
-| flat timing | met at both corners | slow setup +0.057 ns, hold +0.102 ns; fast setup +2.816 ns, hold +0.034 ns | S09 |
-| equivalence with the RTL | proved | both routed netlists proved equal, every point decided (own runs); see Equivalence | S09 |
-| flow's timing against sign-off | -- | every endpoint within the repair's margins on T5 (worst optimistic +92 ps setup, +56 ps hold; margins 100 and 70 ps); S09's layout read one pin beyond its old 30 ps margin | C02 |
-| credit depth | 24 words from Release 1.2 on | `LLR_CREDITS` = 24 in the RTL | S09 |
-| top power (own goal) | at most 267.80 mW (Release 1.4's energy a symbol) | 258.62 mW | S09 |
-| top cell area (own goal) | at most 798,480 um2 (Release 1.4 + 2%) | 790,133 um2 | S09 |
-| tile power (own goal) | at most 24.63 mW | 23.056 mW | S09 |
-| tile cell area (own goal) | at most 292,600 um2 | 291,730 um2 | S09 |
+| compute clock, setup | 8.0 ns at slow 1.08 V 125 C, 5% OCV | tile +0.240 ns, top +0.253 ns | S10 |
+| hold | met at every corner | tile +0.080 ns, top +0.048 ns | S10 |
+| scan shift mode | 20 ns, timed | met at both levels; 17 chains shift intact, the routed tile's 4 chains too | S10 |
+| ring clock | 25 MHz, asynchronous | timed, crossings bounded and checked | S10 |
+| port budgets | in 3.8 ns, out 3.4 ns, ring 20 ns | sign-off's sdc and constrained checks pass | S10 |
+| throughput | one symbol per cycle | 1.000 symbols per cycle | S10 |
+| latency | at most 27 cycles | 22 cycles (176 ns) | latency probe, S10 |
+| function | the testbench passes | every run at 8.0 ns on the RTL and both netlists with the mended testbench; the locked copy's `test=reset_clk` stops on its own precondition | M02, S10 |
+| mutants | sign-off's bars | with the mended testbench: tile 93.3 % (control 100 %), top 96.7 % (control 90 %) | M02 |
+| tile size | about 17,000 cells | 18,454 cells (4 candidates) | S10 |
+| top's own size | 41,000 cells, a corrected estimate (design plan, section RTL freeze) | 41,307 cells | S10 |
+| outline | 4:1, frozen at RTL freeze | tile 1526.655 x 281.36 um, top 4732.56 x 1183.14 um, pins at their frozen positions (floorplan check) | S10 |
+| routing layers | tile Metal1-Metal5, top to TopMetal2 | as planned | S10 |
+| power at 125 Msymbol/s | -- | tile 23.056 mW, top 258.67 mW with its four tiles (2.069 nJ a symbol) | S10 |
+| static IR drop | 1.5% per level (3% per rail) | tile 0.051%, top 0.366% | S10 |
+| DC current density | technology LEF limits | both levels pass (worst share 0.446 in the top, 0.084 in the tile) | S10 |
+| DRC and LVS | clean | clean at both levels | S10 |
+| slew, capacitance, fanout | Liberty and SDC limits | both levels pass | S10 |
+| global route | no overflow before detailed routing | no overflow at either level (tightest window 148 % in S09, not read for S10) | S10 |
+| flat timing | met at both corners | slow setup +0.253 ns, hold +0.153 ns; fast setup +2.814 ns, hold +0.048 ns | S10 |
+| equivalence with the RTL | proved | both routed netlists proved equal, every point decided (own runs); see Equivalence | S10 |
+| flow's timing against sign-off | -- | every endpoint within the repair's margins (worst optimistic +92 ps setup, +56 ps hold; margins 100 and 70 ps); S09's layout read one pin beyond its old 30 ps margin | C02, S10 |
+| credit depth | 24 words from Release 1.2 on | `LLR_CREDITS` = 24 in the RTL | S10 |
+| top power (own goal) | at most 267.80 mW (Release 1.4's energy a symbol) | 258.67 mW | S10 |
+| top cell area (own goal) | at most 798,480 um2 (Release 1.4 + 2%) | 792,434 um2 | S10 |
+| tile power (own goal) | at most 24.63 mW | 23.056 mW | S10 |
+| tile cell area (own goal) | at most 292,600 um2 | 291,730 um2 | S10 |
 
 The record of the two long buses (track use and slack at both corners) is
 [doc/bus_record.rst](doc/bus_record.rst), regenerated on this layout. The
@@ -113,7 +129,7 @@ runs and their records are in [runs/README.rst](runs/README.rst).
 Sign-off proves each level's final netlist equal to its synthesized netlist
 in full (its `equiv` check). Its comparison of the final netlist with the RTL
 (`rtl`) is not a full proof at either level: in the tile 160 of 5,797 compare
-points, in the top 589 of 20,432, rest on 20,000 random cycles (run S09). That
+points, in the top 590 of 20,432, rest on 20,000 random cycles (run S10). That
 is where synthesis restructured the multipliers (the tile's angular products,
 the top's kappa and CORDIC products). Our own equivalence runs close the gap:
 the routed netlist of each level is proved equal to the RTL with every compare
@@ -190,13 +206,14 @@ checks at both levels, the four-state reset check, the latency probe, the
 status unit's bench, the scan shift through every chain of the placed tile
 (each own check also on a bad input that must fail), the tile through global
 placement with the layout checks and the equivalence of its netlist with the
-RTL, and early sign-off at both levels. `make signoff` rebuilds both levels
+RTL, the integration notes' pin table against the top's pin file, and early
+sign-off at both levels. `make signoff` rebuilds both levels
 from a clean checkout to GDS and runs the whole sign-off of each and the own
 checks (`make signoff SIGNOFF_RECORD=--record` also writes the figures to
 `runs/signoff.csv`). Sign-off and every own check run and report before it
 fails, and it passes only when both give `SIGNOFF PASS` and every own check
-passes, as it did in run S08 (Release 1.4); in run S09 it fails on the open
-rows of `signoff/pending` and on `correlation-top`. The own checks add, after layout, the scan
+passes, as it did in run S08 (Release 1.4); in run S10 it fails on the open
+rows of `signoff/pending` alone. The own checks add, after layout, the scan
 shift through the routed tile, the current density, flat timing (at the port
 references that sign-off's constraints chose), clock report, bus record, the
 correlation of the flow's timing with sign-off's (`make correlation-top`) and
