@@ -14,7 +14,7 @@ FAULTS_SIM = timeout $(SIM_TIMEOUT) $(POPPY) sim --timescale 1ns/1ps \
 	--threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed 1
 
 # Each fault is one edit of one RTL file, applied by sed -z so that an edit may span lines.
-FAULTS ?= credit-restart credit-e1 credit-e2 credit-limit valid-reset
+FAULTS ?= credit-restart credit-e1 credit-e2 credit-limit valid-reset overflow-reset
 
 # the counter restarts one credit short of LLR_CREDITS
 FAULT_FILE.credit-restart := rtl/top/sdm_llr_buffer.v
@@ -35,6 +35,10 @@ FAULT_EDIT.credit-limit := s/(credits == CREDIT_LIMIT)/(credits > CREDIT_LIMIT)/
 # llr_valid keeps its value through rst_n, so the word on the link at the assertion is seen again
 FAULT_FILE.valid-reset := rtl/top/sdm_llr_buffer.v
 FAULT_EDIT.valid-reset := s/\n *llr_valid <= 1.b0;//
+
+# the sticky credit overflow bit is not cleared by rst_n
+FAULT_FILE.overflow-reset := rtl/top/sdm_status.v
+FAULT_EDIT.overflow-reset := s/if (!rst_n) begin\n *credit_overflow_seen <= 1.b0;/if (!rst_n) begin/
 
 # Bad input: the same credit test written another way, which the testbench must pass
 FAULT_FILE.neutral := rtl/top/sdm_llr_buffer.v
