@@ -554,9 +554,10 @@ Each is safe within the specified clocks and has no fix in the RTL.
   after it return another word (run record M02). Both clocks are then outside
   both grades. The cause was not looked into, and no other of the 1,240 random
   runs of that sweep, half of them with this ring clock, showed it.
-* No test resets ``clk`` while the sticky credit overflow bit is set, so a
-  status unit whose overflow bit survived ``rst_n`` would pass the bench (a
-  planted fault of run record M01).
+* The locked testbench never resets ``clk`` while the sticky credit overflow
+  bit is set, so a status unit whose overflow bit survived ``rst_n`` passes
+  it. The mended testbench's ``reset_clk`` now gives its shortest reset with
+  the bit set and fails that fault (commit c485b9c, run record M02).
 
 Implementation weaknesses
 -------------------------

@@ -52,11 +52,13 @@ Since commit a9cc847 (Release 2.0's records), the following is closed:
 
 - The testbench's scenarios reach their own preconditions at any clock
   period. The mended testbench is `tb/renewal/sdm_top_tb.sv` (commits
-  064484e, e5f3afc and 37b6791; run records M01 and M02). It waits, with
+  064484e, e5f3afc, 37b6791 and c485b9c; run records M01 and M02). It waits, with
   bounds that are bench errors, for each precondition of `reset_clk` and
   `errors`, draws the clk tick and the ring side from states of their own,
   checks the status word only where the link stands still, and keeps the
-  random test's traffic running until its 2,000 words are compared. `make
+  random test's traffic running until its 2,000 words are compared. Its
+  shortest reset comes with the sticky credit overflow bit set, which the
+  locked copy never tests. `make
   bench-sweep` passes all ten tests over seeds 1 to 3 and 7.50 to 9.00 ns
   except the known `reset_ring` weakness above 8.70 ns, and the random test
   over seeds 1 to 40 (1,240 runs), where the locked copy fails 21. With it,
