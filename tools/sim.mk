@@ -167,7 +167,7 @@ BENCH_BOUND_EDITS := \
 	-e 's/\(\n *\/\/ again with credits returning[^\n]*\)/\1\n        if ($$test$$plusargs("hold_e2")) begin generator_enable = 0; wait_quiet(20000); end/' \
 	-e 's/script_random_block(1, 30, phase_var, noise_var);/script_random_block(1, $$test$$plusargs("hold_block") ? 14 : 30, phase_var, noise_var);/' \
 	-e 's/\(\n *\)\(check_status("random quiet point");\)/\1if ($$test$$plusargs("hold_still")) begin longint words_before_hold; words_before_hold = words_seen; start_generator(); for (int w = 0; w < 5000 \&\& words_seen == words_before_hold; w++) @(posedge clk); end\1\2/' \
-	-e 's/\(\n *\)\(wait_words_checked(minimum_words, 40000);\)/\1if ($$test$$plusargs("hold_words")) begin generator_enable = 0; wait_quiet(20000); minimum_words = words_checked + 1; end\1\2/'
+	-e 's/\(\n *\)\(wait_words_checked(minimum_words, 20000);\)/\1if ($$test$$plusargs("hold_words")) begin generator_enable = 0; wait_quiet(20000); minimum_words = words_checked + 1; end\1\2/'
 bench-bound-bad:
 	@set -u; \
 	dir=$(BENCH_BOUND_BUILD); mkdir -p $$dir; \
