@@ -557,7 +557,7 @@ Each is safe within the specified clocks and has no fix in the RTL.
 * The locked testbench never resets ``clk`` while the sticky credit overflow
   bit is set, so a status unit whose overflow bit survived ``rst_n`` passes
   it. The mended testbench's ``reset_clk`` now gives its shortest reset with
-  the bit set and fails that fault (commit c485b9c, run record M02).
+  the bit set and fails that fault (commits c485b9c and c63b5b1, run record M02).
 
 Implementation weaknesses
 -------------------------

@@ -46,17 +46,22 @@ three places:
   a credit crosses the link during the snapshot, because the model's count is
   then not the one that the design sampled.
 - ``test_random`` keeps its traffic running after the last episode until
-  2,000 words are compared (new task ``wait_words_checked``, bounded at 40,000
-  cycles, a bench error). Eleven episodes with 150 to 400 cycles of traffic
-  between them need not carry that many, and the run then stopped on its own
-  sufficiency bound ("only N LLR words compared, 2000 needed").
+  2,000 words are compared (new task ``wait_words_checked``). Eleven episodes
+  with 150 to 400 cycles of traffic between them need not carry that many,
+  and the run then stopped on its own sufficiency bound ("only N LLR words
+  compared, 2000 needed"). The wait is bounded at 20,000 cycles, a bench
+  error that comes well before the run's watchdog of 60,000 cycles (commit
+  37b6791 had 40,000).
 
 Commit c485b9c closes a gap that run record M01 left listed: no test reset
 ``clk`` while the sticky credit overflow bit was set, because ``reset_clk``
 cleared the status before each reset. The clear after the fourth reset's check
 (which reads the bit set) now comes after the shortest reset, and a status
 check at a quiet point after that reset must read the bit clear. The clear
-and its own check still run, and each reset keeps what it exercised.
+and its own check still run, and each reset keeps what it exercised. That
+clear had been the only one issued with every credit out and a word waiting,
+so commit c63b5b1 adds a clear at that point of the third reset, while the
+stall still holds.
 
 No check on the design is removed or loosened. The locked copy in
 ``tb/sdm_top_tb.sv`` keeps the race, the short runs and the gap until it is
@@ -81,6 +86,7 @@ mended, still_snapshot only          0      0            0          0           
 mended (e5f3afc)                     0      0            0          0            0
 mended (37b6791)                     0      0            0          0            0
 mended (c485b9c)                     0      0            0          0            0
+mended (c63b5b1)                     0      0            0          0            0
 ==================================== ====== ============ ========== ============ =========
 
 With ``still_snapshot`` the race shows in 18 runs of the locked copy, 6 of
@@ -90,22 +96,23 @@ draws differ, but it carried both. Over seeds 1 to 150 at 7.50, 8.00 and
 8.60 ns (450 runs) it fails 7: seed 63 at 7.50 and 8.60 ns on the overflow
 episode's status word, and seeds 68, 78 and 92 on "only N LLR words
 compared" (5 runs, 1,781 to 1,985 words). Commit e5f3afc's copy fails the 5
-short runs, and the copies of commits 37b6791 and c485b9c pass all 450.
+short runs, and the copies of commits 37b6791, c485b9c and c63b5b1 pass
+all 450.
 
-The copies of commits 37b6791 and c485b9c over all ten tests, seeds 1 to 3
-and 7.50 to 9.00 ns (930 runs each): 920 pass. The 10 that fail are ``reset_ring`` from 8.70 to 9.00 ns
+The copies of commits 37b6791, c485b9c and c63b5b1 over all ten tests, seeds
+1 to 3 and 7.50 to 9.00 ns (930 runs each): 920 pass. The 10 that fail are ``reset_ring`` from 8.70 to 9.00 ns
 on "table word after an interrupted write", the design review's known
-weakness, as in M01, the same 10 points for both copies. No bench error is
+weakness, as in M01, the same 10 points for each copy. No bench error is
 among them. ``make bench-sweep`` (``reset_clk`` and ``errors``, 186 runs)
-passes with c485b9c's copy.
+passes with c63b5b1's copy.
 
 ``make bench-bound-bad`` now has two more holds. Random's quiet point with
 the generator started again and its first word out stops on "random quiet
 point: the link moved during the status snapshot, 70 words sent and 1 to 0
 outstanding (bench error)". Random's wait for its words with the generator
-off and one more word asked for stops on "3694 LLR words compared after 40000
-more cycles of traffic, 3695 needed (bench error)". The three holds of M01
-fail as before. ``make bench-faults`` with commit c485b9c's copy: each of the
+off and one more word asked for stops on "3694 LLR words compared after 20000
+more cycles of traffic, 3695 needed (bench error)" at cycle 34,837. The three holds of M01
+fail as before. ``make bench-faults`` with commit c63b5b1's copy: each of the
 five planted faults of M01 fails it at 8.0 ns and the locked copy at 8.51 ns,
 and the unchanged RTL passes both. The sixth fault, the sticky credit
 overflow bit kept through ``rst_n`` (``rtl/top/sdm_status.v``), fails the
@@ -113,8 +120,8 @@ mended copy and passes the locked one:
 
 ::
 
-    overflow-reset  present  8.0    FAIL  BENCH FAIL [82343 ns, cycle 10293] after the shortest rst_n with the
-                                          overflow bit set: status word 0000001800010000, expected 0000001800000000
+    overflow-reset  present  8.0    FAIL  BENCH FAIL [84202 ns, cycle 10525] after the shortest rst_n, the overflow
+                                          bit set before it: status word 0000001800010000, expected 0000001800000000
     overflow-reset  locked   8.51   PASS
 
 Sign-off's function checks
@@ -122,10 +129,11 @@ Sign-off's function checks
 
 Sign-off's bench, coverage, mutant and gate-level checks were run with
 ``--only``, each level with its own ``--out``, on run S10's build, in a clone
-of commit 46da39a whose ``tb/sdm_top_tb.sv`` was replaced by the mended copy
-of commit c485b9c and whose ``signoff/pending`` was emptied. Every bench run
+of commit f9075a4 whose ``tb/sdm_top_tb.sv`` was replaced by the mended copy
+of commit c63b5b1 and whose ``signoff/pending`` was emptied. Every bench run
 passes on the RTL and on both netlists at 8.0 ns (gatesim 24 of 24 items at
-each level). The same runs with commit 37b6791's copy gave the same results.
+each level). The same runs with the copies of commits 37b6791 and c485b9c
+gave the same results.
 
 ======== ============ =============== ===================== ============================
 level    coverage     mutants, all    control mutants       M01 (064484e's copy)
@@ -141,6 +149,11 @@ An independent read of commit e5f3afc's diff against the rules of run record
 M01 found no rule broken. It found the comment of ``still_snapshot`` to read
 as if the comparison were conditional (reworded in 37b6791), the short runs
 over seeds 1 to 150 (fixed in 37b6791), and the two weaknesses listed below.
+A second independent read, of commits 37b6791 and c485b9c, found no rule
+broken and every check kept. It found that the word wait's bound of 40,000
+cycles could pass the run's watchdog, that the moved clear had been the only
+clear with a backlog, and that the new check's label read ambiguously; commit
+c63b5b1 deals with all three.
 
 Left open
 ---------

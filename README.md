@@ -52,7 +52,7 @@ Since commit a9cc847 (Release 2.0's records), the following is closed:
 
 - The testbench's scenarios reach their own preconditions at any clock
   period. The mended testbench is `tb/renewal/sdm_top_tb.sv` (commits
-  064484e, e5f3afc, 37b6791 and c485b9c; run records M01 and M02). It waits, with
+  064484e, e5f3afc, 37b6791, c485b9c and c63b5b1; run records M01 and M02). It waits, with
   bounds that are bench errors, for each precondition of `reset_clk` and
   `errors`, draws the clk tick and the ring side from states of their own,
   checks the status word only where the link stands still, and keeps the
