@@ -597,6 +597,21 @@ keeps its pins. Run record B20 put most of what Release 1.4 missed at 8.0 ns
 in the depth of the clock tree, and with a shallower tree every stage meets
 (run S09), so no stage was added or moved.
 
+Release 2.1 makes one change, from a failing test. Ring nodes 0 and 2 set
+their done flag and copied their result at the same ring edge, while a
+collect takes the done bit as its status byte passes and each data byte as
+that byte passes. A collect that answered not done could therefore carry the
+new result, or low bytes of the previous one and high bytes of the new one,
+which the interface specification does not allow (section Register ring). Each
+node now holds its copy back from a collect's status byte that answered not
+done until that collect's last byte, and copies at the first ring edge after
+it. The done flag keeps its timing. The ``clk`` side holds its result from the
+completion until the next request, and no start can raise that request before
+the collect has passed, so the deferred copy reads the same word. The cost is
+two flops in each node. ``make ring-collect`` sends collects one to six ring
+cycles behind their start and judges each reply against its own status byte;
+``make ring-collect-bad`` shows each node without the hold failing it.
+
 The top's first estimate of 15,000 cells assumed about 1,500 registers and
 small arithmetic. The RTL has about 5,100 registers, because every stage of
 the 22-cycle pipeline carries the symbol's side band, and the LLR format holds

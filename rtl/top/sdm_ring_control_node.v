@@ -1,7 +1,8 @@
 // Ring node 0 answers the identity read within the packet. A start on register
 // 1 or 2 posts a snapshot or a clear of the clk status word through our
 // handshake. A later collect returns the done bit and, for register 1, the
-// snapshot we copied when the acknowledge came back.
+// snapshot we copied when the acknowledge came back; a collect that answered
+// not done keeps the previous snapshot to its last byte.
 `include "sdm_params.vh"
 
 module sdm_ring_control_node (
@@ -36,6 +37,8 @@ module sdm_ring_control_node (
 
     reg        accepted;
     reg        done;
+    reg        collect_hold;
+    reg        copy_pending;
     // the status word's defined bits (20:0 and 37:32); the others read 0
     reg [20:0] snapshot_flags;
     reg [5:0]  snapshot_credit;
@@ -115,10 +118,36 @@ module sdm_ring_control_node (
         end
     end
 
-    // The clk side holds the status word from its completion until the next
-    // request, so it is stable whenever the synchronized acknowledge is seen.
+    // A collect that answered not done returns the previous snapshot whole,
+    // so while its bytes pass we hold the copy back, and a completion in that
+    // time is copied at the first edge after the packet. The done flag keeps
+    // its own timing. The clk side holds the status word from its completion
+    // until the next request, which no start can raise before the collect
+    // has passed, so the word is stable when we copy it.
+    wire collect_not_done = status_slot && any_collect && !done;
+
+    always @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            collect_hold <= 1'b0;
+        end else if (collect_not_done) begin
+            collect_hold <= 1'b1;
+        end else if (!in_valid || last_slot) begin
+            collect_hold <= 1'b0;
+        end
+    end
+
+    wire copy_held = collect_hold || collect_not_done;
+
+    always @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            copy_pending <= 1'b0;
+        end else begin
+            copy_pending <= (ring_done || copy_pending) && copy_held;
+        end
+    end
+
     always @(posedge ring_clk) begin
-        if (ring_done && !status_clear) begin
+        if ((ring_done || copy_pending) && !copy_held && !status_clear) begin
             snapshot_flags <= status_word[20:0];
             snapshot_credit <= status_word[37:32];
         end

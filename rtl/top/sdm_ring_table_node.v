@@ -1,7 +1,9 @@
 // Ring node 2 posts sector table writes (register 0) and reads (register 1).
 // A start loads the macro and sector from bytes 2 and 3 and the word from bytes
 // 4 to 11 into registers that the clk side uses while the request is up. When
-// a read is acknowledged we copy its word into a ring register for the collect.
+// a read is acknowledged we copy its word into a ring register for the collect,
+// unless a collect that answered not done is passing, which keeps the previous
+// word to its last byte.
 module sdm_ring_table_node (
     input  wire        ring_clk,
     input  wire        ring_rst_n,
@@ -33,6 +35,8 @@ module sdm_ring_table_node (
 
     reg        accepted;
     reg        done;
+    reg        collect_hold;
+    reg        copy_pending;
     reg [63:0] read_word;
 
     sdm_ring_packet_tracker u_tracker (
@@ -127,10 +131,36 @@ module sdm_ring_table_node (
         end
     end
 
-    // The clk side holds the read word from its completion until the next
-    // request, so it is stable whenever the synchronized acknowledge is seen.
+    // A collect that answered not done returns the previous word whole, so
+    // while its bytes pass we hold the copy back, and a completion in that
+    // time is copied at the first edge after the packet. The done flag keeps
+    // its own timing. The clk side holds the read word from its completion
+    // until the next request, which no start can raise before the collect
+    // has passed, so the word is stable when we copy it.
+    wire collect_not_done = status_slot && any_collect && !done;
+
+    always @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            collect_hold <= 1'b0;
+        end else if (collect_not_done) begin
+            collect_hold <= 1'b1;
+        end else if (!in_valid || last_slot) begin
+            collect_hold <= 1'b0;
+        end
+    end
+
+    wire copy_held = collect_hold || collect_not_done;
+
+    always @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            copy_pending <= 1'b0;
+        end else begin
+            copy_pending <= (ring_done || copy_pending) && copy_held;
+        end
+    end
+
     always @(posedge ring_clk) begin
-        if (ring_done && !table_write) begin
+        if ((ring_done || copy_pending) && !copy_held && !table_write) begin
             read_word <= table_read_data;
         end
     end
