@@ -2,12 +2,11 @@
 
 FAULTS_BUILD ?= build/faults
 FAULTS_TABLE ?= $(FAULTS_BUILD)/table.txt
-# the mended bench, kept beside the locked one until the locked copy is renewed from it
-FAULTS_BENCH ?= tb/renewal/sdm_top_tb.sv
+FAULTS_BENCH ?= tb/sdm_top_tb.sv
 FAULTS_PERIOD ?= 8.0
-FAULTS_LOCKED_BENCH ?= $(FAULTS_BUILD)/locked_tb.sv
+FAULTS_LOCKED_BENCH ?= $(FAULTS_BUILD)/release20_tb.sv
 FAULTS_LOCKED_PERIOD ?= 8.51
-# Release 2.0, whose sign-off ran this copy of the testbench
+# Release 2.0, whose sign-off ran the earlier copy of the testbench
 FAULTS_LOCKED_COMMIT ?= e9535d8
 
 FAULTS_SIM = timeout $(SIM_TIMEOUT) $(POPPY) sim --timescale 1ns/1ps \
@@ -61,7 +60,7 @@ diff $(FAULT_FILE.$(1)) $(FAULTS_BUILD)/$(1)/$(notdir $(FAULT_FILE.$(1))) | sed 
 endef
 
 # Every fault must fail reset_clk on the present testbench, and the unchanged RTL must pass it.
-# The locked testbench runs beside them at its own period and is only recorded. A run that
+# Release 2.0's testbench runs beside them at its own period and is only recorded. A run that
 # prints no verdict fails the target. The verdict is the testbench's own line, since the RTL's
 # assertions also end a run with exit 1; their failures are counted in a column of their own.
 # A run whose only failures are the testbench's own preconditions (bench error) is an ERROR, and
@@ -74,7 +73,7 @@ bench-faults: $(FAULTS_LOCKED_BENCH)
 	$(foreach fault,$(FAULTS),echo "== plant $(fault)"; $(call plant_fault,$(fault))) \
 	table=$(FAULTS_TABLE).part; status=0; \
 	if cmp -s $(FAULTS_BENCH) $(FAULTS_LOCKED_BENCH); then same=yes; else same=no; fi; \
-	{ echo "present testbench $(FAULTS_BENCH), the locked copy: $$same"; \
+	{ echo "present testbench $(FAULTS_BENCH), the same as Release 2.0's: $$same"; \
 	  printf '%-15s %-8s %-6s %-8s %-5s %-8s %-6s %s\n' fault bench period verdict exit asserts time 'first BENCH FAIL lines'; } > $$table; \
 	run() { \
 		local fault=$$1 role=$$2 bench=$$3 period=$$4; \
@@ -101,12 +100,12 @@ bench-faults: $(FAULTS_LOCKED_BENCH)
 	run control present $(FAULTS_BENCH) $(FAULTS_PERIOD); \
 	if [ $$last_verdict != PASS ] || [ $$last_code -ne 0 ]; then \
 		echo "bench-faults: the unchanged RTL does not pass the present testbench"; status=1; fi; \
-	run control locked $(FAULTS_LOCKED_BENCH) $(FAULTS_LOCKED_PERIOD); \
+	run control release20 $(FAULTS_LOCKED_BENCH) $(FAULTS_LOCKED_PERIOD); \
 	for fault in $(FAULTS); do \
 		run $$fault present $(FAULTS_BENCH) $(FAULTS_PERIOD); \
 		if [ $$last_verdict != FAIL ]; then \
 			echo "bench-faults: fault $$fault is not caught by the present testbench ($$last_verdict)"; status=1; fi; \
-		run $$fault locked $(FAULTS_LOCKED_BENCH) $(FAULTS_LOCKED_PERIOD); \
+		run $$fault release20 $(FAULTS_LOCKED_BENCH) $(FAULTS_LOCKED_PERIOD); \
 	done; \
 	mv $$table $(FAULTS_TABLE); \
 	echo "== $(FAULTS_TABLE)"; cat $(FAULTS_TABLE); \

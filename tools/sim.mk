@@ -1,5 +1,5 @@
-# Simulator checks: four-state reset check, latency probe, status unit check and the top bench's period sweep,
-# included by the main Makefile
+# Simulator checks: four-state reset check, latency probe, status unit check, ring collect check and the top
+# bench's period sweep, included by the main Makefile
 
 POPPY ?= poppy
 SIM_THREADS ?= 4
@@ -76,6 +76,41 @@ status-unit-bad:
 		&& grep -q 'STATUS FAIL' $(CHECKS_BUILD)/status-unit-bad.log \
 		&& echo 'status-unit-bad: failed as expected'
 
+# Ring nodes 0 and 2 (tests/ring): a collect that answers not done carries the previous result
+# whole, and one that answers done the new result whole. The bad inputs put back the copy at every
+# completion, one node at a time beside the real other node; each run must fail on that node.
+RING_BENCH := tests/ring/sdm_ring_collect_tb.sv
+RING_COMMON := rtl/top/sdm_handshake.v rtl/top/sdm_ring_packet_tracker.v rtl/lib/sdm_sync.v
+RING_SIM := timeout $(SIM_TIMEOUT) $(POPPY) sim +incdir+rtl --timescale 1ns/1ps --seed 1
+
+.PHONY: ring-collect ring-collect-bad
+ring-collect:
+	@mkdir -p $(CHECKS_BUILD); \
+	status=0; \
+	$(RING_SIM) rtl/top/sdm_ring_control_node.v rtl/top/sdm_ring_table_node.v $(RING_COMMON) $(RING_BENCH) \
+		--top sdm_ring_collect_tb > $(CHECKS_BUILD)/ring-collect.log 2>&1 || status=$$?; \
+	grep -E 'RING|[Ee]rror|[Ff]atal' $(CHECKS_BUILD)/ring-collect.log | grep -v '^ *Time:' || true; \
+	test $$status -eq 0 && grep -qx 'RING PASS' $(CHECKS_BUILD)/ring-collect.log
+
+ring-collect-bad:
+	@mkdir -p $(CHECKS_BUILD)/ring-bad; \
+	result=0; \
+	for run in 'control 0 table' 'table 2 control'; do \
+		set -- $$run; node=$$1; number=$$2; other=rtl/top/sdm_ring_$$3_node.v; \
+		source=rtl/top/sdm_ring_$${node}_node.v; mutant=$(CHECKS_BUILD)/ring-bad/sdm_ring_$${node}_node.v; \
+		log=$(CHECKS_BUILD)/ring-collect-bad-$$node.log; \
+		sed "s/^    wire copy_held = collect_hold || collect_not_done;\$$/    wire copy_held = 1'b0;/" $$source > $$mutant; \
+		! cmp -s $$source $$mutant || { echo "ring-collect-bad: the hold was not found in $$source"; exit 1; }; \
+		status=0; \
+		$(RING_SIM) $$mutant $$other $(RING_COMMON) $(RING_BENCH) --top sdm_ring_collect_tb > $$log 2>&1 || status=$$?; \
+		grep -m 3 "^RING ERROR node $$number " $$log; \
+		grep -E '^RING node|^RING (PASS|FAIL)' $$log; \
+		if [ $$status -ne 0 ] && grep -q "^RING ERROR node $$number trial " $$log && grep -qx 'RING FAIL' $$log; then \
+			echo "ring-collect-bad: node $$number without the hold failed"; \
+		else echo "ring-collect-bad: node $$number without the hold did not fail (exit $$status)"; result=1; fi; \
+	done; \
+	test $$result -eq 0 && echo 'ring-collect-bad: failed as expected'
+
 # Bench sweep: tests of the top bench over seeds and clk periods around the sign-off period, to show
 # that the bench's own preconditions (bench error) hold at any period. Sign-off runs the bench in
 # Verilator, and poppy's Verilator mode schedules this bench differently: it passes the Release 2.0
@@ -83,8 +118,7 @@ status-unit-bad:
 # with Verilator itself, once, and runs the binary for each point. Outside CI.
 VERILATOR ?= verilator
 BENCH_SWEEP_BUILD ?= build/bench_sweep
-# the mended bench, kept beside the locked one until the locked copy is renewed from it
-BENCH_SWEEP_BENCH ?= tb/renewal/sdm_top_tb.sv
+BENCH_SWEEP_BENCH ?= tb/sdm_top_tb.sv
 BENCH_SWEEP_JOBS ?= 6
 BENCH_SWEEP_TIMEOUT ?= 120
 # the tests whose scenario steps wait on a bench precondition; any list of the bench's tests works
