@@ -38,6 +38,10 @@ step latency-bad make latency-bad
 step status-unit make status-unit
 step status-unit-bad make status-unit-bad
 
+# collects of ring nodes 0 and 2 while their posted access completes, and each node without its hold
+step ring-collect make ring-collect
+step ring-collect-bad make ring-collect-bad
+
 # tile through global placement, layout checks, equivalence with the RTL
 step flow-tile make ci-flow
 
