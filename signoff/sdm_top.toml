@@ -76,12 +76,12 @@ reason = "request (ring_clk into clk) and acknowledge (clk into ring_clk) of eac
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_weight.shadow_radial_weight", "u_ring_weight.shadow_llr_scale", "u_ring_control.status_clear", "u_ring_table.table_write", "u_ring_table.table_macro", "u_ring_table.table_sector", "u_ring_table.table_write_data"]
-reason = "ring registers held still while their node's request is high; the clk side loads or uses them only under the synchronized request"
+reason = "ring registers held still while their node's request is high; the clk side loads or uses them under the synchronized request, except the table write word, which it loads at e6, 8 clk cycles after the launch, where a ring reset may have withdrawn the request; no start can load that word again until its data bytes pass, at least 5 ring cycles after the ring reset, so with clk at its rated period and ring_clk at 25 MHz or slower the word is still when e6 loads it"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_sector_table.table_read_data", "u_status.status_flags", "u_status.status_credit"]
-reason = "clk results held still while the acknowledge is high; the ring side copies them only on the synchronized acknowledge"
+reason = "clk results held still from their completion until the next request; the ring side copies them on the synchronized acknowledge, or after a collect that answered not done has passed, and no start can raise the next request before that copy"
 
 # The top has far more than 10,000 cells, so its decks run the main rules as a release does; the
 # extra rules ran for over an hour on this die

@@ -46,7 +46,7 @@ set outside [at_mean_arrival clk]
 
 # Every tile port is registered at the pin and the hop to the top's register is a plain wire, so the
 # top keeps 5.5 ns of the 8.0 ns period for its own flop, the channel and the pin buffers, and leaves the
-# tile about 3 ns for its pin buffer, the wire to the pin register and setup.
+# tile 2.5 ns (2.24 ns after the uncertainty) for its pin buffer, the wire to the pin register and setup.
 set budget 5.5
 
 # symbol bundle and candidates, south edge

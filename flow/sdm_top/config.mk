@@ -45,7 +45,7 @@ export CORNERS = slow fast
 # pins. The die is then 1183.14 um high and 4 x 1183.14 = 4732.56 um wide,
 # and the core 9795 sites of 0.48 um (4701.6) wide. That leaves 1523.68 um
 # between the ends for the four rotated two-port buffers (4 x 219.77 plus two
-# 60 um channels), the shared sector macro and the logic band. Core corners
+# 70 um channels), the shared sector macro and the logic band. Core corners
 # sit on the site and row grid.
 export DIE_AREA = 0 0 4732.56 1183.14
 export CORE_AREA = 15.36 15.12 4716.96 1168.02

@@ -53,7 +53,13 @@ module sdm_sector_table (
     assign access_in_flight = (|token) | ring_e6 | ring_e7 | ring_e8 | table_complete;
 
     // A new request is taken only after the previous access has left the
-    // pipeline, so a late completion can never acknowledge the wrong request.
+    // pipeline. A ring reset withdraws the request but not a launched access,
+    // which still completes, and the handshake acknowledges any request it
+    // sees then. With clk at its rated period and ring_clk at 25 MHz or
+    // slower, the next start's request comes at least 14 ring cycles after
+    // the release, long after the access has left. With clk stopped across
+    // the ring reset, or ring_clk near 5 ns, the completion can acknowledge
+    // the next request, which the integration notes' clock rule excludes.
     always @(posedge clk) begin
         if (sram_clear) begin
             access_busy <= 1'b0;
