@@ -78,7 +78,8 @@ status-unit-bad:
 
 # Ring nodes 0 and 2 (tests/ring): a collect that answers not done carries the previous result
 # whole, and one that answers done the new result whole. The bad inputs put back the copy at every
-# completion, one node at a time beside the real other node; each run must fail on that node.
+# completion, one node at a time beside the real other node, and end node 0's hold at the next valid
+# byte (a mutant that the top bench leaves alive); each run must fail on its node.
 RING_BENCH := tests/ring/sdm_ring_collect_tb.sv
 RING_COMMON := rtl/top/sdm_handshake.v rtl/top/sdm_ring_packet_tracker.v rtl/lib/sdm_sync.v
 RING_SIM := timeout $(SIM_TIMEOUT) $(POPPY) sim +incdir+rtl --timescale 1ns/1ps --seed 1
@@ -95,19 +96,24 @@ ring-collect:
 ring-collect-bad:
 	@mkdir -p $(CHECKS_BUILD)/ring-bad; \
 	result=0; \
-	for run in 'control 0 table' 'table 2 control'; do \
-		set -- $$run; node=$$1; number=$$2; other=rtl/top/sdm_ring_$$3_node.v; \
-		source=rtl/top/sdm_ring_$${node}_node.v; mutant=$(CHECKS_BUILD)/ring-bad/sdm_ring_$${node}_node.v; \
-		log=$(CHECKS_BUILD)/ring-collect-bad-$$node.log; \
-		sed "s/^    wire copy_held = collect_hold || collect_not_done;\$$/    wire copy_held = 1'b0;/" $$source > $$mutant; \
+	for run in 'control 0 table copy' 'table 2 control copy' 'control 0 table end'; do \
+		set -- $$run; node=$$1; number=$$2; other=rtl/top/sdm_ring_$$3_node.v; edit=$$4; \
+		source=rtl/top/sdm_ring_$${node}_node.v; mkdir -p $(CHECKS_BUILD)/ring-bad/$$edit; \
+		mutant=$(CHECKS_BUILD)/ring-bad/$$edit/sdm_ring_$${node}_node.v; \
+		log=$(CHECKS_BUILD)/ring-collect-bad-$$node-$$edit.log; \
+		if [ $$edit = copy ]; then \
+			sed "s/^    wire copy_held = collect_hold || collect_not_done;\$$/    wire copy_held = 1'b0;/" $$source > $$mutant; \
+		else \
+			sed 's/^        end else if (!in_valid || last_slot) begin$$/        end else if (in_valid || last_slot) begin/' $$source > $$mutant; \
+		fi; \
 		! cmp -s $$source $$mutant || { echo "ring-collect-bad: the hold was not found in $$source"; exit 1; }; \
 		status=0; \
 		$(RING_SIM) $$mutant $$other $(RING_COMMON) $(RING_BENCH) --top sdm_ring_collect_tb > $$log 2>&1 || status=$$?; \
 		grep -m 3 "^RING ERROR node $$number " $$log; \
 		grep -E '^RING node|^RING (PASS|FAIL)' $$log; \
 		if [ $$status -ne 0 ] && grep -q "^RING ERROR node $$number trial " $$log && grep -qx 'RING FAIL' $$log; then \
-			echo "ring-collect-bad: node $$number without the hold failed"; \
-		else echo "ring-collect-bad: node $$number without the hold did not fail (exit $$status)"; result=1; fi; \
+			echo "ring-collect-bad: node $$number with edit $$edit failed"; \
+		else echo "ring-collect-bad: node $$number with edit $$edit did not fail (exit $$status)"; result=1; fi; \
 	done; \
 	test $$result -eq 0 && echo 'ring-collect-bad: failed as expected'
 
