@@ -549,11 +549,23 @@ Each is safe within the specified clocks and has no fix in the RTL.
   also loads on cycles without a symbol, and the next valid symbol loads its
   own weight whenever it differs, so no output changes; it costs clock power
   only (run record M01).
-* With ``ring_clk`` at 7.3 ns and ``clk`` at 7.80 ns, the locked testbench's
-  ``test=random`` seed 36 saw a table read never report done, and the read
-  after it return another word (run record M02). Both clocks are then outside
-  both grades. The cause was not looked into, and no other of the 1,240 random
-  runs of that sweep, half of them with this ring clock, showed it.
+* A ring reset withdraws the request of a table access, but an access that
+  has already launched still runs to ``table_complete``, and the handshake
+  acknowledges whatever request it sees then. If the next start's request
+  reaches the ``clk`` side first, its table write is reported done and never
+  performed, or the acknowledge is missed and node 2 answers busy until the
+  next ring reset. With ``ring_clk`` at 40 ns this needs ``clk`` stopped
+  across the ring reset and restarted after the next start, and with ``clk``
+  running it needs ``ring_clk`` near 5 ns. The integration notes' clock rule
+  (section Clocks) excludes both.
+* Release 2.0's testbench, ``test=random`` seed 36 with ``clk`` at 7.80 ns
+  and ``ring_clk`` at 7.3 ns, saw a table read never report done (run record
+  M02). A probe of that run (run record N01) shows the read's request held on
+  the ``clk`` side, and the scheduler issuing in every sampled cycle, from its
+  start to the end of the run, about 37,000 cycles, with no ring reset near
+  it. A table access takes only a slot without an issue (design plan, section
+  Register ring), so this is the specified wait under uninterrupted traffic,
+  not the handshake fault above, and the testbench's bound on it was shorter.
 * The locked testbench never resets ``clk`` while the sticky credit overflow
   bit is set, so a status unit whose overflow bit survived ``rst_n`` passes
   it. The mended testbench's ``reset_clk`` now gives its shortest reset with

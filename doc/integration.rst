@@ -50,6 +50,12 @@ clock pin against the tile's own insertion delay. The ring nodes sit in the
 middle's logic band, so the ``ring_clk`` tree runs from the west edge along the
 north channel to them.
 
+``ring_clk`` runs at 25 MHz or slower. It may stop between packets and while
+``ring_rst_n`` is low. ``clk`` runs at its rated period from a start's byte 11
+until its done is collected, and for 16 ``clk`` cycles after ``ring_rst_n``
+asserts, because a table access that a ring reset withdraws still completes on
+the ``clk`` side.
+
 The port budgets of the interface specification count from the mean arrival of
 each clock at the block's registers. The chip's clock tree must therefore treat
 each clock pin as a sink with the block's insertion delay behind it. That

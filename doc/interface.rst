@@ -136,7 +136,9 @@ The credit counter starts at ``LLR_CREDITS`` after ``rst_n``. A word is sent at 
 s when the LLR buffer holds it and the counter is above zero before s. Edge s
 takes one credit and registers the buffer's read, the macro samples the read at
 s + 1, and the output registers capture the word at s + 2, so ``llr_valid`` is high
-for the one cycle after s + 2. Each cycle with ``llr_credit`` high returns one
+for the one cycle after s + 2. The earliest send is at e22, the edge that writes
+the word (design plan, section Pipeline and latency), so its ``llr_valid`` is high
+at the earliest in the cycle after e24. Each cycle with ``llr_credit`` high returns one
 credit. The input register samples it at edge c and the counter counts it at
 c + 1, so with the counter at zero a credit sampled at c allows a send at c + 2
 and a word at c + 4. A credit that would raise the counter above ``LLR_CREDITS``
@@ -198,9 +200,9 @@ sent, and so do the data bytes of a write or start. The ops work as follows.
   loads address and data as they pass. At byte 11 the node clears its done flag
   and posts the access to the ``clk`` side. A refused start returns busy = 1 and
   nothing starts. A start always returns done = 0, and a short one starts
-  nothing.
-* Collect. The node returns its done flag, which is 1 once its last accepted
-  start has completed. Each node has one done flag, so a collect of either of
+  nothing and leaves the done flag as it was.
+* Collect. The node returns its done flag, which is 1 once its last start that
+  reached byte 11 has completed. Each node has one done flag, so a collect of either of
   its posted registers returns the same flag. A collect of a status snapshot or
   a table read replaces bytes 4 to 11 with the last result the node copied, so a
   collect before done returns the previous result. Other collects return zero
@@ -211,7 +213,9 @@ addressed packet with an unknown register or op, the node returns status 0 and
 leaves the other bytes as they came. busy = 1 appears only in the reply to a
 refused start or weight write. The handshake stays busy from an accepted start
 until it has fully returned to idle, which can be a few ring cycles after done,
-so software sends a start again when it comes back busy. The status bytes that
+so software sends a start again when it comes back busy. At the rated clocks the
+handshake is idle 2 ring cycles after done is set, so a start whose status byte
+reaches the node 3 ring cycles after done or later is accepted. The status bytes that
 occur are these:
 
 ====== ===========================================================================

@@ -317,16 +317,17 @@ stream fills entry est and advances est. If no block is waiting (est = push, a p
 in the same cycle counting), the estimate is stray, so it is dropped and counted.
 
 A block is discarded whole when the buffer is full at one of its symbols, or when
-it starts while the block list is full (push - pop = 8). wp rolls back to bs, the
+it starts while the block list is full (push - pop = 8, and a pop in the same
+cycle does not make room). wp rolls back to bs, the
 rest of the block up to its ``sym_last`` is dropped and a sticky overflow bit is
 set. A buffer-full discard is still pushed at its ``sym_last`` as a zero-length
 entry (end_ptr = bs), so its estimate is consumed in order. A block-list discard
 cannot be recorded, so its estimate pairs with the next block until ``rst_n``.
 
 A stream is issuable when its head entry has its estimate (pop != est) and
-rp != end_ptr. A zero-length head entry is popped without issue, which costs that
-stream one cycle. The scheduler alternates between the streams when both are
-issuable. It issues only when llr_occupancy + in_flight < 512, where in_flight
+rp != end_ptr. A zero-length head entry is popped without issue, also while the
+occupancy limit holds issue, which costs that stream one cycle. When both are
+issuable, the stream that did not issue last issues. It issues only when llr_occupancy + in_flight < 512, where in_flight
 counts symbols issued and not yet written, so the pipeline never stalls once a
 symbol is issued. At issue it reads the buffer at rp and advances rp, and pops the
 entry in the same cycle when rp + 1 = end_ptr. With both streams supplied and a
@@ -508,7 +509,7 @@ west   ``u_sectab0``, ``1``     MX          north macro row, pins north toward `
 west   ``u_sectab2``, ``3``     R0          south macro row, pins south toward ``u_tile1``
 west   ``u_tile1``              MX          south edge, against the middle
 middle ``u_symbuf0``, ``1``     R90, R270   below a 40 um strip for the input registers,
-                                            pins facing a 60 um channel between them
+                                            pins facing a 70 um channel between them
 middle ``u_llrbuf0``, ``1``     R90, R270   likewise, 40 um east of the symbol pair
 middle ``u_sectab4``            MX          south edge under the logic band, pins north
 east   ``u_tile2``              MY          mirror image of ``u_tile0``
