@@ -304,12 +304,46 @@ equiv-tile-final-bad:
 TOP_RTL := $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/lib/*.v)) rtl/tile/sdm_tile.v
 TOP_SDC := flow/constraints/sdm_top.func.sdc
 TOP_BUILD := build/sdm_top
-TOP_NETLIST := $(TOP_BUILD)/synth/sdm_top.v
 # The tile is a black box, timed by its abstract once the tile's layout has written one.
 TILE_ABSTRACT_LIB := $(wildcard $(TILE_BUILD)/sdm_tile_slow.lib)
 
-$(TOP_NETLIST): $(TOP_RTL) rtl/sdm_params.vh $(TOP_SDC) tools/synth.tcl $(TILE_ABSTRACT_LIB)
+# The present RTL, synthesized.
+TOP_TARGET_NETLIST := $(TOP_BUILD)/synth/sdm_top.v
+
+$(TOP_TARGET_NETLIST): $(TOP_RTL) rtl/sdm_params.vh $(TOP_SDC) tools/synth.tcl $(TILE_ABSTRACT_LIB)
 	$(call synthesize,sdm_top,$(TOP_BUILD)/synth,$(TOP_RTL),$(TOP_SDC),rtl,sdm_tile,$(SRAM_SLOW_LIBS) $(TILE_ABSTRACT_LIB),$(SRAM_LEFS))
+
+# The base: the RTL with Release 2.0's ring nodes (flow/sdm_top/eco/base_ring_nodes.patch), synthesized.
+# The top's layout is made from it (mk/top_floorplan.mk).
+TOP_BASE_PATCH := flow/sdm_top/eco/base_ring_nodes.patch
+TOP_BASE_CHANGED := rtl/top/sdm_ring_control_node.v rtl/top/sdm_ring_table_node.v
+TOP_BASE_DIR := $(TOP_BUILD)/base_rtl
+TOP_BASE_RTL := $(filter-out $(TOP_BASE_CHANGED),$(TOP_RTL)) $(addprefix $(TOP_BASE_DIR)/,$(TOP_BASE_CHANGED))
+TOP_BASE_NETLIST := $(TOP_BUILD)/synth_base/sdm_top.v
+
+$(addprefix $(TOP_BASE_DIR)/,$(TOP_BASE_CHANGED)) &: $(TOP_BASE_CHANGED) $(TOP_BASE_PATCH)
+	rm -rf $(TOP_BASE_DIR)
+	mkdir -p $(TOP_BASE_DIR)/rtl/top
+	cp $(TOP_BASE_CHANGED) $(TOP_BASE_DIR)/rtl/top/
+	patch -s -d $(TOP_BASE_DIR) -p1 < $(TOP_BASE_PATCH)
+
+$(TOP_BASE_NETLIST): $(TOP_BASE_RTL) rtl/sdm_params.vh $(TOP_SDC) tools/synth.tcl $(TILE_ABSTRACT_LIB)
+	$(call synthesize,sdm_top,$(TOP_BUILD)/synth_base,$(TOP_BASE_RTL),$(TOP_SDC),rtl,sdm_tile,$(SRAM_SLOW_LIBS) $(TILE_ABSTRACT_LIB),$(SRAM_LEFS))
+
+# The netlist of record: the base netlist changed by laypnr's update_netlist until its registers, blocks
+# and ports get the signals of the present RTL's netlist, so that it keeps the base's structure everywhere
+# else. Sign-off reads it as the synthesized netlist, and the layout takes it on after detailed routing.
+# It is written again only when its content changed.
+TOP_NETLIST := $(TOP_BUILD)/synth_eco/sdm_top.v
+
+$(TOP_NETLIST): $(TOP_BASE_NETLIST) $(TOP_TARGET_NETLIST) tools/eco_synth.tcl $(TILE_LEF) $(TILE_ABSTRACT_LIB)
+	mkdir -p $(@D)
+	ECO_LEFS="$(TECH_LEF) $(STD_LEF) $(SRAM_LEFS) $(TILE_LEF)" ECO_LIBS="$(STD_SLOW_LIB) $(SRAM_SLOW_LIBS) $(TILE_ABSTRACT_LIB)" \
+	ECO_BASE=$(TOP_BASE_NETLIST) ECO_TARGET=$(TOP_TARGET_NETLIST) ECO_OUT=$@.new \
+	$(LAYPNR) -no_splash -threads $(THREADS) -exit tools/eco_synth.tcl > $(@D)/eco.log 2>&1 \
+		|| { tail -n 20 $(@D)/eco.log; false; }
+	grep 'ECO-00' $(@D)/eco.log
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 .PHONY: synth-top
 synth-top: $(TOP_NETLIST)
@@ -333,14 +367,15 @@ TOP_ROUTER_HOOKS := PRE_GLOBAL_ROUTE_TCL=$(abspath tools/global_route.tcl) PRE_F
 TOP_ROUTER_GRT_FILES := tools/global_route.tcl
 TOP_ROUTER_HOOK_FILES := tools/route_repair.tcl
 
-# Equivalence of the routed netlist with the RTL, the tile and the SRAMs compared at their pins.
+# Equivalence of the routed netlist with the RTL, the tile and the SRAMs compared at their pins. The routed
+# netlist keeps the base synthesis' structure, so that synthesis' stages are the hints.
 TOP_EQ := $(TOP_BUILD)/eqcheck
 TOP_EQ_MODULE := sdm_top
 TOP_EQ_NETLIST := $(TOP_BUILD)/orfs/results/ihp-sg13g2/sdm_top/base/6_final.v
 TOP_EQ_LIBS := $(STD_SLOW_LIB) $(SRAM_SLOW_LIBS)
 TOP_EQ_BOXES := --blackbox sdm_tile
 TOP_EQ_INCLUDE := rtl
-TOP_EQ_STAGES := $(TOP_BUILD)/synth/stages
+TOP_EQ_STAGES := $(TOP_BUILD)/synth_base/stages
 TOP_EQ_JOB := tools/eqcheck_job_top.yaml
 TOP_EQ_BUDGET ?= 2400
 
@@ -369,7 +404,7 @@ ci-flow: synth-tile
 
 # Constraints and taps of each level before routing: the tile on its placed DEF, the top on its netlist.
 .PHONY: early
-early: $(TILE_BUILD)/sdm_tile.place.def $(TOP_NETLIST)
+early: $(TILE_BUILD)/sdm_tile.place.def $(TOP_TARGET_NETLIST)
 	$(SIGNOFF) run signoff/sdm_tile.toml --early $(TILE_BUILD)/sdm_tile.place.def
-	$(SIGNOFF) run signoff/sdm_top.toml --early $(TOP_NETLIST)
+	$(SIGNOFF) run signoff/sdm_top.toml --early $(TOP_TARGET_NETLIST)
 

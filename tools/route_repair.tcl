@@ -11,6 +11,26 @@ foreach corner {slow fast} {
 }
 set ::sdm_record [open $::env(REPORTS_DIR)/5_3_route_repair.rpt w]
 
+# ECO: the routed base takes on the netlist of record (update_layout keeps every cell and wire that still
+# serves, and places and globally routes the rest), new registers that landed on a full clock leaf move
+# to one with room, and detailed routing wires the change before the repair below.
+if {[info exists ::env(SDM_ECO_DB)] && $::env(SDM_ECO_DB) ne ""} {
+    set ::sdm_before_eco [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set ::sdm_before_eco [$inst getName] 1
+    }
+    update_layout -sdc $::env(SDM_FLOW_SDC) -extract_args [list -ext_model_file $::sdm_rules(slow) -exact] \
+      -setup_margin $::env(SDM_ROUTE_SETUP_MARGIN) $::env(SDM_ECO_DB)
+    global_route -start_incremental
+    source $::env(SDM_ROOT)/flow/scripts/eco_clock_leaves.tcl
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+    if {[repair_antennas]} {
+        detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+    }
+    puts $::sdm_record "ECO: [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $::sdm_before_eco]}] instances more than the base"
+}
+
 proc reading {label corner} {
     extract_parasitics -for_timing -exact -ext_model_file $::sdm_rules($corner)
     with_output_to_variable setup { report_worst_slack -max -digits 4 }
