@@ -54,7 +54,7 @@ SIGNOFF_RECORD ?=
 # Own checks that the sign-off command does not make; each has a variant that must fail. Every check
 # runs and prints its result, and the target fails at the end if any of them failed. The first group
 # reads only the build; the second reads what sign-off left in build/signoff.
-OWN_CHECKS_BUILD := xcheck xcheck-bad latency latency-bad status-unit status-unit-bad ring-collect ring-collect-bad scan-shift-tile scan-shift-tile-final scan-shift-top scan-shift-bad \
+OWN_CHECKS_BUILD := xcheck xcheck-bad latency latency-bad status-unit status-unit-bad ring-collect ring-collect-bad scan-shift-tile scan-shift-tile-final scan-shift-top scan-shift-top-final scan-shift-bad \
 	check-floorplan-tile check-floorplan-top equiv-tile-final equiv-top equiv-tile-final-bad equiv-top-bad
 OWN_CHECKS_SIGNOFF := check-current flat-timing clock-report bus-record correlation-top \
 	check-current-bad flat-timing-bad clock-report-bad bus-record-bad correlation-top-bad
@@ -65,6 +65,11 @@ CHECK_RESULTS := build/check_results.txt
 .PHONY: scan-shift-tile-final
 scan-shift-tile-final:
 	$(MAKE) --no-print-directory scan-shift-tile SCAN_TILE_NETLIST=$(TILE_RESULTS)/6_final.v SCAN_BUILD=build/scan_final
+
+# The routed top's chains, with the registers that the ECO stitched into the ring clock's chain.
+.PHONY: scan-shift-top-final
+scan-shift-top-final:
+	$(MAKE) --no-print-directory scan-shift-top SCAN_TOP_NETLIST=$(TOP_RESULTS)/6_final.v SCAN_BUILD=build/scan_final
 
 .PHONY: own-checks
 own-checks:

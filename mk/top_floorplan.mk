@@ -1,6 +1,6 @@
 # Top layout from the netlist to the GDS, included by the main Makefile after tools/flow.mk.
-# ROUTER (the place-and-route command), OPENROAD, THREADS, TOP_NETLIST, TOP_SDC, TOP_BUILD, TILE_RESULTS
-# and the LEF lists come from there.
+# ROUTER (the place-and-route command), OPENROAD, THREADS, TOP_NETLIST, TOP_BASE_NETLIST, TOP_SDC,
+# TOP_BUILD, TILE_RESULTS and the LEF and library lists come from there.
 
 TOP_CONFIG := flow/sdm_top/config.mk
 TOP_WORK := $(TOP_BUILD)/orfs
@@ -11,6 +11,9 @@ TOP_DEF := $(TOP_BUILD)/sdm_top.place.def
 TOP_PLACED_NETLIST := $(TOP_BUILD)/sdm_top.place.v
 TOP_FINAL_DEF := $(TOP_BUILD)/sdm_top.final.def
 TOP_GDS := $(TOP_BUILD)/sdm_top.gds
+TOP_ECO := $(TOP_BUILD)/eco
+TOP_ECO_SOURCES := $(TOP_ECO)/scan_sources.txt
+TOP_ECO_DB := $(TOP_ECO)/netlist.odb
 
 # The tile's abstract and timing views from the tile's own layout. SDM_TILE_LEF on the command line
 # overrides the abstract (an estimate of the tile's size and pins, before its layout exists).
@@ -35,14 +38,14 @@ FORCE:
 
 TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
 	WORK_HOME=$(TOP_WORK) FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(ROUTER) NUM_CORES=$(THREADS) \
-	SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDM_TILE_LEF=$(abspath $(TOP_TILE_LEF)) \
+	SYNTH_NETLIST_FILES=$(TOP_BASE_NETLIST) SDM_TILE_LEF=$(abspath $(TOP_TILE_LEF)) SDM_ECO_DB=$(abspath $(TOP_ECO_DB)) \
 	SDM_TILE_SLOW_LIB=$(abspath $(TOP_VIEWS)/sdm_tile_slow.lib) \
 	SDM_TILE_FAST_LIB=$(abspath $(TOP_VIEWS)/sdm_tile_fast.lib) \
 	SDM_TILE_TYP_LIB=$(abspath $(TOP_VIEWS)/sdm_tile_typ.lib) $(TOP_ROUTER_HOOKS) \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # A netlist or SDC that synthesis wrote again unchanged keeps its date here, so the layout does not restart.
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_BASE_NETLIST)
 	mkdir -p $(@D)
 	cmp -s $< $@ || cp $< $@
 
@@ -64,7 +67,7 @@ TOP_STAGE_INPUTS_3_3_place_gp := flow/sdm_top/global_place_report.tcl flow/sdm_t
 	$(wildcard flow/sdm_top/place_guides.tcl)
 TOP_STAGE_INPUTS_4_1_cts := flow/sdm_top/pre_cts.tcl flow/sdm_top/post_cts.tcl
 TOP_STAGE_INPUTS_5_1_grt := flow/sdm_top/tile_antennas.tcl flow/sdm_top/global_route.tcl $(TOP_ROUTER_GRT_FILES)
-TOP_STAGE_INPUTS_5_3_fillcell := $(TOP_ROUTER_HOOK_FILES) flow/scripts/signoff_parasitics.tcl
+TOP_STAGE_INPUTS_5_3_fillcell := $(TOP_ROUTER_HOOK_FILES) flow/scripts/signoff_parasitics.tcl flow/scripts/eco_clock_leaves.tcl
 
 # The settings of each stage from placement on, by name; every other setting belongs to the floorplan.
 # A stage restarts only when one of its own lines in the configuration changed.
@@ -74,7 +77,7 @@ TOP_SETTINGS_4_1_cts := CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_BUF_LIST CTS_ARGS 
 	HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN SDM_FLOW_SDC
 TOP_SETTINGS_5_1_grt := PRE_GLOBAL_ROUTE_TCL MAX_REPAIR_ANTENNAS_ITER_GRT SKIP_INCREMENTAL_REPAIR GLOBAL_ROUTE_ARGS
 TOP_SETTINGS_5_2_route := MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_ARGS
-TOP_SETTINGS_5_3_fillcell := FILL_CELLS SDM_ROUTE_SETUP_MARGIN SDM_ROUTE_HOLD_MARGIN
+TOP_SETTINGS_5_3_fillcell := FILL_CELLS SDM_ROUTE_SETUP_MARGIN SDM_ROUTE_HOLD_MARGIN SDM_CLOCK_FANOUT
 TOP_SETTINGS_6_final := ADDITIONAL_GDS
 TOP_LATER_STAGES := 3_3_place_gp 4_1_cts 5_1_grt 5_2_route 5_3_fillcell
 TOP_LATER_SETTINGS := $(foreach stage,$(TOP_LATER_STAGES) 6_final,$(TOP_SETTINGS_$(stage)))
@@ -116,15 +119,40 @@ place-top: floorplan-top
 grt-top: floorplan-top
 	$(TOP_ORFS) $(TOP_RESULTS)/5_1_grt.odb
 
-# Clock trees, repair, global routing with the tiles' diodes and antenna repair, detailed routing and
-# fill cells.
+# Clock trees, repair, global routing with the tiles' diodes and antenna repair, detailed routing, the
+# ECO onto the netlist of record, repair on extracted wires and fill cells.
 .PHONY: route-top
 route-top: floorplan-top
+	$(TOP_ORFS) $(TOP_RESULTS)/5_2_route.odb
+	$(FLOW_MAKE) $(TOP_ECO_DB)
 	$(TOP_ORFS) route
+
+# ECO onto the netlist of record. The layout is made from the base netlist (TOP_BASE_NETLIST), and after
+# detailed routing it takes on the netlist of record, which differs from it only in the ring nodes, with
+# the base's scan wiring given to it; the route repair hook makes the change, so a new ECO database
+# restarts the flow from that stage. Both files are written again only when their content changed.
+
+$(TOP_ECO_SOURCES): $(TOP_RESULTS)/5_2_route.odb flow/scripts/eco_scan_sources.tcl
+	mkdir -p $(@D)
+	ECO_BASE_DB=$< ECO_SOURCES=$@.new $(ROUTER) -no_splash -threads $(THREADS) -exit flow/scripts/eco_scan_sources.tcl \
+		> $(TOP_ECO)/scan_sources.log 2>&1 || { tail -n 20 $(TOP_ECO)/scan_sources.log; false; }
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(TOP_ECO_DB): $(TOP_ECO_SOURCES) $(TOP_NETLIST) flow/scripts/eco_netlist.tcl
+	mkdir -p $(@D)
+	ECO_LEFS="$(TECH_LEF) $(STD_LEF) $(SRAM_LEFS) $(TOP_TILE_LEF)" \
+	ECO_LIBS="$(STD_SLOW_LIB) $(SRAM_SLOW_LIBS) $(TOP_VIEWS)/sdm_tile_slow.lib" \
+	ECO_NETLIST=$(TOP_NETLIST) ECO_SOURCES=$(TOP_ECO_SOURCES) ECO_DB=$@ \
+	$(ROUTER) -no_splash -threads $(THREADS) -exit flow/scripts/eco_netlist.tcl > $(TOP_ECO)/netlist.log 2>&1 \
+		|| { tail -n 20 $(TOP_ECO)/netlist.log; false; }
+	grep '^eco_netlist:' $(TOP_ECO)/netlist.log
+	rm -f $(TOP_RESULTS)/5_3_fillcell.odb
 
 # Final database, DEF and GDS; sign-off reads the DEF and the GDS from the build folder.
 .PHONY: final-top
 final-top: floorplan-top
+	$(TOP_ORFS) $(TOP_RESULTS)/5_2_route.odb
+	$(FLOW_MAKE) $(TOP_ECO_DB)
 	$(TOP_ORFS) $(TOP_LOGS)/6_report.log
 	$(FLOW_MAKE) $(TOP_FINAL_DEF) $(TOP_GDS)
 

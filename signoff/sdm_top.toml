@@ -4,7 +4,7 @@ design = "designs/sdm_top.json"
 patience = 3
 
 [files]
-synth = "build/sdm_top/synth/sdm_top.v"
+synth = "build/sdm_top/synth_eco/sdm_top.v"
 def = "build/sdm_top/sdm_top.final.def"
 gds = "build/sdm_top/sdm_top.gds"
 

@@ -84,6 +84,8 @@ export SPARE_SHARE = 0.005
 # clock tree
 # The kit's fanout limit of 8 holds on the clock tree too.
 export CTS_CLUSTER_SIZE = 8
+# the same limit for the clock leaves that the top's ECO adds registers to
+export SDM_CLOCK_FANOUT = $(CTS_CLUSTER_SIZE)
 # Named in full, because the tree builder otherwise keeps to the smallest
 # buffer's family here, which added about 0.9 ns of insertion delay and broke
 # the port skew of the symbol buffers' capture registers.
