@@ -479,9 +479,8 @@ with ``==`` in place of ``!=`` in the input gate's enable failed from cycle
 Testbench scenario faults
 -------------------------
 
-The three faults are fixed in the mended testbench, ``tb/renewal/sdm_top_tb.sv``.
-Sign-off still runs the locked copy, ``tb/sdm_top_tb.sv``, until it is renewed
-from the mended one.
+The three faults are fixed in the testbench, ``tb/sdm_top_tb.sv``, which the
+lock holds from Release 2.1 on (commit c63b5b1's scenarios).
 
 .. list-table::
    :header-rows: 1
@@ -527,6 +526,30 @@ from the mended one.
      - ``make bench-sweep`` on random, seeds 1 to 150 at 7.50, 8.00 and
        8.60 ns (450 runs: 0 fail, 5 short before), and ``make
        bench-bound-bad``
+
+Ring collect before done
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - id
+     - case
+     - verdict
+     - finding
+     - covered by
+   * - N1
+     - a table read start, then its collect two ring cycles behind it, with
+       ``clk`` at 8.0 ns and ``ring_clk`` at 40 ns
+     - fault in the RTL, fixed in Release 2.1
+     - The collect answered not done and carried the new word, or low bytes of
+       the previous result and high bytes of the new one, because node 0 and
+       node 2 copied their result on the edge that set done. Each node now
+       holds the copy back while a collect that answered not done passes
+       (commit bae851e, run record N01).
+     - ``make ring-collect``, which fails on each node without the hold and on
+       node 0's hold ending early (``make ring-collect-bad``)
 
 Known weaknesses
 ----------------
