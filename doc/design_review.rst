@@ -589,10 +589,11 @@ Each is safe within the specified clocks and has no fix in the RTL.
   it. A table access takes only a slot without an issue (design plan, section
   Register ring), so this is the specified wait under uninterrupted traffic,
   not the handshake fault above, and the testbench's bound on it was shorter.
-* The locked testbench never resets ``clk`` while the sticky credit overflow
-  bit is set, so a status unit whose overflow bit survived ``rst_n`` passes
-  it. The mended testbench's ``reset_clk`` now gives its shortest reset with
-  the bit set and fails that fault (commits c485b9c and c63b5b1, run record M02).
+* Release 2.0's testbench never reset ``clk`` while the sticky credit
+  overflow bit was set, so a status unit whose overflow bit survived
+  ``rst_n`` passed it. The testbench of Release 2.1 gives its shortest reset
+  of ``reset_clk`` with the bit set and fails that fault (commits c485b9c and
+  c63b5b1, run record M02).
 
 Implementation weaknesses
 -------------------------
@@ -648,11 +649,18 @@ These were found in the layout and its checks, not in the RTL.
   causes were placement, which moved the ring's control node off the west
   edge, the channel mouths' tree blockages and the double-spaced rule kept on
   the root nets only (run record C02). It costs no timing.
-* The locked testbench's ``test=reset_clk`` stops on its own precondition at
-  8.0 ns (run record B20), so its last reset, with credits returning, is not
-  exercised in the 125 MHz grade by that copy. With the mended testbench
-  (run record M01) the Release 2.0 RTL scores 93.3 % of the tile's mutants
-  and 96.7 % of the top's.
+* Release 2.0's testbench stopped its ``test=reset_clk`` on its own
+  precondition at 8.0 ns (run record B20), so Release 2.0 was not signed off
+  on it. Release 2.1 signs off on the renewed testbench, with which the tile
+  scores 93.3 % of its mutants and the top 96.7 % (run S12).
+* Release 2.1's top is Release 2.0's flow of run S10 changed by ECO
+  (design plan, section RTL freeze). The change is found by the router's
+  netlist comparison, so it serves any change of the RTL, but the scan
+  stitching of new registers knows only the ring nodes and stops on a new
+  register elsewhere, and a change that moves much of the netlist would
+  leave little of the base to keep. The base RTL is kept as a patch against
+  the present ring nodes, which a later change of those files must keep
+  applicable.
 * Release 1.2's change in metal (run record E01) puts a spare inverter on D
   and on Q of ``credits[3]``, ``[4]`` and ``[5]``, up to 180 um from the
   counter. The worst setup path through the counter, which runs to the send

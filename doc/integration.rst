@@ -59,22 +59,23 @@ the ``clk`` side.
 The port budgets of the interface specification count from the mean arrival of
 each clock at the block's registers. The chip's clock tree must therefore treat
 each clock pin as a sink with the block's insertion delay behind it. That
-delay is given per corner below, from the clock report of run S09, Release
-2.0 (late arrival at each sink, in ns; a tile's figure is at its ``clk`` pin,
+delay is given per corner below, from the clock report of run S12, Release
+2.1 (late arrival at each sink, in ns; a tile's figure is at its ``clk`` pin,
 and its own tree adds 1.47 to 1.70 ns at the slow corner and 0.57 to 0.67 ns
-at the fast one). The tree is new in each release that is laid out again,
-so the figures belong to Release 2.0 alone. Release 1.4's tree reached the
-top's registers at 4.02 ns (mean, slow corner) and its tiles' pins at 2.22 to
-2.30 ns.
+at the fast one). Release 2.1's top keeps the clock tree of run S10, whose
+figures are within 0.02 ns of Release 2.0's, with its four new ring
+registers on existing ``ring_clk`` leaves. The tree is new in each release
+that is laid out again. Release 1.4's tree reached the top's registers at
+4.02 ns (mean, slow corner) and its tiles' pins at 2.22 to 2.30 ns.
 
 ======== ===================== ================== ================== ==============
 clock    corner                top registers      SRAM clock pins    tile clk pins
                                min / mean / max   min to max         min to max
 ======== ===================== ================== ================== ==============
-clk      slow, 1.08 V, 125 C   2.90 / 3.12 / 3.60 2.03 to 2.62       1.28 to 1.37
+clk      slow, 1.08 V, 125 C   2.89 / 3.12 / 3.59 2.03 to 2.62       1.28 to 1.37
 clk      fast, 1.32 V, -40 C   1.24 / 1.33 / 1.51 0.87 to 1.17       0.55 to 0.58
-ring_clk slow, 1.08 V, 125 C   1.58 / 1.66 / 1.71 --                 --
-ring_clk fast, 1.32 V, -40 C   0.63 / 0.68 / 0.71 --                 --
+ring_clk slow, 1.08 V, 125 C   1.58 / 1.67 / 1.74 --                 --
+ring_clk fast, 1.32 V, -40 C   0.63 / 0.69 / 0.71 --                 --
 ======== ===================== ================== ================== ==============
 
 Supply
@@ -120,8 +121,8 @@ follows.
 ===== ===== =============================================== ==================
 level share measured between                                 worst static drop
 ===== ===== =============================================== ==================
-tile  1.5%  the tile's Metal5 supply pins and its cells     0.051% (run S09)
-top   1.5%  the TopMetal2 straps and the top's cells, SRAM  0.366% (run S09)
+tile  1.5%  the tile's Metal5 supply pins and its cells     0.051% (run S12)
+top   1.5%  the TopMetal2 straps and the top's cells, SRAM  0.383% (run S12)
             supply pins and tile supply pins
 ===== ===== =============================================== ==================
 
@@ -130,7 +131,7 @@ each level, at the power of the sustained window below, so a chip adds the
 drop of its own grid up to the block's TopMetal2 straps on top of them. The
 DC current of every supply shape and via stays within the technology LEF's
 limits (worst share 0.445, on a VSS Metal1 rail in the top, and 0.084 in the
-tile; ``make check-current`` on run S09).
+tile; ``make check-current`` on run S12).
 
 Power
 -----
@@ -139,19 +140,24 @@ Power is given at the rated throughput, one symbol per cycle at 125 MHz,
 from the activity of the workload run's sustained window (the bench's
 ``test=workload`` run from 38,676 to 54,676 ns, 2,000 cycles at one symbol
 a cycle on both streams, after the tables and weights are loaded) at the
-typical corner (1.20 V, 25 C), as sign-off measures it.
+typical corner (1.20 V, 25 C), as sign-off measures it, on the testbench of
+Release 2.1.
 
 =========== ========== ==============================================
 level       power      run
 =========== ========== ==============================================
-sdm_tile    23.056 mW  S09 (Release 2.0)
-sdm_top     258.62 mW  S09, the four tiles included (92.22 mW)
+sdm_tile    24.09 mW   S12 (Release 2.1)
+sdm_top     266.76 mW  S12, the four tiles included (96.37 mW)
 =========== ========== ==============================================
 
-Of the top's own 166.39 mW, the nine sector macros take 77.6 mW, the four
-two-port buffers 24.9 mW, the clock tree 14.3 mW and the logic and repair
-buffers the rest (run record S09). That is 2.069 nJ a symbol for the top with
-its tiles, against 2.142 nJ in Release 1.4 (251.76 mW at 117.5 MHz, run S08).
+That is 2.134 nJ a symbol for the top with its tiles. Release 2.1's testbench
+draws the workload's stimulus anew, and the same layouts read more on it than
+on Release 2.0's: the tile 24.09 against 23.056 mW, the top's own cells of
+run S10 170.34 against 166.45 mW (run record S12). On Release 2.0's
+testbench, Release 2.0 read 258.62 mW (2.069 nJ a symbol), and of the top's
+own 166.39 mW the nine sector macros took 77.6 mW, the four two-port buffers
+24.9 mW, the clock tree 14.3 mW and the logic and repair buffers the rest
+(run record S09). Release 1.4 read 2.142 nJ (251.76 mW at 117.5 MHz, run S08).
 Releases before 1.4 were measured over the
 whole workload run, about half of which is reset and table loading, and read
 about half as much (Release 1.3: 11.448 and 108.88 mW on the whole run,
@@ -406,22 +412,13 @@ timing views are its own.
 Open items
 ----------
 
-Release 2.0 (run S09) is not signed off at either level. Every limit, goal and
-layout, timing and deck check passes, and the global route ends with no
-overflow. Since then the flow's post-route repair keeps margins set from its
-residuals against sign-off at every endpoint, and run S10 rebuilt both levels
-with it from a clean checkout: the top at setup +0.253 ns and hold +0.048 ns,
-258.67 mW, its clock insertion delays within 0.02 ns of the table above. S10
-is no release, and Release 2.0's views stay the hand-off. The mended
-testbench (``tb/renewal/sdm_top_tb.sv``, run records M01 and M02) passes
-every bench run at 8.0 ns on the RTL and on both of S10's netlists, and
-sign-off's mutant check with it. Open:
-
-* sign-off runs the locked testbench, whose ``reset_clk`` run stops on its own
-  precondition at 8.0 ns, so the bench, mutant and gate-level checks are open
-  at both levels until the locked copy is renewed from the mended one;
-* a clean sign-off run of both levels on the renewed lock, which is the
-  ground for the next release.
+Release 2.1 (run S12) is signed off at both levels, and its views are the
+hand-off of the 125 MHz grade. Its outline and every signal pin stand where
+Release 2.0 has them (the floorplan check of run S12); its LEF abstracts were
+not compared with Release 2.0's views, which this build does not hold. Its
+netlist, clock latency, power and timing views are its own: the four new ring
+registers lengthen scan chain 16 to 302 flops, so scan patterns are
+generated from Release 2.1's routed netlist.
 
 Release 1.4 (commit 2087c41, run S08) is the signed-off release of the
 117.5 MHz grade. The weaknesses that remain are listed in the design review,

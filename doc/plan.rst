@@ -613,6 +613,19 @@ two flops in each node. ``make ring-collect`` sends collects one to six ring
 cycles behind their start and judges each reply against its own status byte;
 ``make ring-collect-bad`` shows each node without the hold failing it.
 
+The top of Release 2.1 is not laid out afresh. Synthesis restructures the whole
+flat top for any change of its RTL, and a fresh layout of the mended RTL
+missed the area and power goals and the shift-mode clock check (run record
+S12). The layout is instead made from the base netlist, the RTL with Release 2.0's ring nodes
+(``flow/sdm_top/eco/base_ring_nodes.patch``), whose synthesis and layout equal
+run S10's. After detailed routing it takes on the netlist of record, which is
+the base netlist changed only where the present RTL's netlist differs: 8 cells
+of the two ring nodes go and 26 come, 4 of them registers. The change keeps
+the base's scan wiring, stitches the four new registers into the ring clock's
+chain behind their node's done flag, and moves a new register off a clock
+leaf that it would fill beyond the fanout limit. Sign-off compares the routed
+top with the netlist of record and with the RTL (run record S12).
+
 The top's first estimate of 15,000 cells assumed about 1,500 registers and
 small arithmetic. The RTL has about 5,100 registers, because every stage of
 the 22-cycle pipeline carries the symbol's side band, and the LLR format holds

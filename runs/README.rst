@@ -93,6 +93,13 @@ T7    sdm_top  sign-off       +0.241    0.00      +0.040     0         --    791
 S10   sdm_tile sign-off       +0.240    0.00      +0.080     0         0     291,730      s10_signoff
 S10   sdm_top  sign-off       +0.253    0.00      +0.048     0         0     792,434      s10_signoff
 M02   both     function       --        --        --         --        --    --           m02_random_status
+N01   sdm_top  function       --        --        --         --        --    --           n01_ring_collect
+S11   sdm_tile sign-off       +0.240    0.00      +0.080     0         0     291,730      s12_release
+S11   sdm_top  sign-off       +0.416    0.00      +0.058     0         0     817,944      s12_release
+W02   sdm_top  analysis       --        --        --         --        --    --           s12_release
+E02   sdm_top  sign-off       +0.241    0.00      +0.048     0         --    --           s12_release
+S12   sdm_tile sign-off       +0.240    0.00      +0.080     0         0     291,730      s12_release
+S12   sdm_top  sign-off       +0.241    0.00      +0.048     0         0     793,085      s12_release
 ===== ======== ============== ========= ========= ========== ========= ===== ============ ===============
 
 Area is the standard-cell area of the level's own logic (macros and tiles
@@ -131,3 +138,12 @@ the mended testbench. S10 is the whole sign-off of T5's flow from a clean
 checkout, which rebuilt T5's layout; it is no release. M02 ran the random
 test's sweeps and sign-off's function checks with the mended testbench on
 S10's build.
+
+N01 is the ring nodes' collect fix and its check (``make ring-collect``),
+with sign-off's function checks on the mended RTL. S11 is the whole sign-off
+of a fresh layout of the mended RTL from a clean checkout; its top failed the
+clock and goal checks. W02 is S10's flow built again on this machine and
+read by sign-off's power check on the renewed testbench. E02 is the ECO of
+the netlist of record onto W02's routed top, judged by sign-off's layout and
+timing checks. S12 is the whole sign-off of the ECO flow from a clean
+checkout, Release 2.1.
