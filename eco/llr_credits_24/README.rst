@@ -1,6 +1,11 @@
 Credit depth 24 (Release 1.2)
 =============================
 
+These files run at Release 1.2's commit, 102af79, with that commit's
+``mk/eco.mk``, ``mk/eco_checks.mk``, ``signoff/sdm_top_eco.toml`` and
+``tools/eco_route.tcl``. The layout has not needed them since Release 1.3,
+which carries the depth in the RTL, and neither the build nor CI reads them.
+
 The decoder's input buffer is 24 words, so the top's credit depth ``LLR_CREDITS``
 is 24 in Release 1.2: the credit counter starts at 24 after ``rst_n``, a credit
 that would raise it above 24 is dropped and sets the sticky credit overflow bit,

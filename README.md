@@ -136,7 +136,9 @@ its sustained window, where Release 1.3 draws 23.157 mW (tile) and 260.91 mW
 
 For each: `git clone <repository> r && cd r && git checkout <commit> && make
 signoff`. At Release 1.2's commit the same command also builds the change
-(`sdm_top_eco`) on Release 1.1's routed top.
+(`sdm_top_eco`) on Release 1.1's routed top. That change's scripts and
+patches are kept in `eco/llr_credits_24` and `tools/eco_route.tcl`, and run
+at that commit, 102af79; the build and CI do not read them.
 
 ## Hand-off
 
