@@ -4,10 +4,10 @@ FAULTS_BUILD ?= build/faults
 FAULTS_TABLE ?= $(FAULTS_BUILD)/table.txt
 FAULTS_BENCH ?= tb/sdm_top_tb.sv
 FAULTS_PERIOD ?= 8.0
-FAULTS_LOCKED_BENCH ?= $(FAULTS_BUILD)/release20_tb.sv
-FAULTS_LOCKED_PERIOD ?= 8.51
+FAULTS_RELEASE20_BENCH ?= $(FAULTS_BUILD)/release20_tb.sv
+FAULTS_RELEASE20_PERIOD ?= 8.51
 # Release 2.0, whose sign-off ran the earlier copy of the testbench
-FAULTS_LOCKED_COMMIT ?= e9535d8
+FAULTS_RELEASE20_COMMIT ?= e9535d8
 
 FAULTS_SIM = timeout $(SIM_TIMEOUT) $(POPPY) sim --timescale 1ns/1ps \
 	--threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed 1
@@ -43,9 +43,9 @@ FAULT_EDIT.overflow-reset := s/if (!rst_n) begin\n *credit_overflow_seen <= 1.b0
 FAULT_FILE.neutral := rtl/top/sdm_llr_buffer.v
 FAULT_EDIT.neutral := s/(credits != 6.d0)/(|credits)/
 
-$(FAULTS_LOCKED_BENCH):
+$(FAULTS_RELEASE20_BENCH):
 	mkdir -p $(dir $@)
-	git show $(FAULTS_LOCKED_COMMIT):tb/sdm_top_tb.sv > $@.part && mv $@.part $@
+	git show $(FAULTS_RELEASE20_COMMIT):tb/sdm_top_tb.sv > $@.part && mv $@.part $@
 
 # $(call plant_fault,name): the edited copy and a file list that reads it in place of the original
 define plant_fault
@@ -66,13 +66,13 @@ endef
 # A run whose only failures are the testbench's own preconditions (bench error) is an ERROR, and
 # a fault that gives no more than that is not caught.
 .PHONY: bench-faults bench-faults-bad
-bench-faults: $(FAULTS_LOCKED_BENCH)
+bench-faults: $(FAULTS_RELEASE20_BENCH)
 	@set -u; \
 	mkdir -p $(FAULTS_BUILD)/control; \
 	cp rtl/files.f $(FAULTS_BUILD)/control/files.f; \
 	$(foreach fault,$(FAULTS),echo "== plant $(fault)"; $(call plant_fault,$(fault))) \
 	table=$(FAULTS_TABLE).part; status=0; \
-	if cmp -s $(FAULTS_BENCH) $(FAULTS_LOCKED_BENCH); then same=yes; else same=no; fi; \
+	if cmp -s $(FAULTS_BENCH) $(FAULTS_RELEASE20_BENCH); then same=yes; else same=no; fi; \
 	{ echo "present testbench $(FAULTS_BENCH), the same as Release 2.0's: $$same"; \
 	  printf '%-15s %-8s %-6s %-8s %-5s %-8s %-6s %s\n' fault bench period verdict exit asserts time 'first BENCH FAIL lines'; } > $$table; \
 	run() { \
@@ -100,19 +100,19 @@ bench-faults: $(FAULTS_LOCKED_BENCH)
 	run control present $(FAULTS_BENCH) $(FAULTS_PERIOD); \
 	if [ $$last_verdict != PASS ] || [ $$last_code -ne 0 ]; then \
 		echo "bench-faults: the unchanged RTL does not pass the present testbench"; status=1; fi; \
-	run control release20 $(FAULTS_LOCKED_BENCH) $(FAULTS_LOCKED_PERIOD); \
+	run control release20 $(FAULTS_RELEASE20_BENCH) $(FAULTS_RELEASE20_PERIOD); \
 	for fault in $(FAULTS); do \
 		run $$fault present $(FAULTS_BENCH) $(FAULTS_PERIOD); \
 		if [ $$last_verdict != FAIL ]; then \
 			echo "bench-faults: fault $$fault is not caught by the present testbench ($$last_verdict)"; status=1; fi; \
-		run $$fault release20 $(FAULTS_LOCKED_BENCH) $(FAULTS_LOCKED_PERIOD); \
+		run $$fault release20 $(FAULTS_RELEASE20_BENCH) $(FAULTS_RELEASE20_PERIOD); \
 	done; \
 	mv $$table $(FAULTS_TABLE); \
 	echo "== $(FAULTS_TABLE)"; cat $(FAULTS_TABLE); \
 	exit $$status
 
 # The neutral edit must pass the testbench, so the target must fail on it.
-bench-faults-bad: $(FAULTS_LOCKED_BENCH)
+bench-faults-bad: $(FAULTS_RELEASE20_BENCH)
 	@mkdir -p $(FAULTS_BUILD)/bad; \
 	status=0; \
 	$(MAKE) --no-print-directory bench-faults FAULTS=neutral FAULTS_TABLE=$(FAULTS_BUILD)/bad/table.txt \
