@@ -132,6 +132,22 @@ The bus record, both pictures of the README and ``runs/signoff.csv`` are
 from S12; the congestion picture shows the base's global route, since the
 ECO routes its few nets incrementally.
 
+Release runs
+------------
+
+In the same checkout, after S12, ``make handoff`` built the views of both
+levels (exit 0; its manifest names commit eea8358 with the bus record and
+``runs/signoff.csv`` that S12 had rewritten), and ``signoff run --release``
+ran for the tile and then the top, one after the other:
+
+::
+
+    SIGNOFF PASS sdm_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS sdm_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The record check passed at both levels, so the release runs repeat S12's
+figures within 2 %.
+
 Not run
 -------
 

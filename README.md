@@ -44,8 +44,10 @@ and every own check, and ended with:
   ns; 266.76 mW with its four tiles against its goal of 267.80, so 2.134 nJ a
   symbol; 793,085 um2 against 798,480).
 
-All 29 own checks pass. In the same checkout `make handoff` built the views
-and `signoff run --release` ran for each level (run record S12).
+All 29 own checks pass. In the same checkout `make handoff` built the views,
+and `signoff run --release` gave **SIGNOFF PASS** for the tile (29 checks)
+and then the top (31 checks, its record check among them; run record S12).
+Release 2.1 is the signed-off release of the 125 MHz grade.
 
 Power is read on the renewed testbench, whose workload draws its stimulus
 anew: the same layouts read 2.3 % more in the top's own cells and 4.5 % more
