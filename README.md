@@ -129,7 +129,7 @@ grade.
 | 1.3 | 63d80d9 | 117.5 MHz | laid out again, credit depth 24 in the RTL | S05 | tile PASS; top not signed off (goals and overflow open) |
 | 1.4 | 2087c41 | 117.5 MHz | top laid out again, the tile of 1.3 | S08 | PASS at both levels |
 | 2.0 | e9535d8 | 125 MHz | both levels laid out again | S09 | OPEN at both levels (the locked testbench's `reset_clk` run); the release runs fail on those items alone |
-| 2.1 | RELEASE_COMMIT | 125 MHz | the tile of 2.0; the top by ECO on S10's layout, ring collect fix | S12 | PASS at both levels |
+| 2.1 | bfeb2fa | 125 MHz | the tile of 2.0; the top by ECO on S10's layout, ring collect fix | S12 | PASS at both levels |
 
 Releases before 1.4 measured power over the whole workload run, about half of
 which is reset and table loading; from Release 1.4 on, power is measured over
