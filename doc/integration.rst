@@ -414,8 +414,11 @@ Open items
 
 Release 2.1 (run S12) is signed off at both levels, and its views are the
 hand-off of the 125 MHz grade. Its outline and every signal pin stand where
-Release 2.0 has them (the floorplan check of run S12); its LEF abstracts were
-not compared with Release 2.0's views, which this build does not hold. Its
+Release 2.0 has them (the floorplan check of run S12), and its top's LEF
+abstract equals that of S10's flow rebuilt (run W02) in outline, pins, pin
+order, directions, uses, layers and shapes (``scripts/compare_lef.py``); it
+was not compared with Release 2.0's own views, which this build does not
+hold. Its
 netlist, clock latency, power and timing views are its own: the four new ring
 registers lengthen scan chain 16 to 302 flops, so scan patterns are
 generated from Release 2.1's routed netlist.

@@ -152,6 +152,8 @@ Not run
 -------
 
 - The top's LEF abstract was not compared with Release 2.0's views, which
-  this machine does not hold; the floorplan check holds every pin and the
-  outline.
+  this machine does not hold. It was compared with the abstract that the
+  hand-off's rule writes from W02's final database (S10's flow, Release
+  2.0's floorplan), after the release runs: ``compare_lef: SAME outline,
+  pins, pin order, directions, uses, layers and shapes`` (185 pins).
 - The power split by group and the slack classes were not made for S12.
