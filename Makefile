@@ -55,10 +55,13 @@ SIGNOFF_RECORD ?=
 # runs and prints its result, and the target fails at the end if any of them failed. The first group
 # reads only the build; the second reads what sign-off left in build/signoff.
 OWN_CHECKS_BUILD := xcheck xcheck-bad latency latency-bad status-unit status-unit-bad ring-collect ring-collect-bad scan-shift-tile scan-shift-tile-final scan-shift-top scan-shift-top-final scan-shift-bad \
-	check-floorplan-tile check-floorplan-top equiv-tile-final equiv-top equiv-tile-final-bad equiv-top-bad
+	check-floorplan-tile check-floorplan-top equiv-tile-final equiv-top equiv-tile-final-bad equiv-top-bad antenna-strict-bad
+# The strict antenna check of the top's GDS takes about 25 minutes on its own: `make signoff` runs it
+# beside the rest, and `make own-checks` in its turn.
+OWN_CHECKS_ANTENNA := antenna-strict
 OWN_CHECKS_SIGNOFF := check-current flat-timing clock-report bus-record correlation-top \
 	check-current-bad flat-timing-bad clock-report-bad bus-record-bad correlation-top-bad
-OWN_CHECKS := $(OWN_CHECKS_BUILD) $(OWN_CHECKS_SIGNOFF)
+OWN_CHECKS := $(OWN_CHECKS_BUILD) $(OWN_CHECKS_ANTENNA) $(OWN_CHECKS_SIGNOFF)
 CHECK_RESULTS := build/check_results.txt
 
 # The routed tile's chains, which pass through the scan data gates of its clock-tree stage.
@@ -84,7 +87,7 @@ own-checks:
 # Every level from its sources to GDS (the placed netlists exported too, for the scan check), then the
 # whole sign-off of each level and the own checks. The tile's sign-off runs beside the top's layout,
 # since the top's levels check reads only its finished run; the own checks that read only the build run
-# beside the top's sign-off, and the rest after it. Sign-off itself runs one level at a time. A failed build stops the target; sign-off and the
+# beside the top's sign-off, the strict antenna check beside both, and the rest after it. Sign-off itself runs one level at a time. A failed build stops the target; sign-off and the
 # own checks all run and report, and the target fails at the end unless every level gives SIGNOFF PASS
 # and every own check passes.
 signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > build/signoff_$(1).log 2>&1; \
@@ -99,13 +102,16 @@ signoff:
 	$(MAKE) --no-print-directory final-top && $(MAKE) --no-print-directory place-tile place-top || status=1; \
 	wait $$tile; \
 	test $$status -eq 0 || exit 1; \
+	{ $(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS_ANTENNA)" CHECK_RESULTS=build/check_results_antenna.txt \
+		> build/own_checks_antenna.log 2>&1; echo $$? > build/own_checks_antenna.status; } & antennas=$$!; \
 	{ $(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS_BUILD)" CHECK_RESULTS=build/check_results_build.txt \
 		> build/own_checks_build.log 2>&1; echo $$? > build/own_checks_build.status; } & checks=$$!; \
 	$(call signoff_run,sdm_top); \
 	wait $$checks; cat build/own_checks_build.log; test "$$(cat build/own_checks_build.status)" -eq 0 || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS_SIGNOFF)" CHECK_RESULTS=build/check_results_signoff.txt \
 		|| status=1; \
-	cat build/check_results_build.txt build/check_results_signoff.txt > $(CHECK_RESULTS); \
+	wait $$antennas; cat build/own_checks_antenna.log; test "$$(cat build/own_checks_antenna.status)" -eq 0 || status=1; \
+	cat build/check_results_build.txt build/check_results_antenna.txt build/check_results_signoff.txt > $(CHECK_RESULTS); \
 	echo "== sign-off"; for level in $(LEVELS); do \
 		tail -n 1 build/signoff_$$level.log; \
 		grep -q "^SIGNOFF PASS $$level" build/signoff_$$level.log || status=1; \

@@ -185,3 +185,39 @@ planned-trees:
 		grep '^planned_trees' $(LAYOUT_CHECKS)/planned_trees_$$corner.log; \
 	done; \
 	exit $$status
+
+# ---------------------------------------------------------------- antennas on the drawn layout
+
+# The top's GDS, with the tiles and SRAMs drawn inside it, by the strict copy of the kit's antenna deck
+# that scripts/antenna_strict.py makes at run time: a net's diffusion (a diode or a driver) counts on a
+# layer only where the metal up to that layer joins it. A gate over 220 fails; from 200 to 220 it
+# stands and is listed. Beside it runs the bound of scripts/antenna_component.drc, which counts all
+# the metal that joins a gate at each step, lower metal joined through higher metal too; its gates at
+# 200 and over are listed, not failed. About 25 minutes; it reads only the build, so `make signoff`
+# starts it beside the top's sign-off. antenna-strict-bad runs the same deck
+# and judgement on stand-in layouts whose verdicts are known, and passes only if they come out so.
+ANTENNA_STRICT := build/antenna_strict
+ANTENNA_THREADS ?= 4
+# Gates from this ratio up to the limit are listed in the report as near it, and make antenna-list
+# writes those of the top's own cells to flow/sdm_top/antenna_gates.txt, where the next layout gives
+# them diodes.
+ANTENNA_NEAR ?= 150
+ANTENNA_ARGS = --top sdm_top --out $(ANTENNA_STRICT) --def $(LEVEL_DEF_sdm_top) --lef $(KIT_VIEWS)/lef/sg13g2_stdcell.lef \
+	--report-from $(ANTENNA_NEAR) --bound
+.PHONY: antenna-strict antenna-strict-bad antenna-list
+antenna-strict:
+	@mkdir -p $(ANTENNA_STRICT); \
+	$(CHECK_PYTHON) scripts/antenna_strict.py --gds build/sdm_top/sdm_top.gds $(ANTENNA_ARGS) \
+		--threads $(ANTENNA_THREADS) --timeout 5400
+
+antenna-list:
+	$(CHECK_PYTHON) scripts/antenna_strict.py --lyrdb $(ANTENNA_STRICT)/antenna.lyrdb $(ANTENNA_ARGS) \
+		--list flow/sdm_top/antenna_gates.txt > /dev/null; test $$? -le 1
+
+antenna-strict-bad:
+	@mkdir -p $(ANTENNA_STRICT)_bad; \
+	$(CHECK_PYTHON) scripts/antenna_strict.py --self-test --out $(ANTENNA_STRICT)_bad > $(ANTENNA_STRICT)_bad/self_test.log 2>&1; \
+	status=$$?; cat $(ANTENNA_STRICT)_bad/self_test.log; \
+	test $$status -eq 1 && grep -q 'as expected$$' $(ANTENNA_STRICT)_bad/self_test.log \
+		|| { echo 'antenna-strict-bad: the stand-in faults were not found as they are'; exit 1; }; \
+	echo 'antenna-strict-bad: failed as expected'

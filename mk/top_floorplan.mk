@@ -66,7 +66,7 @@ TOP_STAGE_INPUTS_3_3_place_gp := flow/sdm_top/global_place_report.tcl flow/sdm_t
 	flow/sdm_top/scan_stitch.tcl flow/sdm_top/spare_cells.tcl flow/sdm_top/planned_buffers.tcl \
 	$(wildcard flow/sdm_top/place_guides.tcl)
 TOP_STAGE_INPUTS_4_1_cts := flow/sdm_top/pre_cts.tcl flow/sdm_top/post_cts.tcl
-TOP_STAGE_INPUTS_5_1_grt := flow/sdm_top/tile_antennas.tcl flow/sdm_top/global_route.tcl $(TOP_ROUTER_GRT_FILES)
+TOP_STAGE_INPUTS_5_1_grt := flow/sdm_top/macro_antennas.tcl flow/sdm_top/gate_antennas.tcl flow/sdm_top/antenna_gates.txt flow/sdm_top/global_route.tcl $(TOP_ROUTER_GRT_FILES)
 TOP_STAGE_INPUTS_5_3_fillcell := $(TOP_ROUTER_HOOK_FILES) flow/scripts/signoff_parasitics.tcl flow/scripts/eco_clock_leaves.tcl
 
 # The settings of each stage from placement on, by name; every other setting belongs to the floorplan.

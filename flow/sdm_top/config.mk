@@ -63,7 +63,7 @@ export PDN_TCL = $(SDM_ROOT)/flow/sdm_top/pdn.tcl
 export POST_PDN_TCL = $(SDM_ROOT)/flow/sdm_top/post_pdn.tcl
 
 # Sign-off extracts the slow corner with 12 % more capacitance than the
-# flow's nominal rules, and the tiles' diodes load their long nets, so the
+# flow's nominal rules, and the antenna diodes load their long nets, so the
 # repairs keep a reserve on load. Slews read at sign-off stay under half
 # their limits (run S04), so the slew reserve is small.
 export SLEW_MARGIN = 10
@@ -111,7 +111,8 @@ export HOLD_SLACK_MARGIN = 0.06
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal2
-# The tiles' diodes and the global route's own reserve; the make include of the tools
+# The antenna diodes at the blocks, the input ports and the listed gates, and the
+# global route's own reserve; the make include of the tools
 # runs this hook from one of its own, which also keeps the route to the real tracks.
 export PRE_GLOBAL_ROUTE_TCL = $(SDM_ROOT)/flow/sdm_top/global_route.tcl
 # No repair on the global route's estimates. The post-route repair reads

@@ -1,4 +1,4 @@
-# sdm_top before global routing: the tiles' antenna diodes, then the capacity
+# sdm_top before global routing: the hardened blocks' antenna diodes, then the capacity
 # that the global route keeps in reserve on the horizontal signal layers.
 #
 # The floorplan's reserve (flow/sdm_top/fastroute.tcl) stays in force for
@@ -9,7 +9,7 @@
 # tracks (run record A01). Detailed routing closes on the same placement with
 # no violation.
 
-source $::env(SDM_ROOT)/flow/sdm_top/tile_antennas.tcl
+source $::env(SDM_ROOT)/flow/sdm_top/macro_antennas.tcl
 
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal5 0.1
