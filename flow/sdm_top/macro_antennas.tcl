@@ -74,6 +74,37 @@ foreach row [$block getRows] {
 }
 set ::sdm_taken [dict create]
 
+# The clock tree is built by now: its buffers, gates and sinks stay where it
+# put them, so that the diodes move no register away from its leaf. Their
+# sites are taken for the diodes at block inputs, and they are locked while
+# legalization runs. Moving the write copies by up to 33 um put one of them
+# 0.51 ns behind the mean arrival at the slow corner (run record A02).
+set ::sdm_locked {}
+set site_pitch [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set clocked [[$inst getMaster] isSequential]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$clocked || ($net ne "NULL" && [$net getSigType] eq "CLOCK")
+        || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set clocked 1
+      break
+    }
+  }
+  if {!$clocked} {
+    continue
+  }
+  $inst setPlacementStatus LOCKED
+  lappend ::sdm_locked $inst
+  set box [$inst getBBox]
+  for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site_pitch} {
+    dict set ::sdm_taken "[$box yMin] $x" 1
+  }
+}
+
 proc sdm_sites_free {ry rx0 pitch first count} {
   for {set k 0} {$k < $count} {incr k} {
     if {[dict exists $::sdm_taken "$ry [expr {$rx0 + ($first + $k) * $pitch}]"]} {
@@ -215,6 +246,10 @@ detailed_placement
 foreach diode $fixed {
   $diode setPlacementStatus PLACED
 }
+foreach inst $::sdm_locked {
+  $inst setPlacementStatus PLACED
+}
+puts "macro_antennas: [llength $::sdm_locked] cells of the clock tree and its sinks held in place"
 check_placement -verbose
 
 # How far legalization took each diode from the pin that it protects.
