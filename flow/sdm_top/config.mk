@@ -131,9 +131,11 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # the flow's correlated timing and sign-off's over every endpoint of both corners (run record C01). The
 # router's extraction reads the top's clock trunks heavier than sign-off's, which the tiles' own trees,
 # inside their timing models, do not share, so tile-to-top paths read optimistic: up to 97 ps at the
-# merge registers on run S09's layout and on four repairs of it with other margins, hence 0.10 ns of setup.
+# merge registers on run S09's layout and on four repairs of it with other margins. With the antenna
+# diodes of Release 2.2 that residual rose to 105 ps (run S13) and 126 ps (trial D6 of run record A02),
+# at the same merge registers, hence 0.14 ns of setup.
 # Hold keeps 0.07 ns, over the 59 ps that the fast corner read optimistic at the sector table's address
 # registers.
-export SDM_ROUTE_SETUP_MARGIN = 0.10
+export SDM_ROUTE_SETUP_MARGIN = 0.14
 export SDM_ROUTE_HOLD_MARGIN = 0.07
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
