@@ -551,6 +551,42 @@ Ring collect before done
      - ``make ring-collect``, which fails on each node without the hold and on
        node 0's hold ending early (``make ring-collect-bad``)
 
+Antennas across the blocks' edges
+---------------------------------
+
+Release 2.1's GDS was measured with the tiles' and SRAMs' own metal and gates
+in it, which sign-off's antenna check does not see. Release 2.2 answers with
+diodes (integration notes, section Antennas; run record A02). What remains:
+
+* The strict copy of the kit's deck (``make antenna-strict``) is the
+  project's measure: a driver or diode counts on a metal step only where the
+  metal up to that step joins it. On Release 2.1's rebuilt layout it finds no
+  gate at 200, and the gate ``_40520_/B`` of net
+  ``u_sector_table.row_read3[60]``, whose route meets its driver only on
+  TopMetal2, reads 182.4 at TopMetal1. A figure of 256 for that gate is not
+  reproduced by this measure, nor by the bound below (354.5); the cause of
+  the difference is not known.
+* The bound (``scripts/antenna_component.drc``) also counts lower metal
+  that reaches a gate only through a higher metal, which no step of the
+  kit's rule counts. Hundreds of gates stand over 200 by it in every layout
+  (548 gate shapes in run S14, up to 1,218), most of them where the router climbs to
+  Metal5 or TopMetal1 and comes down again away from the driver. A measure
+  that counts that metal would find them.
+* The listed gates (``flow/sdm_top/antenna_gates.txt``) are those that the
+  trial layouts D3 and D4 brought near the limit. Each new layout routes
+  differently and brings other gates near it, about as many, and the
+  post-route repair's own buffers are made after the diodes are placed, so
+  the list protects the gates it names and no tail of a later layout. A
+  layout after a change should be checked again and listed again (``make
+  antenna-strict antenna-list``).
+* The 2,903 constant SRAM inputs have no diode of their own; each shared tie
+  cell stands within its run of at most eight pins and its own diffusion joins
+  the net on the lowest metal.
+* The diodes cost cell area: the top's cell area goal of 798,480 um2
+  (Release 1.4 plus 2 %) is missed by 1.3 % (808,771 um2 in run S14), and
+  listed in ``signoff/pending`` with its figure. The top's 7,523 diodes take
+  40,950 um2.
+
 Known weaknesses
 ----------------
 
@@ -595,6 +631,14 @@ Each is safe within the specified clocks and has no fix in the RTL.
   of ``reset_clk`` with the bit set and fails that fault (commits c485b9c and
   c63b5b1, run record M02).
 
+* Sign-off's mutant run of Releases 2.1 and 2.2 leaves four of the top's
+  mutants alive (runs S12 and S14; 96.7 %, control 85 %). ``~request_done``
+  stuck at 1 in the status unit's start is caught by the own check ``make
+  status-unit``; node 0's collect hold ending at the next valid byte (91) by
+  ``make ring-collect``; ``~status_clear`` stuck at 1 in the snapshot gate's
+  enable and stream 1's ``discard_recorded`` never reset are listed since run
+  record F01. The locked testbench does not catch any of the four.
+
 Implementation weaknesses
 -------------------------
 
@@ -630,7 +674,9 @@ These were found in the layout and its checks, not in the RTL.
   word copies into the shared sector macro; at the ports it is +0.075 ns
   (the estimate ports, +0.029 ns in Release 1.4). The flow reads hold about
   0.02 ns better than sign-off at the weight sets' registers into the bc
-  bundle (a trial of run record S09).
+  bundle (a trial of run record S09). Release 2.2 keeps 0.07 ns, and its
+  top's hold ends at +0.057 ns at the fast corner (run S14), from the sector
+  table's address registers into ``u_sectab6``'s ``A_ADDR[1]``.
 * The flow's post-route reading of setup was 31 ps more optimistic than
   sign-off's at one pin (``u_merge_east.out_min[371]``, from a tile's
   minima), beyond the 30 ps that the repair keeps in hand, so the own check

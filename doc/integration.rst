@@ -59,23 +59,25 @@ the ``clk`` side.
 The port budgets of the interface specification count from the mean arrival of
 each clock at the block's registers. The chip's clock tree must therefore treat
 each clock pin as a sink with the block's insertion delay behind it. That
-delay is given per corner below, from the clock report of run S12, Release
-2.1 (late arrival at each sink, in ns; a tile's figure is at its ``clk`` pin,
+delay is given per corner below, from the clock report of run S14, Release
+2.2 (late arrival at each sink, in ns; a tile's figure is at its ``clk`` pin,
 and its own tree adds 1.47 to 1.70 ns at the slow corner and 0.57 to 0.67 ns
-at the fast one). Release 2.1's top keeps the clock tree of run S10, whose
-figures are within 0.02 ns of Release 2.0's, with its four new ring
-registers on existing ``ring_clk`` leaves. The tree is new in each release
-that is laid out again. Release 1.4's tree reached the top's registers at
-4.02 ns (mean, slow corner) and its tiles' pins at 2.22 to 2.30 ns.
+at the fast one). Release 2.2's top keeps the clock tree of run S10, built
+before the antenna diodes and held in place while they are placed; its
+routing is new, so its figures are its own (Release 2.1 read 3.12 ns mean at
+the top's registers at the slow corner). The tree is new in each release that
+is laid out again from placement. Release 1.4's tree reached the top's
+registers at 4.02 ns (mean, slow corner) and its tiles' pins at 2.22 to 2.30
+ns.
 
 ======== ===================== ================== ================== ==============
 clock    corner                top registers      SRAM clock pins    tile clk pins
                                min / mean / max   min to max         min to max
 ======== ===================== ================== ================== ==============
-clk      slow, 1.08 V, 125 C   2.89 / 3.12 / 3.59 2.03 to 2.62       1.28 to 1.37
-clk      fast, 1.32 V, -40 C   1.24 / 1.33 / 1.51 0.87 to 1.17       0.55 to 0.58
-ring_clk slow, 1.08 V, 125 C   1.58 / 1.67 / 1.74 --                 --
-ring_clk fast, 1.32 V, -40 C   0.63 / 0.69 / 0.71 --                 --
+clk      slow, 1.08 V, 125 C   2.81 / 3.07 / 3.52 1.96 to 2.56       1.25 to 1.37
+clk      fast, 1.32 V, -40 C   1.17 / 1.29 / 1.49 0.81 to 1.13       0.52 to 0.59
+ring_clk slow, 1.08 V, 125 C   1.56 / 1.67 / 1.71 --                 --
+ring_clk fast, 1.32 V, -40 C   0.62 / 0.69 / 0.72 --                 --
 ======== ===================== ================== ================== ==============
 
 Supply
@@ -121,8 +123,8 @@ follows.
 ===== ===== =============================================== ==================
 level share measured between                                 worst static drop
 ===== ===== =============================================== ==================
-tile  1.5%  the tile's Metal5 supply pins and its cells     0.051% (run S12)
-top   1.5%  the TopMetal2 straps and the top's cells, SRAM  0.383% (run S12)
+tile  1.5%  the tile's Metal5 supply pins and its cells     0.052% (run S14)
+top   1.5%  the TopMetal2 straps and the top's cells, SRAM  0.383% (run S14)
             supply pins and tile supply pins
 ===== ===== =============================================== ==================
 
@@ -130,8 +132,8 @@ The drops are sign-off's static analysis with ideal supplies on the pins of
 each level, at the power of the sustained window below, so a chip adds the
 drop of its own grid up to the block's TopMetal2 straps on top of them. The
 DC current of every supply shape and via stays within the technology LEF's
-limits (worst share 0.445, on a VSS Metal1 rail in the top, and 0.084 in the
-tile; ``make check-current`` on run S12).
+limits (worst share 0.443 in the top and 0.089 in the tile; ``make
+check-current`` on run S14).
 
 Power
 -----
@@ -141,13 +143,13 @@ from the activity of the workload run's sustained window (the bench's
 ``test=workload`` run from 38,676 to 54,676 ns, 2,000 cycles at one symbol
 a cycle on both streams, after the tables and weights are loaded) at the
 typical corner (1.20 V, 25 C), as sign-off measures it, on the testbench of
-Release 2.1.
+Releases 2.1 and 2.2.
 
 =========== ========== ==============================================
 level       power      run
 =========== ========== ==============================================
-sdm_tile    24.09 mW   S12 (Release 2.1)
-sdm_top     266.76 mW  S12, the four tiles included (96.37 mW)
+sdm_tile    24.09 mW   S14 (Release 2.2)
+sdm_top     266.80 mW  S14, the four tiles included (96.37 mW)
 =========== ========== ==============================================
 
 That is 2.134 nJ a symbol for the top with its tiles. Release 2.1's testbench
@@ -162,6 +164,38 @@ Releases before 1.4 were measured over the
 whole workload run, about half of which is reset and table loading, and read
 about half as much (Release 1.3: 11.448 and 108.88 mW on the whole run,
 23.157 and 260.91 mW in the window, run record BL1).
+
+Antennas
+--------
+
+From Release 2.2 on, the top protects every net that crosses the edge of a
+hardened block, since the router's antenna check sees neither the gates and
+wires inside the tiles and SRAMs nor where a driver inside a block joins its
+net. Before global routing the layout puts an ``sg13g2_antennanp`` diode
+
+* beside each non-constant input of each tile and SRAM (1,716), on the free
+  site nearest the pin beyond the block's 10 um halo;
+* beside each gate that a tile or SRAM output drives (4,446);
+* beside each gate that an input port of the top drives (94), since the
+  chip's driver of such a net joins it only through the chip's own metal;
+* beside the gates of the top's own cells that earlier layouts brought near
+  the limit (``flow/sdm_top/antenna_gates.txt``, 1,172 diodes in Release 2.2).
+
+The 2,903 constant SRAM inputs (test and delay pins) are held by tie cells
+shared in runs of at most eight neighbouring pins, each tie standing within
+its run, and have no diode of their own. A diode stands 7.3 um from its pin
+on average and 75 um at most (run S14). The tile's own layout is unchanged:
+the metal between a tile pin and the gates behind it is judged by the tile's
+own antenna check, and the top's diode beside the pin joins it from the pin's
+layer up.
+
+Sign-off's antenna check passes, and the own check ``make antenna-strict``
+runs a strict copy of the kit's KLayout antenna deck on the top's whole GDS,
+tiles and SRAMs drawn in it, in which a driver or diode counts only from the
+metal that joins it. Its result for Release 2.2 is in the README (section
+Targets and results) and in run record S13. A chip that routes its own metal
+over the block adds nothing to these nets; the chip's nets into the top's
+input ports meet a diode at their first gate.
 
 Blockages and keep-outs
 -----------------------
@@ -379,6 +413,10 @@ release   ``LLR_CREDITS`` latest credit sample for full rate   hand-off views
                           edge                                 2087c41
 2.0       24              20th edge after the ``llr_valid``    ``make handoff`` at commit
           (125 MHz)       edge                                 e9535d8
+2.1       24              20th edge after the ``llr_valid``    ``make handoff`` at commit
+          (125 MHz)       edge                                 bfeb2fa
+2.2       24              20th edge after the ``llr_valid``    ``make handoff`` at the
+          (125 MHz)       edge                                 commit of run S14
 ========= =============== ==================================== =============================
 
 The decoder of Releases 1.2 to 1.4 must hold 24 words and may count on no more
@@ -412,14 +450,20 @@ timing views are its own.
 Open items
 ----------
 
-Release 2.1 (run S12) is signed off at both levels, and its views are the
-hand-off of the 125 MHz grade. Its outline and every signal pin stand where
-Release 2.0 has them (the floorplan check of run S12), and its top's LEF
-abstract equals that of S10's flow rebuilt (run W02) in outline, pins, pin
-order, directions, uses, layers and shapes (``scripts/compare_lef.py``); it
-was not compared with Release 2.0's own views, which this build does not
-hold. Its
-netlist, clock latency, power and timing views are its own: the four new ring
+Release 2.2 (run S14) is Release 2.1 with antenna diodes at the blocks'
+edges (section Antennas). Its tile is signed off; its top is open on one
+item, its own cell-area goal of 798,480 um2, which the diodes take it over by
+1.3 % (808,771 um2, ``signoff/pending``); every other check and every own
+check passes. Its outline and every signal pin stand where Release 2.0 has
+them (the floorplan check of run S14); its routing, timing, clock latency,
+power and timing views are its own. Its netlist is Release 2.1's with the
+diodes added, so the scan chains and their patterns are Release 2.1's.
+
+Release 2.1 (run S12) is signed off at both levels, but its GDS carries nets
+across the blocks' edges that break the kit's antenna rule when the blocks'
+own metal and gates are counted, which sign-off does not see (run record
+A02). Its outline and pins are those of Release 2.0, and its top's LEF
+abstract equals that of S10's flow rebuilt (run W02); the four new ring
 registers lengthen scan chain 16 to 302 flops, so scan patterns are
 generated from Release 2.1's routed netlist.
 

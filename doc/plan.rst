@@ -532,6 +532,13 @@ one 384-bit minimum enters the middle from each side. The minima run along the
 channels and over the macros on Metal5 and TopMetal2. No two tiles abut, so there
 is no plain channel between tiles.
 
+From Release 2.2 on, the layout puts an antenna diode beside each
+non-constant input of every tile and SRAM, on the first free site beyond its
+10 um halo, and beside each gate that a block output or an input port of the
+top drives, in that gate's placement region where it has one (integration
+notes, section Antennas). The top's 7,523 diodes take 40,950 um2, 5 % of its
+cell area (run S14).
+
 RTL freeze
 ----------
 

@@ -100,6 +100,18 @@ W02   sdm_top  analysis       --        --        --         --        --    -- 
 E02   sdm_top  sign-off       +0.241    0.00      +0.048     0         --    --           s12_release
 S12   sdm_tile sign-off       +0.240    0.00      +0.080     0         0     291,730      s12_release
 S12   sdm_top  sign-off       +0.241    0.00      +0.048     0         0     793,085      s12_release
+X01   sdm_top  analysis       --        --        --         0         --    793,085      a02_antennas
+D1    sdm_top  sign-off       +0.199    0.00      +0.054     0         --    801,680      a02_antennas
+D2    sdm_top  detailed route --        --        --         --        --    --           a02_antennas
+D3    sdm_top  sign-off       +0.266    0.00      +0.057     --        --    801,560      a02_antennas
+D4    sdm_top  sign-off       +0.211    0.00      +0.063     1         --    806,340      a02_antennas
+S13   sdm_tile sign-off       +0.240    0.00      +0.080     0         0     291,730      a02_antennas
+S13   sdm_top  sign-off       --        --        --         1         0     809,660      a02_antennas
+D5    sdm_top  detailed route --        --        --         0         0     --           a02_antennas
+D6    sdm_top  sign-off       +0.175    0.00      +0.062     0         0     807,320      a02_antennas
+D7    sdm_top  sign-off       +0.247    0.00      +0.057     0         0     808,770      a02_antennas
+S14   sdm_tile sign-off       +0.240    0.00      +0.080     0         0     291,730      s14_release
+S14   sdm_top  sign-off       +0.247    0.00      +0.057     0         0     808,771      s14_release
 ===== ======== ============== ========= ========= ========== ========= ===== ============ ===============
 
 Area is the standard-cell area of the level's own logic (macros and tiles
@@ -147,3 +159,11 @@ read by sign-off's power check on the renewed testbench. E02 is the ECO of
 the netlist of record onto W02's routed top, judged by sign-off's layout and
 timing checks. S12 is the whole sign-off of the ECO flow from a clean
 checkout, Release 2.1.
+
+X01 is Release 2.1's commit built again and its GDS read by the strict
+antenna check. D1 to D7 are trial layouts of the top with the antenna diodes,
+from global routing on (D7 after the post-route repair alone), each judged by
+some of sign-off's checks, D3, D4 and D6 also by the strict antenna check.
+S13 is the whole sign-off of D4's flow with the merged list from a clean
+checkout; its top failed the port skew and area goal, and two own checks.
+S14 is the whole sign-off of D7's flow from a clean checkout, Release 2.2.

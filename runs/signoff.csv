@@ -20,16 +20,16 @@ sdm_top,bench_cycles,9200
 sdm_top,bench_symbols_per_cycle,1
 sdm_top,bench_workload_end_ns,54676
 sdm_top,bench_workload_start_ns,38676
-sdm_top,cell_area_um2,793085
+sdm_top,cell_area_um2,808771
 sdm_top,core_area_um2,5.42047e+06
 sdm_top,die_area_um2,5.59928e+06
-sdm_top,excepted_endpoints,13398
+sdm_top,excepted_endpoints,13408
 sdm_top,exceptions,19
-sdm_top,hold_slack_ns,0.048259
+sdm_top,hold_slack_ns,0.057438
 sdm_top,max_delays_ns,28
 sdm_top,period_ns,8
-sdm_top,power_mw,266.756
-sdm_top,setup_slack_ns,0.241149
+sdm_top,power_mw,266.801
+sdm_top,setup_slack_ns,0.247461
 sdm_top,synth_cells,41325
-sdm_top,timed_endpoints,30586
-sdm_top,wire_length_um,5.86608e+06
+sdm_top,timed_endpoints,30591
+sdm_top,wire_length_um,5.8604e+06

@@ -3,93 +3,105 @@
 TAJUMULCO-SDM is the soft demapper of a 2x2 line-of-sight MIMO backhaul modem.
 It takes one 4096-QAM symbol per cycle (two spatial streams interleaved, I and Q
 signed 12-bit) and returns twelve 5-bit max-log LLRs per cycle. Releases 2.0
-and 2.1 are the 125 MHz grade, 125 Msymbol/s with `clk` at 8.0 ns; Releases 1.0
+to 2.2 are the 125 MHz grade, 125 Msymbol/s with `clk` at 8.0 ns; Releases 1.0
 to 1.4 are the 117.5 MHz grade. It is hardened on IHP SG13G2 as a top level, `sdm_top`,
 around four copies of one hardened tile, `sdm_tile`, with thirteen SRAM macros.
 
 ![sdm_top after routing](doc/images/sdm_top.png)
 
-The picture is the routed top of run S12, Release 2.1: the four tiles at the
+The picture is the routed top of run S14, Release 2.2: the four tiles at the
 corners, each facing two sector-table macros across a channel; the symbol and
 LLR buffers rotated in the middle; the shared sector macro on the south edge.
-The global route's track use, of the layout before its ECO (see Status), is
-drawn in [doc/images/sdm_top_congestion.png](doc/images/sdm_top_congestion.png).
+The global route's track use of the same run, of the layout before its ECO
+(see Status), is drawn in
+[doc/images/sdm_top_congestion.png](doc/images/sdm_top_congestion.png).
 
 ## Status
 
-Release 2.1 signs off both levels at 8.0 ns. It changes one thing in the
-design: ring nodes 0 and 2 hold their result copy back while a collect that
-answered not done passes them, so that every collect carries the result that
-its own status byte names, whole (design review, row N1; run record N01).
-Sign-off now runs the renewed testbench, `tb/sdm_top_tb.sv`, whose scenarios
-reach their own preconditions at any clock period (run records M01 and M02).
+Release 2.2 is Release 2.1 with antenna diodes at the edges of the hardened
+blocks. Release 2.1's GDS, read with the tiles' and SRAMs' own metal and gates
+in it, could break the kit's antenna rule on nets that cross a block's edge,
+which sign-off's antenna check, reading the blocks' abstracts, does not see.
+The top now puts a diode beside each non-constant input of every tile and
+SRAM, beside each gate that a block output or an input port drives, and beside
+the gates that earlier layouts brought near the limit (integration notes,
+section Antennas; run record A02). A new own check, `make antenna-strict`,
+runs a strict copy of the kit's KLayout antenna deck, in which a driver or
+diode counts only from the metal that joins it, on the top's whole GDS.
 
-The tile is the tile of Release 2.0. The top is laid out by ECO: the layout
-is made from the base netlist, the RTL with Release 2.0's ring nodes, whose
-synthesis and layout are those of run S10, and after detailed routing it
-takes on the netlist of record, which differs from the base only in the two
-ring nodes (design plan, section RTL freeze). A fresh layout of the mended RTL
-(run S11) missed the area and power goals and the shift-mode clock spread,
-because synthesis and layout of the flat top move everywhere for any change
-(run record S12).
+The RTL, the netlists and the tile are those of Release 2.1. The top is laid
+out by ECO, as in Release 2.1: the layout is made from the base netlist, the
+RTL with Release 2.0's ring nodes, and after detailed routing it takes on the
+netlist of record, which differs from the base only in the two ring nodes
+(design plan, section RTL freeze). The diodes are placed before global
+routing, so the top's routes, repair and fill are new; its clock tree is run
+S10's, with every clock cell and register held in place while the diodes are
+legalized.
 
-`make signoff SIGNOFF_RECORD=--record` on a clean checkout of commit eea8358
-(run S12, 35 min) rebuilt both levels to GDS, ran the whole sign-off of each
+`make signoff SIGNOFF_RECORD=--record` on a clean checkout of commit 5e2a04b
+(run S14, 42 min) rebuilt both levels to GDS, ran the whole sign-off of each
 and every own check, and ended with:
 
 - `sdm_tile`: **SIGNOFF PASS** (28 checks pass; setup +0.240 ns, hold +0.080
   ns; 24.09 mW at 125 Msymbol/s against its goal of 24.63; 291,730 um2
   against 292,600).
-- `sdm_top`: **SIGNOFF PASS** (30 checks pass; setup +0.241 ns, hold +0.048
-  ns; 266.76 mW with its four tiles against its goal of 267.80, so 2.134 nJ a
-  symbol; 793,085 um2 against 798,480).
+- `sdm_top`: **SIGNOFF OPEN** (29 checks pass; setup +0.247 ns, hold +0.057
+  ns; 266.80 mW with its four tiles against its goal of 267.80, so 2.134 nJ a
+  symbol). The goals check is open on the cell area: 808,771 um2 against the
+  own goal of 798,480 (1.3 % over), listed in `signoff/pending`; the diodes
+  added about 15,700 um2. The goal is kept.
 
-All 29 own checks pass. In the same checkout `make handoff` built the views,
-and `signoff run --release` gave **SIGNOFF PASS** for the tile (29 checks)
-and then the top (31 checks, its record check among them; run record S12).
-Release 2.1 is the signed-off release of the 125 MHz grade.
+All 31 own checks pass. The strict antenna check finds no gate at the limit
+of 200; 403 gate shapes stand from 150 to 200, and 548 reach 200 by the
+bound that also counts lower metal joined to a gate only through higher metal,
+which the kit's rule does not count (design review, section Antennas across
+the blocks' edges). In the same checkout `make handoff` built the views; the
+release runs are in run record S14. Release 2.1 (run S12) gave SIGNOFF PASS
+at both levels, but its GDS carries the antenna fault that sign-off does not
+see; Release 2.2 protects those nets and is open on the area goal alone.
 
 Power is read on the renewed testbench, whose workload draws its stimulus
 anew: the same layouts read 2.3 % more in the top's own cells and 4.5 % more
-in the tile than on Release 2.0's testbench, and S10's layout would read about
-266.7 mW (run W02 in run record S12). The goals are those of Release 2.0.
+in the tile than on Release 2.0's testbench (run W02 in run record S12). The
+goals are those of Release 2.0.
 
 ## Targets and results
 
-Figures are from run S12, `make signoff` on a clean checkout of commit
-eea8358, unless the run column names another. Power is over the sustained
+Figures are from run S14, `make signoff` on a clean checkout of commit
+5e2a04b, unless the run column names another. Power is over the sustained
 window at the typical corner.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| compute clock, setup | 8.0 ns at slow 1.08 V 125 C, 5% OCV | tile +0.240 ns, top +0.241 ns | S12 |
-| hold | met at every corner | tile +0.080 ns, top +0.048 ns | S12 |
-| scan shift mode | 20 ns, timed | met at both levels; 17 chains shift intact on the placed and the routed top, the routed tile's 4 chains too | S12 |
-| ring clock | 25 MHz, asynchronous | timed, crossings bounded and checked | S12 |
-| port budgets | in 3.8 ns, out 3.4 ns, ring 20 ns | sign-off's sdc and constrained checks pass | S12 |
-| throughput | one symbol per cycle | 1.000 symbols per cycle | S12 |
-| latency | at most 27 cycles | 22 cycles (176 ns) | latency probe, S12 |
-| function | the testbench passes | every run at 8.0 ns on the RTL and both netlists at both levels | S12 |
-| ring collect | a collect before done returns the previous result | every reply matches its own status byte; fails without the fix | ring-collect, S12 |
-| mutants | sign-off's bars | tile 93.3 % (control 100 %), top 96.7 % (control 85 %) | S12 |
-| tile size | about 17,000 cells | 18,454 cells (4 candidates) | S12 |
-| top's own size | 41,000 cells, a corrected estimate (design plan, section RTL freeze) | 41,325 cells | S12 |
-| outline | 4:1, frozen at RTL freeze | tile 1526.655 x 281.36 um, top 4732.56 x 1183.14 um, pins at their frozen positions (floorplan check) | S12 |
-| routing layers | tile Metal1-Metal5, top to TopMetal2 | as planned | S12 |
-| power at 125 Msymbol/s | -- | tile 24.09 mW, top 266.76 mW with its four tiles (2.134 nJ a symbol), on the renewed testbench | S12 |
-| static IR drop | 1.5% per level (3% per rail) | tile 0.051%, top 0.383% | S12 |
-| DC current density | technology LEF limits | both levels pass (worst share 0.445 in the top, 0.084 in the tile) | S12 |
-| DRC and LVS | clean | clean at both levels | S12 |
-| slew, capacitance, fanout | Liberty and SDC limits | both levels pass | S12 |
-| global route | no overflow before detailed routing | no overflow at either level (tightest window 148 %, 3.7 % of the die above 100 %) | S12 |
-| flat timing | met at both corners | slow setup +0.241 ns, hold +0.153 ns; fast setup +2.813 ns, hold +0.048 ns | S12 |
-| equivalence with the RTL | proved | both routed netlists proved equal, every point decided (own runs); see Equivalence | S12 |
-| flow's timing against sign-off | -- | every endpoint within the repair's margins (worst optimistic +93 ps setup, +57 ps hold; margins 100 and 70 ps) | S12 |
-| credit depth | 24 words from Release 1.2 on | `LLR_CREDITS` = 24 in the RTL | S12 |
-| top power (own goal) | at most 267.80 mW (Release 1.4's energy a symbol) | 266.76 mW | S12 |
-| top cell area (own goal) | at most 798,480 um2 (Release 1.4 + 2%) | 793,085 um2 | S12 |
-| tile power (own goal) | at most 24.63 mW | 24.09 mW | S12 |
-| tile cell area (own goal) | at most 292,600 um2 | 291,730 um2 | S12 |
+| compute clock, setup | 8.0 ns at slow 1.08 V 125 C, 5% OCV | tile +0.240 ns, top +0.247 ns | S14 |
+| hold | met at every corner | tile +0.080 ns, top +0.057 ns | S14 |
+| scan shift mode | 20 ns, timed | met at both levels; 17 chains shift intact on the placed and the routed top, the routed tile's 4 chains too | S14 |
+| ring clock | 25 MHz, asynchronous | timed, crossings bounded and checked | S14 |
+| port budgets | in 3.8 ns, out 3.4 ns, ring 20 ns | sign-off's sdc and constrained checks pass | S14 |
+| throughput | one symbol per cycle | 1.000 symbols per cycle | S14 |
+| latency | at most 27 cycles | 22 cycles (176 ns) | latency probe, S14 |
+| function | the testbench passes | every run at 8.0 ns on the RTL and both netlists at both levels | S14 |
+| ring collect | a collect before done returns the previous result | every reply matches its own status byte; fails without the fix | ring-collect, S14 |
+| mutants | sign-off's bars | tile 93.3 % (control 100 %), top 96.7 % (control 85 %) | S14 |
+| tile size | about 17,000 cells | 18,454 cells (4 candidates) | S14 |
+| top's own size | 41,000 cells, a corrected estimate (design plan, section RTL freeze) | 41,325 cells | S14 |
+| outline | 4:1, frozen at RTL freeze | tile 1526.655 x 281.36 um, top 4732.56 x 1183.14 um, pins at their frozen positions (floorplan check) | S14 |
+| routing layers | tile Metal1-Metal5, top to TopMetal2 | as planned | S14 |
+| power at 125 Msymbol/s | -- | tile 24.09 mW, top 266.80 mW with its four tiles (2.134 nJ a symbol), on the renewed testbench | S14 |
+| static IR drop | 1.5% per level (3% per rail) | tile 0.052%, top 0.383% | S14 |
+| DC current density | technology LEF limits | both levels pass (worst share 0.443 in the top, 0.089 in the tile) | S14 |
+| DRC and LVS | clean | clean at both levels | S14 |
+| antennas | the kit's rules | sign-off's antenna check passes at both levels; the strict deck on the top's whole GDS finds no gate at 200 (403 gate shapes from 150 to 200; 548 at 200 or more by the bound, which the rule does not count) | antenna-strict, S14 |
+| slew, capacitance, fanout | Liberty and SDC limits | both levels pass | S14 |
+| global route | no overflow before detailed routing | no overflow at either level (tightest window 140 %, 3.8 % of the die above 100 %) | S14 |
+| flat timing | met at both corners | slow setup +0.265 ns, hold +0.164 ns; fast setup +3.053 ns, hold +0.057 ns | S14 |
+| equivalence with the RTL | proved | both routed netlists proved equal, every point decided (own runs); see Equivalence | S14 |
+| flow's timing against sign-off | -- | every endpoint within the repair's margins (worst optimistic +127 ps setup, +58 ps hold; margins 140 and 70 ps) | S14 |
+| credit depth | 24 words from Release 1.2 on | `LLR_CREDITS` = 24 in the RTL | S14 |
+| top power (own goal) | at most 267.80 mW (Release 1.4's energy a symbol) | 266.80 mW | S14 |
+| top cell area (own goal) | at most 798,480 um2 (Release 1.4 + 2%) | **missed**: 808,771 um2, 1.3 % over, with the antenna diodes (open in `signoff/pending`) | S14 |
+| tile power (own goal) | at most 24.63 mW | 24.09 mW | S14 |
+| tile cell area (own goal) | at most 292,600 um2 | 291,730 um2 | S14 |
 
 The record of the two long buses (track use and slack at both corners) is
 [doc/bus_record.rst](doc/bus_record.rst), regenerated on this layout. The
@@ -101,8 +113,8 @@ Sign-off proves each level's final netlist equal to its synthesized netlist
 in full (its `equiv` check). At the top that netlist is the netlist of record,
 the base netlist changed in the ring nodes. Its comparison of the final
 netlist with the RTL (`rtl`) is not a full proof at either level: in the tile
-160 of 5,797 compare points, in the top 493 of 20,444, rest on 20,000 random
-cycles (run S12). That is where synthesis restructured the multipliers (the
+160 of 5,797 compare points, in the top 492 of 20,444, rest on 20,000 random
+cycles (run S14). That is where synthesis restructured the multipliers (the
 tile's angular products, the top's kappa and CORDIC products). Our own
 equivalence runs close the gap: the routed netlist of each level is proved
 equal to the RTL with every compare point decided, with the synthesis stages
@@ -118,7 +130,7 @@ crossings, which sign-off's `crossings` check covers.
 Each release rebuilds from its commit on a clean checkout with `make signoff`,
 whose last lines give the verdicts; `make handoff` then writes its views.
 Releases 1.0 to 1.4 are the 117.5 MHz grade (`clk` at 8.51 ns), each signed
-off against the limits in its own commit; Releases 2.0 and 2.1 are the 125 MHz
+off against the limits in its own commit; Releases 2.0 to 2.2 are the 125 MHz
 grade.
 
 | release | commit | grade | layout | run | verdict |
@@ -129,7 +141,8 @@ grade.
 | 1.3 | 63d80d9 | 117.5 MHz | laid out again, credit depth 24 in the RTL | S05 | tile PASS; top not signed off (goals and overflow open) |
 | 1.4 | 2087c41 | 117.5 MHz | top laid out again, the tile of 1.3 | S08 | PASS at both levels |
 | 2.0 | e9535d8 | 125 MHz | both levels laid out again | S09 | OPEN at both levels (the locked testbench's `reset_clk` run); the release runs fail on those items alone |
-| 2.1 | bfeb2fa | 125 MHz | the tile of 2.0; the top by ECO on S10's layout, ring collect fix | S12 | PASS at both levels |
+| 2.1 | bfeb2fa | 125 MHz | the tile of 2.0; the top by ECO on S10's layout, ring collect fix | S12 | PASS at both levels; its GDS carries antenna faults that sign-off does not see (run record A02) |
+| 2.2 | 5e2a04b | 125 MHz | 2.1 with antenna diodes at the blocks' edges, routed again | S14 | tile PASS; top OPEN on its cell-area goal (1.3 % over) |
 
 Releases before 1.4 measured power over the whole workload run, about half of
 which is reset and table loading; from Release 1.4 on, power is measured over
@@ -171,6 +184,7 @@ supply, keep-outs, spare cells, the releases and the open items.
 
 The build needs the machine's `signoff` command (the project's sign-off; only
 `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts, OpenROAD, OpenSTA,
+KLayout with the kit's antenna deck (the strict antenna check),
 Verilator, ImageMagick for the README picture, the IHP SG13G2 kit in
 `$PDK_ROOT`, Python 3 and the synthesis, layout, simulation and equivalence
 tools listed with their versions in [tools/README.rst](tools/README.rst).
@@ -189,13 +203,17 @@ rebuilds both levels from a clean checkout to GDS and runs the whole sign-off
 of each and the own checks (`make signoff SIGNOFF_RECORD=--record` also
 writes the figures to `runs/signoff.csv`). Sign-off and every own check run
 and report before it fails, and it passes only when both give `SIGNOFF PASS`
-and every own check passes, as it did in run S12 (Release 2.1). The own
-checks add, after layout, the scan shift through the routed tile and the
+and every own check passes, as it did in run S12 (Release 2.1); in run S14
+(Release 2.2) every own check passed and the top was open on its area goal,
+so the target failed. The own checks add, after layout, the scan shift through the routed tile and the
 routed top, the current density, flat timing (at the port references that
 sign-off's constraints chose), clock report, bus record, the correlation of
 the flow's timing with sign-off's (`make correlation-top`) and the
 equivalence of both routed netlists with the RTL (`make equiv-tile-final`,
-`make equiv-top`), 29 with their bad inputs. `make planned-trees` reads the
+`make equiv-top`) and the strict antenna check of the top's GDS (`make
+antenna-strict`, about 25 minutes, beside the top's sign-off; `make
+antenna-list` adds the gates that it finds near the limit to
+`flow/sdm_top/antenna_gates.txt`), 31 with their bad inputs. `make planned-trees` reads the
 kappa bundle's slack and each tile's reset arrival flat from a finished
 sign-off, and `scripts/compare_lef.py` compares two LEF abstracts of the top
 (run record S08).
