@@ -72,4 +72,12 @@ Release runs
 In the same checkout ``make handoff`` built the views (31 files; the
 manifest says "+modified", since the run rewrote the bus record, the
 pictures and ``runs/signoff.csv`` in its clone). ``signoff run --release``
-then ran on each level; their verdicts are below.
+then ran on each level:
+
+::
+
+    SIGNOFF PASS sdm_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF FAIL sdm_top (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, faults
+
+The release bars take no pending row, so the top's open area goal fails
+there; its record check passed with the rest.

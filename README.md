@@ -55,8 +55,10 @@ All 31 own checks pass. The strict antenna check finds no gate at the limit
 of 200; 403 gate shapes stand from 150 to 200, and 548 reach 200 by the
 bound that also counts lower metal joined to a gate only through higher metal,
 which the kit's rule does not count (design review, section Antennas across
-the blocks' edges). In the same checkout `make handoff` built the views; the
-release runs are in run record S14. Release 2.1 (run S12) gave SIGNOFF PASS
+the blocks' edges). In the same checkout `make handoff` built the views, and
+`signoff run --release` gave **SIGNOFF PASS** for the tile (29 checks) and
+SIGNOFF FAIL for the top on the area goal alone (30 checks pass, its record
+check among them; run record S14). Release 2.1 (run S12) gave SIGNOFF PASS
 at both levels, but its GDS carries the antenna fault that sign-off does not
 see; Release 2.2 protects those nets and is open on the area goal alone.
 
