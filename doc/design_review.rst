@@ -560,8 +560,8 @@ diodes (integration notes, section Antennas; run record A02). What remains:
 
 * The strict copy of the kit's deck (``make antenna-strict``) is the
   project's measure: a driver or diode counts on a metal step only where the
-  metal up to that step joins it. On Release 2.1's rebuilt layout it finds no
-  gate at 200, and the gate ``_40520_/B`` of net
+  metal up to that step joins it. On Release 2.1's rebuilt layout (run X01,
+  run record A02) it finds no gate at 200, and the gate ``_40520_/B`` of net
   ``u_sector_table.row_read3[60]``, whose route meets its driver only on
   TopMetal2, reads 182.4 at TopMetal1. A figure of 256 for that gate is not
   reproduced by this measure, nor by the bound below (354.5); the cause of
@@ -585,7 +585,7 @@ diodes (integration notes, section Antennas; run record A02). What remains:
 * The diodes cost cell area: the top's cell area goal of 798,480 um2
   (Release 1.4 plus 2 %) is missed by 1.3 % (808,771 um2 in run S14), and
   listed in ``signoff/pending`` with its figure. The top's 7,523 diodes take
-  40,950 um2.
+  40,950 um2 (run S14).
 
 Known weaknesses
 ----------------

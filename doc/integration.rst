@@ -65,10 +65,10 @@ and its own tree adds 1.47 to 1.70 ns at the slow corner and 0.57 to 0.67 ns
 at the fast one). Release 2.2's top keeps the clock tree of run S10, built
 before the antenna diodes and held in place while they are placed; its
 routing is new, so its figures are its own (Release 2.1 read 3.12 ns mean at
-the top's registers at the slow corner). The tree is new in each release that
-is laid out again from placement. Release 1.4's tree reached the top's
+the top's registers at the slow corner, run S12). The tree is new in each
+release that is laid out again from placement. Release 1.4's tree reached the top's
 registers at 4.02 ns (mean, slow corner) and its tiles' pins at 2.22 to 2.30
-ns.
+ns (run S08).
 
 ======== ===================== ================== ================== ==============
 clock    corner                top registers      SRAM clock pins    tile clk pins
@@ -172,6 +172,7 @@ From Release 2.2 on, the top protects every net that crosses the edge of a
 hardened block, since the router's antenna check sees neither the gates and
 wires inside the tiles and SRAMs nor where a driver inside a block joins its
 net. Before global routing the layout puts an ``sg13g2_antennanp`` diode
+(the counts are those of run S14, Release 2.2)
 
 * beside each non-constant input of each tile and SRAM (1,716), on the free
   site nearest the pin beyond the block's 10 um halo;
@@ -179,11 +180,11 @@ net. Before global routing the layout puts an ``sg13g2_antennanp`` diode
 * beside each gate that an input port of the top drives (94), since the
   chip's driver of such a net joins it only through the chip's own metal;
 * beside the gates of the top's own cells that earlier layouts brought near
-  the limit (``flow/sdm_top/antenna_gates.txt``, 1,172 diodes in Release 2.2).
+  the limit (``flow/sdm_top/antenna_gates.txt``, 1,172 diodes).
 
 The 2,903 constant SRAM inputs (test and delay pins) are held by tie cells
 shared in runs of at most eight neighbouring pins, each tie standing within
-its run, and have no diode of their own. A diode stands 7.3 um from its pin
+its run, and have no diode of their own. A diode stands 7.5 um from its pin
 on average and 75 um at most (run S14). The tile's own layout is unchanged:
 the metal between a tile pin and the gates behind it is judged by the tile's
 own antenna check, and the top's diode beside the pin joins it from the pin's
@@ -193,7 +194,7 @@ Sign-off's antenna check passes, and the own check ``make antenna-strict``
 runs a strict copy of the kit's KLayout antenna deck on the top's whole GDS,
 tiles and SRAMs drawn in it, in which a driver or diode counts only from the
 metal that joins it. Its result for Release 2.2 is in the README (section
-Targets and results) and in run record S13. A chip that routes its own metal
+Targets and results) and in run record S14. A chip that routes its own metal
 over the block adds nothing to these nets; the chip's nets into the top's
 input ports meet a diode at their first gate.
 

@@ -49,7 +49,7 @@ and every own check, and ended with:
   ns; 266.80 mW with its four tiles against its goal of 267.80, so 2.134 nJ a
   symbol). The goals check is open on the cell area: 808,771 um2 against the
   own goal of 798,480 (1.3 % over), listed in `signoff/pending`; the diodes
-  added about 15,700 um2. The goal is kept.
+  added about 15,700 um2 to the 793,085 of run S12. The goal is kept.
 
 All 31 own checks pass. The strict antenna check finds no gate at the limit
 of 200; 403 gate shapes stand from 150 to 200, and 548 reach 200 by the
